@@ -1,0 +1,212 @@
+Microarchitecture
+=================
+
+This note fixes how the units of ``klodzko`` divide the work, the signals between them and the arithmetic of the front
+end. The rotation engine and the parameter unit have notes of their own for their inner arithmetic.
+
+Clocks and gating
+-----------------
+
+Everything runs on ``core_clk`` except the ``reg_clk`` half of ``register_port``. Root clock gates (``clock_gate``, an
+sg13g2_slgcp_1 whose test enable is ``scan_en``) sit in ``clock_reset`` beside the root and give:
+
+===============  ==========================================  ============================================
+Gated clock      Units                                       Enable
+===============  ==========================================  ============================================
+``clk_front``    ``calibration``, ``coherency``              ``slot_valid`` or either unit active
+``clk_buffer``   ``line_buffer`` (14 SRAM clock pins),        ``coh_valid`` or either unit active
+                 ``boxcar``
+``clk_engine[k]`` ``rotation_engine`` k                       (its start or its ``active``) and not frozen
+``clk_param``    ``parameter_unit``                          (``result_valid`` or its ``active``) and not
+                                                             frozen
+===============  ==========================================  ============================================
+
+``pixel_input``, ``engine_dispatch``, ``product_output``, ``config_regs`` and the core half of ``register_port`` stay on
+the free clock. Each gated unit exports ``active``, the OR of its own pipeline valid registers, so its gate closes once
+its last valid bit has cleared and opens in the cycle its input strobe arrives. Synthesis may add fine-grained gates
+below the root gates.
+
+Reset
+-----
+
+``clock_reset`` synchronizes ``core_rst_n`` and ``reg_rst_n`` with ``sync_2ff`` (two flops, asynchronous clear) and
+gives ``core_rst_sync_n`` and ``reg_rst_sync_n``. ``scan_mode`` selects the raw port instead. Control registers take the
+synchronized reset in the asynchronous-clear form. Wide datapath registers whose value is never used before a valid
+strobe may go without reset, except link outputs, which reset to 0.
+
+Pixel slots
+-----------
+
+``pixel_input`` takes pixels into a two-entry skid buffer (``pix_ready`` is the registered "not full" of that buffer,
+forced low while ``RUN`` is 0 or in reset) and issues them into the front end as slots, at most one every 16 cycles.
+It keeps the column and line counters and the framing state, so that every later unit is a fixed pipeline that needs no
+knowledge of scenes.
+
+Lines are counted globally from reset by ``line`` (``g``); the line buffer slot written by line ``g`` is ``g mod 6``. A
+history of the last seven lines (``g - 6`` to ``g``) keeps, for each, whether it was a real line of a scene, its scene
+parity and whether it was the scene's first line. A line is real when its pixels come from a scene; a phantom line is
+one that the block makes itself to drain a scene's tail.
+
+The window row ``w = g - 3`` is emitted during line ``g`` when line ``g - 3`` is real. Row mask bit ``i`` (0 to 6) is set
+when line ``g - i`` is real and in the same scene as line ``g - 3``; the window is clipped at the scene's edges exactly
+by these masks. The window row is its scene's first line when line ``g - 4`` is not in its scene, and its last line when
+line ``g - 2`` is not in its scene.
+
+A drain is pending while any of lines ``g - 3``, ``g - 2``, ``g - 1`` is real and a new line ``g`` is about to start.
+If a pixel is waiting at the head of the skid buffer, that pixel's line becomes line ``g``: a new scene's line when the
+pixel opens one, otherwise handled by the framing rules. If none is waiting when the first slot of the line is due, a
+phantom line starts and runs all 512 slots with zero data, while real pixels wait. A phantom line writes nothing into
+the line buffer.
+
+The slot at column ``c`` of a line that emits gives window centre ``c - 3`` when ``c >= 3``, and at ``c = 511`` also
+the centres 509, 510 and 511, so it yields 0, 1 or 4 windows. ``pixel_input`` keeps a credit count of free entries in
+the dispatch FIFO (8 at reset), spends the slot's windows when it issues it, and gets one back for each start that
+``engine_dispatch`` reports. A slot is issued only when its windows are covered.
+
+The slot tag travels unchanged with the slot through calibration, coherency and the line buffer to the boxcar:
+
+=========  ==================  ==============================================================================
+Tag bits   Name                Meaning
+=========  ==================  ==============================================================================
+8:0        ``column``          column ``c`` of this slot
+11:9       ``write_slot``      ``g mod 6``
+12         ``write``           1 for a real pixel (the line buffer stores it), 0 for a phantom
+19:13      ``row_mask``        bit ``i``: line ``g - i`` is inside the window row's scene (bit 0 the current line)
+20         ``emit``            this line emits window row ``g - 3``
+21         ``row_first``       the window row is its scene's first line
+22         ``row_last``        the window row is its scene's last line
+=========  ==================  ==============================================================================
+
+Framing errors and the ``pixel_taken`` count for ``BUSY`` are reported to ``config_regs`` by one-cycle strobes.
+
+Front-end arithmetic
+--------------------
+
+All shifts are arithmetic (floor). ``sat16`` limits to [-32768, 32767] and ``satu16`` to [0, 65535].
+
+Calibration, with input channels ``x_j`` and active coefficients ``C_rc`` (both complex, 16-bit parts, coefficients
+with 13 fraction bits), forms for each output channel ``r``::
+
+    acc_re = sum over c of (C_rc.re * x_c.re - C_rc.im * x_c.im)
+    acc_im = sum over c of (C_rc.re * x_c.im + C_rc.im * x_c.re)
+    y_r = (sat16(acc_re >> 13), sat16(acc_im >> 13))
+
+Sixteen complex products on one pipelined complex multiply-accumulate (four 16x16 multipliers), 16 cycles a slot. The
+accumulators are exact (36 bits are enough).
+
+Coherency forms the Pauli vector with HV and VH averaged, as exact 17-bit complex sums, ``a1 = y_HH + y_VV``,
+``a2 = y_HH - y_VV`` and ``a3 = y_HV + y_VH``, then the nine terms of ``T = a a^H / 2`` at a scale of ``2^-16``::
+
+    T11 = satu16((a1.re^2 + a1.im^2) >> 17)        (T22 from a2, T33 from a3)
+    T12 = a1 * conj(a2):  Re T12 = sat16((a1.re*a2.re + a1.im*a2.im) >> 17)
+                          Im T12 = sat16((a1.im*a2.re - a1.re*a2.im) >> 17)
+    T13 = a1 * conj(a3),  T23 = a2 * conj(a3), alike
+
+Eighteen real products on two 17x17 multipliers. The term order everywhere is T11, T22, T33, Re T12, Im T12, Re T13,
+Im T13, Re T23, Im T23 (terms 0 to 8), term ``t`` at bits ``[16t+15:16t]`` of ``coh_terms``. A term is at its clamp
+value when a diagonal term is 65535 or an off-diagonal term is 32767 or -32768.
+
+Line buffer
+-----------
+
+Six stored lines of nine terms are 54 fields of 16 bits per column, one 864-bit word at address ``column``. Field
+``f = 6 t + s`` holds term ``t`` of line slot ``s`` at word bits ``[16f+15:16f]``. Macro ``m`` (``sram_512x64``,
+0 to 12) holds word bits ``[64m+63:64m]`` and the ``sram_512x32`` holds bits ``[863:832]``, so a term's six fields lie in
+at most two macros.
+
+For each slot the line buffer reads the column in every macro, captures the data exactly two cycles after the read with
+no access to that macro in between (a two-cycle path: the read access takes 6.45 ns of the 8.33 ns period at the slow
+corner), then, for a real pixel, writes the nine current terms into slot ``write_slot`` with the bit mask. An assertion
+in ``line_buffer`` checks that every capture follows a read by exactly two cycles with the macro idle between. It hands
+the boxcar seven rows: row 0 the current terms and row ``i`` (1 to 6) the stored line ``g - i``, from slot
+``(write_slot - i) mod 6``.
+
+BIST inputs are tied inactive and ``A_DLY`` is tied to 1 inside the wrappers.
+
+Boxcar
+------
+
+The boxcar masks the rows by ``row_mask``, forms the seven-row column sums of all nine terms and keeps the last seven
+columns' sums. When the slot's line emits, it gives the window for centre ``x = c - 3`` (when ``c >= 3``) and at
+``c = 511`` the three further centres, one window a cycle, each the sum of the column sums for columns ``x - 3`` to
+``x + 3`` that lie within 0 to 511. Window sums are exact: 22 bits, unsigned for the diagonal and two's complement for
+the rest. Window flags: ``border`` (some row mask bit clear, or ``x < 3``, or ``x > 508``), ``saturation`` (some term of
+an in-window pixel at its clamp value), ``first`` (``row_first`` and ``x = 0``), ``last`` (``row_last`` and
+``x = 511``).
+
+Dispatch and engines
+--------------------
+
+``engine_dispatch`` holds windows in an eight-entry FIFO. A frame counter runs from 0 to 125. Engine ``k`` (of ``E``)
+has start frame ``a_k = floor(63 k / E)`` for context A and ``a_k + 63`` for context B, so the starts of all contexts are
+at least 15 cycles apart. At each start frame, when the FIFO is not empty, its head enters that context. Starts are
+therefore in FIFO order and, since every engine has the same fixed latency, results return in the same order and at the
+same spacing, so collection is an OR of the engines' result strobes. The dispatcher reports each start to
+``pixel_input`` as a credit. It passes the window trace sum ``T11 + T22 + T33`` (24 bits) and the four window flags as
+the tag ``{trace[23:0], last, first, saturation, border}``.
+
+Each context turns over in 126 cycles, so an engine takes a pixel every 63 cycles, and the block one every ``63 / E``
+cycles on average.
+
+Back-pressure
+-------------
+
+``product_output`` is a two-entry buffer. While both entries are full, ``freeze`` is high. ``freeze`` comes straight
+from a register. It stops the engine and parameter-unit clock gates and the dispatcher's frame counter and starts, so
+the whole back end holds still and loses nothing. The parameter unit gives at most one word every 15 cycles, so a word
+that completes in the cycle ``freeze`` rises always has its entry.
+
+Parameter unit
+--------------
+
+It takes each engine result with its tag, sorts the eigenvalues with their ``V`` terms, forms the product word as the
+interface note gives it, and reports a scene's first product to ``config_regs`` as it is classified, so that the pending
+thresholds become active for that product and every later one.
+
+Unit boundaries
+---------------
+
+Port lists of the units, as instantiated by ``klodzko``. Clocks and resets are omitted: each unit has ``clk`` and
+``rst_n``.
+
+``pixel_input``: ``pix_valid``, ``pix_ready``, ``pix_data[127:0]``, ``pix_first``, ``pix_last``, ``run``,
+``credit_return``, ``slot_valid``, ``slot_data[127:0]``, ``slot_tag[22:0]``, ``scene_copy`` (strobe with the slot of a
+scene's first pixel), ``pixel_taken``, ``error_orphan``, ``error_first``, ``error_last``.
+
+``calibration``: ``slot_valid``, ``slot_data``, ``slot_tag``, ``coef[511:0]`` (active bank, entry ``4r + c`` at
+``[32(4r+c)+31:32(4r+c)]`` as in the register), ``cal_valid``, ``cal_data[127:0]`` (pixel word layout),
+``cal_tag[22:0]``, ``active``.
+
+``coherency``: ``cal_valid``, ``cal_data``, ``cal_tag``, ``coh_valid``, ``coh_terms[143:0]``, ``coh_tag[22:0]``,
+``active``.
+
+``line_buffer``: ``coh_valid``, ``coh_terms``, ``coh_tag``, ``lb_valid``, ``lb_rows[1007:0]`` (row ``i`` term ``t``
+at ``[16(9i+t)+15:16(9i+t)]``), ``lb_tag[22:0]``, ``active``.
+
+``boxcar``: ``lb_valid``, ``lb_rows``, ``lb_tag``, ``window_valid``, ``window_sums[197:0]`` (term ``t`` at
+``[22t+21:22t]``), ``window_flags[3:0]`` ({last, first, saturation, border}), ``active``.
+
+``engine_dispatch``: ``window_valid``, ``window_sums``, ``window_flags``, ``freeze``, ``credit_return``, ``frame[6:0]``,
+``start[E-1:0]``, ``start_context``, ``start_sums[197:0]``, ``start_tag[27:0]``, ``done[E-1:0]``, the engines'
+``done_lambda``, ``done_v``, ``done_tag`` (flattened by engine), ``result_valid``, ``result_lambda[74:0]``,
+``result_v[107:0]``, ``result_tag[27:0]``, ``engine_enable[E-1:0]`` (gate enables), ``engine_active[E-1:0]``.
+
+``rotation_engine``: as in the rotation engine note.
+
+``parameter_unit``: ``result_valid``, ``result_lambda``, ``result_v``, ``result_tag``, ``thresholds[95:0]``,
+``pending_thresholds[95:0]``, ``pending_valid``, ``promote`` (strobe), ``param_valid``, ``param_word[63:0]``,
+``param_first``, ``param_last``, ``active``. Threshold ``n`` (register 0x20 + n) is at ``[12n+11:12n]``.
+
+``product_output``: ``param_valid``, ``param_word``, ``param_first``, ``param_last``, ``prod_valid``, ``prod_ready``,
+``prod_data``, ``prod_first``, ``prod_last``, ``freeze``, ``product_sent``.
+
+``register_port`` (both clocks): ``reg_clk``, ``reg_rst_n`` side ports, the core side ``cfg_req`` (synchronized level),
+``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]`` (held words, qualified by ``cfg_req``), ``cfg_done`` (level from
+the core), ``cfg_rdata[31:0]`` (held in the core domain).
+
+``config_regs``: the core side of the register port, ``scene_copy``, ``promote``, ``pixel_taken``, ``product_sent``,
+the error strobes, ``run``, ``coef``, ``thresholds``, ``pending_thresholds``, ``pending_valid``, ``status_busy``,
+``status_error``.
+
+``clock_reset``: raw clocks and resets, ``scan_mode``, ``scan_en``, the gate enables; gated clocks and synchronized
+resets.
