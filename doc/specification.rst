@@ -1,0 +1,122 @@
+Klodzko-PDC specification
+=========================
+
+Klodzko-PDC is the polarimetric H/A/alpha decomposition engine of an onboard quad-polarization SAR product processor. It
+takes calibrated pixels from the image formation block in strips 512 pixels wide, forms the 3x3 coherency matrix of each
+pixel, averages it over a 7x7 boxcar, finds its eigenvalues and eigenvectors by complex Jacobi rotations, and returns
+entropy, anisotropy, mean alpha, span and one of 16 H/A/alpha classes as a 64-bit product word per pixel. It is one flat
+block on IHP SG13G2 at 120 MHz, with 14 single-port SRAMs holding six lines of coherency terms, delivered in two
+revisions (``base`` and ``narrow``) from one netlist.
+
+What is seen at the ports and in the registers is in the interface note. How the units share the work, the slot and
+tag scheme and the front-end arithmetic are in the microarchitecture note. The rotation engine and the parameter unit
+have their own notes, and the reference model is described in the model note.
+
+Rate
+----
+
+A pixel enters at most every ``64 / ENGINES`` core cycles. Each rotation engine holds two matrix contexts and runs a
+fixed three sweeps of three rotations on each pixel, one rotation every 14 cycles per context, so a context turns over
+in 126 cycles and an engine takes a pixel every 63 cycles. With two engines the block takes one pixel every 31.5 cycles
+on average, 3.81 Mpixel/s at 120 MHz, against the 3.75 Mpixel/s that the rate asks for. Every unit ahead of the engines
+is sized for 16 cycles a pixel, so ``ENGINES`` alone sets the rate.
+
+The 14-cycle rotation loop is the block's hardest timing. A rotation must read its context, find the pivot's phase and
+the Jacobi angle, update and write back before the next rotation on the same pixel. The dependency stays whatever the
+pipelining, so the engine was built and timed first, alone, at the slow corner.
+
+Units
+-----
+
+=========================  =================================================================  =========
+Unit                       Work per pixel                                                     Planned
+                                                                                              cells
+=========================  =================================================================  =========
+``pixel_input``            skid buffer, scene framing, line history, slots and credits        500
+``calibration``            4x4 complex matrix times the 4-channel vector, 16 cycles           4,500
+``coherency``              Pauli vector, nine terms of T on two multipliers                   2,500
+``line_buffer``            column read, two-cycle capture, masked write                       2,000
+``boxcar``                 seven-row column sums, seven-column window sums, flags             3,000
+``engine_dispatch``        window FIFO, start frames, in-order collection                     500
+``rotation_engine`` (x E)  three sweeps of complex Jacobi rotations, two contexts             8,000
+``parameter_unit``         sort, entropy, anisotropy, alpha, span, class                      3,500
+``product_output``         two-entry buffer, freeze                                           300
+``register_port``          ``reg_clk`` front end, handshake crossing                          300
+``config_regs``            staging, active and pending banks, control, status                 2,000
+``clock_reset``            root clock gates, reset synchronizers                              100
+=========================  =================================================================  =========
+
+The plan gives about 35,000 cells before scan with two engines and 27,000 with one. ``ENGINES`` is set from the first
+synthesis to the count whose total is nearest 32,000, the larger on a tie. The table is corrected to the measured
+figures in the synthesis run record.
+
+Clocking
+--------
+
+``core_clk`` (8.33 ns) clocks everything but the host half of the register port, which runs on ``reg_clk`` (40 ns,
+asynchronous). Root clock gates beside the ``core_clk`` root stop the front end, the line buffer with boxcar and the 14
+SRAM clock pins, each engine and the parameter unit whenever that unit holds no pixel, and stop the engines and the
+parameter unit while back-pressure freezes the back end. Only the link registers, the activity and credit logic, the
+dispatcher, configuration and status stay clocked at idle. Every gate is an sg13g2_slgcp_1 whose test enable is
+``scan_en``, so shift reaches every register.
+
+The two clocks meet only in ``register_port``. The request level and the done level cross through two-flop
+synchronizers. Address, write data and read data cross as words held stable while the qualifying level is high, so
+they need no synchronizer of their own. Their paths are bounded by a maximum delay of one ``core_clk`` period in the
+constraints.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` each pass a two-flop synchronizer of their own domain, so assertion and release both
+fall on a clock edge, and a link output changes only inside its budget. The minimum lengths and what each reset alone does
+are in the interface note. ``scan_mode`` selects the raw reset ports during test.
+
+Test
+----
+
+Full scan in eight chains. Chains 0 to 6 hold the ``core_clk`` registers, balanced within one flop. Chain 7 holds the
+``reg_clk`` registers. No chain crosses a clock domain, and no chain ends on a synchronizer's first stage. ``scan_mode``
+is 1 throughout test, bypasses the reset synchronizers and is static. ``scan_en`` opens every clock gate and selects
+the scan input of every scan flop. In shift both clocks run at 40 ns.
+
+Timing budgets
+--------------
+
+Targets are at the slow corner (1.08 V, 125 C) with 5% on-chip variation, and hold also at the fast corner (1.32 V,
+-40 C). Setup uncertainty is 250 ps and hold uncertainty 50 ps.
+
+==========================  ==============  ============  ==================================
+Interface                   Outside delay   Clock         Left inside
+==========================  ==============  ============  ==================================
+``pix_`` inputs             3.8 ns          ``core_clk``  8.33 - 3.8 - 0.25 = 4.28 ns
+``pix_ready``               3.8 ns          ``core_clk``  4.28 ns
+``prod_`` outputs           4.5 ns          ``core_clk``  8.33 - 4.5 - 0.25 = 3.58 ns
+``prod_ready``              4.5 ns          ``core_clk``  3.58 ns
+``reg_`` ports              16 ns           ``reg_clk``   40 - 16 - 0.25 = 23.75 ns
+``status_``, ``scan_``      4.165 ns        ``core_clk``  half the period
+all ports in shift          10 ns           40 ns         29.75 ns
+==========================  ==============  ============  ==================================
+
+Both links use skid buffers, so no port has a combinational path to another, and each budget covers one register and
+its wire to the pin. The SRAM read access (6.45 ns at the slow corner) is captured two cycles after the read with the
+macro idle between, as a two-cycle path.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.4:1, sized at RTL freeze so that the scan-inserted standard-cell area is 50% of the area
+that the macros and their halos leave free. The 14 macros (13 of 784.48 x 191.34 um and one of 416.64 x 191.34 um,
+2.031 mm2 together) form a block against the west, north and south edges in two columns of seven. Each column has three
+face-to-face pairs sharing a pin channel and one single macro with its own channel. The channels open east onto the
+logic region, which holds, west to east, the boxcar and line-buffer control at the channel mouths, calibration and
+coherency, the engines, then the parameter unit and the product output at the east edge.
+
+The ``narrow`` revision gives a strip at the east edge to the product formatter. Its width is derived from the same
+frozen cell area so that utilization becomes exactly 56%, which takes 10.7% of the free area. No macro lies in the strip
+in either revision. In ``narrow`` the east pins keep their order and their positions along the new edge, and every south
+and west pin keeps its exact track and coordinate.
+
+Signals use Metal1 to Metal5. TopMetal1 carries the block's supply straps and pins, and TopMetal2 is left to the chip.
+The macros' Metal4 supply pins are reached by Metal5 straps over the macros. The measured sizes of each floorplan are in
+the floorplan run records.

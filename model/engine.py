@@ -1,0 +1,395 @@
+import math
+
+import numpy as np
+
+# FORMATS
+
+SUM_BITS = 22
+LAMBDA_BITS = 25
+V_OUT_BITS = 18
+V_OUT_FRACTION = 16
+
+FRACTION_BITS = 4               # T words carry this many bits below one normalized sum unit
+T_BITS = 26 + FRACTION_BITS
+V_FRACTION_BITS = 20
+V_BITS = 2 + V_FRACTION_BITS
+GUARD_BITS = 4                  # kept below the LSB inside every constant scaling
+
+PHASE_FIRST = 0
+PHASE_STEPS = 10
+ANGLE_FIRST = 1
+ANGLE_STEPS = 14
+SWEEPS = 3
+
+# pairs (p, q, r) in sweep order, zero-based
+PAIRS = ((0, 1, 2), (0, 2, 1), (1, 2, 0))
+
+# CONSTANTS
+# Each scaling is a list of (sign, shift) digits, value = sum(sign * 2**-shift).
+
+PRESCALE_DIGITS = (                 # Kd0 / 2, applied to |T_pp - T_qq|
+    (1, -1), (-1, 1), (-1, 3), (-1, 6), (-1, 8), (1, 11), (-1, 14), (1, 16),
+    (-1, 18), (1, 21), (1, 25),
+)
+RADIUS_DIGITS = (                   # 1 / (Kd0 * Kd1)
+    (1, 2), (1, 5), (-1, 7), (-1, 9), (1, 11), (-1, 17), (-1, 19), (-1, 21),
+    (-1, 23), (-1, 26),
+)
+PHASE_DIGITS = (                    # 1 / Kd0
+    (1, 1), (-1, 3), (-1, 7), (1, 9), (-1, 11), (1, 13), (-1, 16), (-1, 18),
+    (1, 20), (1, 22), (1, 24),
+)
+LANE_DIGITS = (                     # 1 / (K0 * K1)
+    (1, 1), (1, 5), (-1, 7), (-1, 9), (1, 16), (1, 21), (1, 23),
+)
+
+
+def cordic_gain(first, steps, double):
+    gain = 1.0
+    for i in range(first, first + steps):
+        gain *= (1.0 + 4.0 ** -i) if double else math.sqrt(1.0 + 4.0 ** -i)
+    return gain
+
+
+def digits_value(digits):
+    return sum(sign * 2.0 ** -shift for sign, shift in digits)
+
+
+PHASE_DOUBLE_GAIN = cordic_gain(PHASE_FIRST, PHASE_STEPS, True)
+ANGLE_DOUBLE_GAIN = cordic_gain(ANGLE_FIRST, ANGLE_STEPS, True)
+PHASE_LANE_GAIN = cordic_gain(PHASE_FIRST, PHASE_STEPS, False)
+ANGLE_LANE_GAIN = cordic_gain(ANGLE_FIRST, ANGLE_STEPS, False)
+
+CONSTANT_TARGETS = (
+    (PRESCALE_DIGITS, PHASE_DOUBLE_GAIN / 2),
+    (RADIUS_DIGITS, 1.0 / (PHASE_DOUBLE_GAIN * ANGLE_DOUBLE_GAIN)),
+    (PHASE_DIGITS, 1.0 / PHASE_DOUBLE_GAIN),
+    (LANE_DIGITS, 1.0 / (PHASE_LANE_GAIN * ANGLE_LANE_GAIN)),
+)
+for _digits, _target in CONSTANT_TARGETS:
+    assert abs(digits_value(_digits) / _target - 1.0) < 2.0 ** -24
+
+
+# ARITHMETIC HELPERS
+# Every helper works on Python ints and on numpy int64 arrays alike, so a
+# whole batch of pixels can run through the same code.
+
+def select(condition, when_true, when_false):
+    if isinstance(condition, np.ndarray):
+        return np.where(condition, when_true, when_false)
+    return when_true if condition else when_false
+
+
+def fits(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    if isinstance(value, np.ndarray):
+        return bool(np.all((value >= low) & (value <= high)))
+    return low <= value <= high
+
+
+def check(value, bits, name):
+    if not fits(value, bits):
+        raise OverflowError(f"{name} exceeds {bits} bits")
+    return value
+
+
+def shift_right(value, amount):
+    return value >> amount if amount >= 0 else value << -amount
+
+
+def scale_terms(value, digits, guard):
+    return [sign * shift_right(value << guard, shift) for sign, shift in digits]
+
+
+def scale(value, digits):
+    return sum(scale_terms(value, digits, GUARD_BITS)) >> GUARD_BITS
+
+
+# CORDIC STEPS
+
+def vector_step(x, y, i):
+    clockwise = y >= 0
+    x_square = x >> (2 * i)
+    y_square = y >> (2 * i)
+    x_double = shift_right(x, i - 1)
+    y_double = shift_right(y, i - 1)
+    x_next = select(clockwise, x - x_square + y_double, x - x_square - y_double)
+    y_next = select(clockwise, y - y_square - x_double, y - y_square + x_double)
+    return x_next, y_next, clockwise
+
+
+def rotate_step(x, y, i, clockwise):
+    x_shift = x >> i
+    y_shift = y >> i
+    x_next = select(clockwise, x + y_shift, x - y_shift)
+    y_next = select(clockwise, y - x_shift, y + x_shift)
+    return x_next, y_next
+
+
+def vectoring(x, y, first, steps, bits):
+    directions = []
+    for i in range(first, first + steps):
+        x, y, clockwise = vector_step(x, y, i)
+        check(x, bits, "vector x")
+        check(y, bits, "vector y")
+        directions.append(clockwise)
+    return x, y, directions
+
+
+def rotation(x, y, first, directions, flip, bits):
+    for i, clockwise in zip(range(first, first + len(directions)), directions):
+        x, y = rotate_step(x, y, i, clockwise ^ flip)
+        check(x, bits, "lane x")
+        check(y, bits, "lane y")
+    return x, y
+
+
+# INPUT NORMALIZATION
+
+def bit_length(value):
+    if isinstance(value, np.ndarray):
+        result = np.zeros(value.shape, dtype=np.int64)
+        remaining = value.copy()
+        for _ in range(64):
+            nonzero = remaining != 0
+            if not nonzero.any():
+                break
+            result += nonzero
+            remaining = remaining >> 1
+        return result
+    return int(value).bit_length()
+
+
+def normalize_shift(sums):
+    shift = SUM_BITS - 1
+    for t in range(9):
+        term = sums[t]
+        if t < 3:
+            headroom = SUM_BITS - bit_length(term)
+        else:
+            magnitude = select(term < 0, ~term, term)
+            headroom = SUM_BITS - 1 - bit_length(magnitude)
+        shift = select(headroom < shift, headroom, shift)
+    return shift
+
+
+# ONE ROTATION
+# The context holds T as three diagonal terms and the upper off-diagonal terms
+# T12, T13, T23, and the first row of V.
+
+def conjugated(r, p):
+    return r > p
+
+
+def rotate_pair(state, pair):
+    p, q, r = PAIRS[pair]
+    diagonal, upper, v_row = state
+
+    a = diagonal[p]
+    d = diagonal[q]
+    pivot = upper[(p, q)]
+    lane_a = upper[tuple(sorted((r, p)))]
+    lane_b = upper[tuple(sorted((r, q)))]
+    conj_a = conjugated(r, p)
+    conj_b = conjugated(r, q)
+    v_p = v_row[p]
+    v_q = v_row[q]
+
+    # PHASE PASS
+    x_phase, y_phase, phase_directions = vectoring(pivot[0], pivot[1], PHASE_FIRST, PHASE_STEPS, T_BITS)
+    lane_a = rotation(lane_a[0], lane_a[1], PHASE_FIRST, phase_directions, not conj_a, T_BITS)
+    lane_b = rotation(lane_b[0], lane_b[1], PHASE_FIRST, phase_directions, conj_b, T_BITS)
+    v_p = rotation(v_p[0], v_p[1], PHASE_FIRST, phase_directions, True, V_BITS)
+    v_q = rotation(v_q[0], v_q[1], PHASE_FIRST, phase_directions, False, V_BITS)
+
+    # PREPARATION
+    difference = a - d
+    ascending = difference >= 0
+    magnitude = select(ascending, difference, -difference)
+    total = check(a + d, T_BITS, "diagonal sum")
+    prescaled = check(scale(magnitude, PRESCALE_DIGITS), T_BITS, "prescaled difference")
+
+    # ANGLE PASS
+    x_angle, y_angle, angle_directions = vectoring(prescaled, x_phase, ANGLE_FIRST, ANGLE_STEPS, T_BITS)
+    flip = [select(ascending, False, True) for _ in range(4)]
+    flip_imaginary = [f ^ (conj_a != conj_b) for f in flip]
+    re = rotation_lanes(lane_a[0], lane_b[0], angle_directions, flip[0], T_BITS)
+    im = rotation_lanes(lane_a[1], lane_b[1], angle_directions, flip_imaginary[1], T_BITS)
+    v_re = rotation_lanes(v_p[0], v_q[0], angle_directions, flip[2], V_BITS)
+    v_im = rotation_lanes(v_p[1], v_q[1], angle_directions, flip[3], V_BITS)
+
+    # GAIN REMOVAL AND WRITE BACK
+    radius_terms = scale_terms(x_angle, RADIUS_DIGITS, GUARD_BITS + 1)
+    radius = sum(radius_terms)
+    signed_radius = select(ascending, radius, -radius)
+    new_p = check(((total << GUARD_BITS) + signed_radius) >> (GUARD_BITS + 1), T_BITS, "diagonal")
+    new_q = check(((total << GUARD_BITS) - signed_radius) >> (GUARD_BITS + 1), T_BITS, "diagonal")
+    residual = (scale(y_angle, RADIUS_DIGITS), scale(y_phase, PHASE_DIGITS))
+
+    new_diagonal = list(diagonal)
+    new_diagonal[p] = new_p
+    new_diagonal[q] = new_q
+    new_upper = dict(upper)
+    new_upper[(p, q)] = residual
+    new_upper[tuple(sorted((r, p)))] = (scale(re[0], LANE_DIGITS), scale(im[0], LANE_DIGITS))
+    new_upper[tuple(sorted((r, q)))] = (scale(re[1], LANE_DIGITS), scale(im[1], LANE_DIGITS))
+    new_v = list(v_row)
+    new_v[p] = (scale(v_re[0], LANE_DIGITS), scale(v_im[0], LANE_DIGITS))
+    new_v[q] = (scale(v_re[1], LANE_DIGITS), scale(v_im[1], LANE_DIGITS))
+    return new_diagonal, new_upper, new_v
+
+
+def rotation_lanes(x, y, directions, flip, bits):
+    return rotation(x, y, ANGLE_FIRST, directions, flip, bits)
+
+
+# WHOLE PIXEL
+
+def initial_state(sums):
+    shift = normalize_shift(sums)
+    scaled = [(term << shift) << FRACTION_BITS for term in sums]
+    diagonal = scaled[0:3]
+    upper = {
+        (0, 1): (scaled[3], scaled[4]),
+        (0, 2): (scaled[5], scaled[6]),
+        (1, 2): (scaled[7], scaled[8]),
+    }
+    one = 1 << V_FRACTION_BITS
+    zero = one * 0 * sums[0] if isinstance(sums[0], np.ndarray) else 0
+    v_row = [(zero + one, zero), (zero, zero), (zero, zero)]
+    return (diagonal, upper, v_row), shift
+
+
+def run(sums):
+    state, shift = initial_state(sums)
+    for _ in range(SWEEPS):
+        for pair in range(3):
+            state = rotate_pair(state, pair)
+    diagonal, _, v_row = state
+    drop = FRACTION_BITS + shift
+    lambdas = [check(((value >> (drop - 1)) + 1) >> 1, LAMBDA_BITS, "lambda") for value in diagonal]
+    v_drop = V_FRACTION_BITS - V_OUT_FRACTION
+    v_out = [(check(re >> v_drop, V_OUT_BITS, "v"), check(im >> v_drop, V_OUT_BITS, "v")) for re, im in v_row]
+    return lambdas, v_out
+
+
+def decompose(sums):
+    sums = [int(term) for term in sums]
+    check_input(sums)
+    lambdas, v_out = run(sums)
+    return tuple(int(value) for value in lambdas), tuple((int(re), int(im)) for re, im in v_out)
+
+
+def decompose_batch(sums):
+    columns = [np.asarray(sums, dtype=np.int64)[:, t] for t in range(9)]
+    for t, column in enumerate(columns):
+        check_input_term(column, t)
+    lambdas, v_out = run(columns)
+    return np.stack(lambdas, axis=1), np.stack([np.stack(pair, axis=1) for pair in v_out], axis=1)
+
+
+def check_input_term(term, t):
+    if t < 3:
+        ok = np.all((term >= 0) & (term < (1 << SUM_BITS)))
+    else:
+        ok = fits(term, SUM_BITS)
+    if not ok:
+        raise ValueError(f"sum {t} outside its {SUM_BITS}-bit format")
+
+
+def check_input(sums):
+    if len(sums) != 9:
+        raise ValueError("nine window sums expected")
+    for t, term in enumerate(sums):
+        check_input_term(np.asarray(term), t)
+
+
+# PORT PACKING
+
+def pack_fields(values, bits):
+    word = 0
+    for index, value in enumerate(values):
+        word |= (int(value) & ((1 << bits) - 1)) << (bits * index)
+    return word
+
+
+def unpack_fields(word, bits, count):
+    values = []
+    for index in range(count):
+        field = (word >> (bits * index)) & ((1 << bits) - 1)
+        values.append(field - (1 << bits) if field >> (bits - 1) else field)
+    return values
+
+
+def pack_sums(sums):
+    return pack_fields(sums, SUM_BITS)
+
+
+def pack_lambdas(lambdas):
+    return pack_fields(lambdas, LAMBDA_BITS)
+
+
+def pack_v(v_row):
+    fields = []
+    for re, im in v_row:
+        fields.extend((im, re))
+    return pack_fields(fields, V_OUT_BITS)
+
+
+# FLOATING REFERENCE
+
+def hermitian(sums):
+    t11, t22, t33, r12, i12, r13, i13, r23, i23 = [float(term) for term in sums]
+    t12 = complex(r12, i12)
+    t13 = complex(r13, i13)
+    t23 = complex(r23, i23)
+    return np.array([
+        [t11, t12, t13],
+        [t12.conjugate(), t22, t23],
+        [t13.conjugate(), t23.conjugate(), t33],
+    ])
+
+
+def reference(sums):
+    return np.linalg.eigh(hermitian(sums))
+
+
+# Same sweeps in floating point, with exact angles, or with the angles that the
+# CORDIC passes produce when quantized is set. Residuals stay in the matrix.
+def float_decompose(sums, quantized=False):
+    t = hermitian(sums)
+    v = np.eye(3, dtype=complex)
+    for _ in range(SWEEPS):
+        for p, q, _ in PAIRS:
+            z = t[p, q]
+            phase = float_angle(z.real, z.imag, PHASE_FIRST, PHASE_STEPS if quantized else None)
+            unitary = np.eye(3, dtype=complex)
+            unitary[p, p] = np.exp(0.5j * phase)
+            unitary[q, q] = np.exp(-0.5j * phase)
+            t = unitary.conj().T @ t @ unitary
+            v = v @ unitary
+            half_difference = 0.5 * (t[p, p].real - t[q, q].real)
+            beta = float_angle(abs(half_difference), t[p, q].real, ANGLE_FIRST, ANGLE_STEPS if quantized else None)
+            theta = 0.5 * beta if half_difference >= 0 else -0.5 * beta
+            rotation_matrix = np.eye(3, dtype=complex)
+            rotation_matrix[p, p] = math.cos(theta)
+            rotation_matrix[q, q] = math.cos(theta)
+            rotation_matrix[q, p] = math.sin(theta)
+            rotation_matrix[p, q] = -math.sin(theta)
+            t = rotation_matrix.T @ t @ rotation_matrix
+            v = v @ rotation_matrix
+    return np.diag(t).real.copy(), v[0].copy(), t
+
+
+def float_angle(x, y, first, steps):
+    if steps is None:
+        return math.atan2(y, x)
+    angle = 0.0
+    for i in range(first, first + steps):
+        tangent = 2.0 ** -i
+        direction = -1.0 if y >= 0 else 1.0
+        x, y = x * (1 - tangent * tangent) - 2 * direction * tangent * y, \
+            y * (1 - tangent * tangent) + 2 * direction * tangent * x
+        angle -= direction * 2 * math.atan(tangent)
+    return angle

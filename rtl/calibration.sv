@@ -1,0 +1,159 @@
+// Applies the active 4x4 complex calibration matrix to each slot.
+module calibration (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         slot_valid,
+  input  logic [127:0] slot_data,
+  input  logic [22:0]  slot_tag,
+  input  logic [511:0] coef,
+  output logic         cal_valid,
+  output logic [127:0] cal_data,
+  output logic [22:0]  cal_tag,
+  output logic         active
+);
+
+  // SAMPLE SELECT
+
+  // slot_data and slot_tag are read straight from pixel_input, which holds them until its
+  // next slot. Samples are taken one cycle ahead of the coefficients because the next slot
+  // may replace slot_data in the cycle of the last coefficient read.
+  logic         sample_running;
+  logic [3:0]   sample_count;
+  logic         sample_valid;
+  logic [3:0]   sample_index;          // 4 r + c
+
+  assign sample_valid = slot_valid | sample_running;
+  assign sample_index = slot_valid ? 4'd0 : sample_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_running <= 1'b0;
+      sample_count <= 4'd0;
+    end else if (sample_valid) begin
+      sample_running <= sample_index != 4'd15;
+      sample_count <= sample_index + 4'd1;
+    end
+  end
+
+  logic signed [15:0] early_real;
+  logic signed [15:0] early_imag;
+  logic               early_valid;
+  logic [3:0]         early_index;
+
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      early_real <= slot_data[112 - 32 * sample_index[1:0] +: 16];
+      early_imag <= slot_data[96 - 32 * sample_index[1:0] +: 16];
+      early_index <= sample_index;
+    end
+    if (sample_valid && sample_index == 4'd15) begin
+      cal_tag <= slot_tag;
+    end
+  end
+
+  // OPERAND SELECT
+
+  // Coefficients are read only in the 16 cycles after slot_valid. The active bank changes
+  // on the edge after scene_copy, so the first read of a new scene sees the new set.
+  logic signed [15:0] coef_real;
+  logic signed [15:0] coef_imag;
+  logic signed [15:0] sample_real;
+  logic signed [15:0] sample_imag;
+  logic               operand_valid;
+  logic [3:0]         operand_index;
+
+  always_ff @(posedge clk) begin
+    if (early_valid) begin
+      coef_real <= coef[32 * early_index + 16 +: 16];
+      coef_imag <= coef[32 * early_index +: 16];
+      sample_real <= early_real;
+      sample_imag <= early_imag;
+      operand_index <= early_index;
+    end
+  end
+
+  // MULTIPLY
+
+  logic signed [31:0] product_rr;
+  logic signed [31:0] product_ii;
+  logic signed [31:0] product_ri;
+  logic signed [31:0] product_ir;
+  logic               product_valid;
+  logic [3:0]         product_index;
+
+  always_ff @(posedge clk) begin
+    if (operand_valid) begin
+      product_rr <= coef_real * sample_real;
+      product_ii <= coef_imag * sample_imag;
+      product_ri <= coef_real * sample_imag;
+      product_ir <= coef_imag * sample_real;
+      product_index <= operand_index;
+    end
+  end
+
+  // ACCUMULATE
+
+  logic signed [34:0] sum_real;
+  logic signed [34:0] sum_imag;
+  logic signed [34:0] base_real;
+  logic signed [34:0] base_imag;
+  logic               sum_done;        // sum holds a whole output channel
+  logic [1:0]         sum_channel;
+  logic               product_first;
+
+  assign product_first = product_index[1:0] == 2'd0;
+  assign base_real = product_first ? 35'sd0 : sum_real;
+  assign base_imag = product_first ? 35'sd0 : sum_imag;
+
+  // The real part adds the complement of product_ii and a carry, so that synthesis builds
+  // one three-input adder instead of an adder followed by a subtractor.
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      sum_real <= base_real + 35'(product_rr) + ~35'(product_ii) + 35'sd1;
+      sum_imag <= base_imag + 35'(product_ri) + 35'(product_ir);
+      sum_channel <= product_index[3:2];
+    end
+  end
+
+  // VALID PIPELINE
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_valid <= 1'b0;
+      operand_valid <= 1'b0;
+      product_valid <= 1'b0;
+      sum_done <= 1'b0;
+      cal_valid <= 1'b0;
+    end else begin
+      early_valid <= sample_valid;
+      operand_valid <= early_valid;
+      product_valid <= operand_valid;
+      sum_done <= product_valid & (product_index[1:0] == 2'd3);
+      cal_valid <= sum_done & (sum_channel == 2'd3);
+    end
+  end
+
+  assign active = early_valid | operand_valid | product_valid | sum_done | cal_valid;
+
+  // OUTPUT
+
+  function automatic logic [15:0] saturate(input logic signed [21:0] scaled);
+    if (scaled > 22'sd32767) begin
+      return 16'h7FFF;
+    end
+    if (scaled < -22'sd32768) begin
+      return 16'h8000;
+    end
+    return scaled[15:0];
+  endfunction
+
+  // Channels are written as they finish and cal_tag is loaded four cycles early, so
+  // cal_data and cal_tag are whole only in the cycle of cal_valid.
+  always_ff @(posedge clk) begin
+    if (sum_done) begin
+      cal_data[112 - 32 * sum_channel +: 16] <= saturate(sum_real[34:13]);
+      cal_data[96 - 32 * sum_channel +: 16] <= saturate(sum_imag[34:13]);
+    end
+  end
+
+endmodule

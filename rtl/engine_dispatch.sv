@@ -1,0 +1,164 @@
+// Window queue, engine start schedule and in-order result collection.
+module engine_dispatch #(
+  parameter int ENGINES = 2
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    window_valid,
+  input  logic [197:0]            window_sums,
+  input  logic [3:0]              window_flags,
+  input  logic                    freeze,
+  output logic                    credit_return,
+  output logic [6:0]              frame,
+  output logic [ENGINES-1:0]      start,
+  output logic                    start_context,
+  output logic [197:0]            start_sums,
+  output logic [27:0]             start_tag,
+  input  logic [ENGINES-1:0]      done,
+  input  logic [75*ENGINES-1:0]   done_lambda,
+  input  logic [108*ENGINES-1:0]  done_v,
+  input  logic [28*ENGINES-1:0]   done_tag,
+  output logic                    result_valid,
+  output logic [74:0]             result_lambda,
+  output logic [107:0]            result_v,
+  output logic [27:0]             result_tag,
+  output logic [ENGINES-1:0]      engine_enable,
+  input  logic [ENGINES-1:0]      engine_active
+);
+
+  // WINDOW QUEUE
+  // Eight windows are held as a ring of seven behind the head entry, whose
+  // registers drive the engines' start inputs directly. Ring pointers are
+  // one-hot to keep the wide read and write selects shallow.
+  logic [201:0] ring [7];  // {flags, sums}
+  logic [6:0]   ring_write;
+  logic [6:0]   ring_read;
+  logic [2:0]   ring_count;
+  logic         ring_empty;
+  logic         head_valid;
+  logic         pop;
+  logic         head_free;
+  logic         head_from_ring;
+  logic         head_from_input;
+  logic         ring_push;
+  logic [201:0] ring_head;
+  logic [201:0] head;
+
+  assign pop = |start && !freeze;
+  assign ring_empty = ring_count == 3'd0;
+  assign head_free = !head_valid || pop;
+  assign head_from_ring = head_free && !ring_empty;
+  assign head_from_input = head_free && ring_empty && window_valid;
+  assign ring_push = window_valid && !head_from_input;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 7; slot++) begin
+      if (ring_push && ring_write[slot]) begin
+        ring[slot] <= {window_flags, window_sums};
+      end
+    end
+  end
+
+  always_comb begin
+    ring_head = '0;
+    for (int slot = 0; slot < 7; slot++) begin
+      ring_head = ring_head | ({202{ring_read[slot]}} & ring[slot]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_write <= 7'd1;
+      ring_read <= 7'd1;
+      ring_count <= 3'd0;
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= !head_free || !ring_empty || window_valid;
+      if (ring_push) begin
+        ring_write <= {ring_write[5:0], ring_write[6]};
+      end
+      if (head_from_ring) begin
+        ring_read <= {ring_read[5:0], ring_read[6]};
+      end
+      if (ring_push && !head_from_ring) begin
+        ring_count <= ring_count + 3'd1;
+      end else if (head_from_ring && !ring_push) begin
+        ring_count <= ring_count - 3'd1;
+      end
+    end
+  end
+
+  // HEAD ENTRY
+  // The trace is summed from the head registers a cycle after they load, so
+  // a new head is first offered to a start in the following cycle.
+  logic [23:0] trace;
+
+  always_ff @(posedge clk) begin
+    if (head_from_ring) begin
+      head <= ring_head;
+    end else if (head_from_input) begin
+      head <= {window_flags, window_sums};
+    end
+    trace <= 24'(head[21:0]) + 24'(head[43:22]) + 24'(head[65:44]);
+  end
+
+  assign start_sums = head[197:0];
+  assign start_tag = {trace, head[201:198]};
+
+  // START SCHEDULE
+  logic [6:0]         next_frame;
+  logic [ENGINES-1:0] start_due;
+
+  assign next_frame = (frame == 7'd125) ? 7'd0 : frame + 7'd1;
+
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : gen_start
+    localparam logic [6:0] CONTEXT_A = 7'((63 * engine) / ENGINES);
+    assign start_due[engine] = next_frame == CONTEXT_A || next_frame == CONTEXT_A + 7'd63;
+  end
+
+  // Frame and starts move only while the back end runs, so they stay in step
+  // with the engines' stopped clocks through a freeze.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_return <= 1'b0;
+      frame <= 7'd0;
+      start <= '0;
+      start_context <= 1'b0;
+    end else begin
+      credit_return <= pop;
+      if (!freeze) begin
+        frame <= next_frame;
+        start <= head_valid ? start_due : '0;
+        start_context <= next_frame >= 7'd63;
+      end
+    end
+  end
+
+  // CLOCK GATE ENABLES
+  assign engine_enable = (start | engine_active) & {ENGINES{!freeze}};
+
+  // RESULT COLLECTION
+  // Results arrive in start order and never two at once. Collection is
+  // combinational so that a result held by a freeze stays with the stopped
+  // parameter unit clock instead of being counted twice.
+  always_comb begin
+    result_lambda = '0;
+    result_v = '0;
+    result_tag = '0;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      result_lambda = result_lambda | ({75{done[engine]}} & done_lambda[75*engine +: 75]);
+      result_v = result_v | ({108{done[engine]}} & done_v[108*engine +: 108]);
+      result_tag = result_tag | ({28{done[engine]}} & done_tag[28*engine +: 28]);
+    end
+  end
+
+  assign result_valid = |done;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    assert (!(ring_push && ring_count == 3'd7 && !head_from_ring));
+    assert (!(pop && |start_due));
+    assert ((done & (done - 1'b1)) == 0);
+  end
+
+endmodule

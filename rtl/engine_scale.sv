@@ -1,0 +1,196 @@
+// Multiplication by a fixed gain-correction constant through shifts and adds.
+module engine_scale #(
+  parameter int SCALING = 0,     // 0 prescale Kd0/2, 1 radius, 2 phase residual, 3 lane
+  parameter int WIDTH_IN = 30,
+  parameter int WIDTH_OUT = 30,
+  parameter int GUARD = 4,
+  parameter int SHIFT_OUT = 4,
+  parameter int ADDEND = 0,
+  parameter int SUM_WIDTH = WIDTH_IN + GUARD + 3
+) (
+  input  logic [WIDTH_IN-1:0] value,
+  input  logic negate,
+  input  logic [SUM_WIDTH-1:0] addend,   // added unscaled, already aligned to the sum
+  output logic [WIDTH_OUT-1:0] result
+);
+
+  // DIGITS
+  function automatic int digit_count();
+    case (SCALING)
+      0: return 11;
+      1: return 10;
+      2: return 11;
+      default: return 7;
+    endcase
+  endfunction
+
+  function automatic int digit_shift(int k);
+    case (SCALING)
+      0: begin  // prescale Kd0 / 2
+        case (k)
+          0: return -1;
+          1: return 1;
+          2: return 3;
+          3: return 6;
+          4: return 8;
+          5: return 11;
+          6: return 14;
+          7: return 16;
+          8: return 18;
+          9: return 21;
+          default: return 25;
+        endcase
+      end
+      1: begin  // radius 1 / (Kd0 Kd1)
+        case (k)
+          0: return 2;
+          1: return 5;
+          2: return 7;
+          3: return 9;
+          4: return 11;
+          5: return 17;
+          6: return 19;
+          7: return 21;
+          8: return 23;
+          default: return 26;
+        endcase
+      end
+      2: begin  // phase residual 1 / Kd0
+        case (k)
+          0: return 1;
+          1: return 3;
+          2: return 7;
+          3: return 9;
+          4: return 11;
+          5: return 13;
+          6: return 16;
+          7: return 18;
+          8: return 20;
+          9: return 22;
+          default: return 24;
+        endcase
+      end
+      default: begin  // lane 1 / (K0 K1)
+        case (k)
+          0: return 1;
+          1: return 5;
+          2: return 7;
+          3: return 9;
+          4: return 16;
+          5: return 21;
+          default: return 23;
+        endcase
+      end
+    endcase
+  endfunction
+
+  function automatic bit digit_negative(int k);
+    case (SCALING)
+      0: begin  // prescale Kd0 / 2
+        case (k)
+          0: return 0;
+          1: return 1;
+          2: return 1;
+          3: return 1;
+          4: return 1;
+          5: return 0;
+          6: return 1;
+          7: return 0;
+          8: return 1;
+          9: return 0;
+          default: return 0;
+        endcase
+      end
+      1: begin  // radius 1 / (Kd0 Kd1)
+        case (k)
+          0: return 0;
+          1: return 0;
+          2: return 1;
+          3: return 1;
+          4: return 0;
+          5: return 1;
+          6: return 1;
+          7: return 1;
+          8: return 1;
+          default: return 1;
+        endcase
+      end
+      2: begin  // phase residual 1 / Kd0
+        case (k)
+          0: return 0;
+          1: return 1;
+          2: return 1;
+          3: return 0;
+          4: return 1;
+          5: return 0;
+          6: return 1;
+          7: return 1;
+          8: return 0;
+          9: return 0;
+          default: return 0;
+        endcase
+      end
+      default: begin  // lane 1 / (K0 K1)
+        case (k)
+          0: return 0;
+          1: return 0;
+          2: return 1;
+          3: return 1;
+          4: return 0;
+          5: return 0;
+          default: return 0;
+        endcase
+      end
+    endcase
+  endfunction
+
+  function automatic int negative_count(bit inverted);
+    int count;
+    count = 0;
+    for (int k = 0; k < digit_count(); k++) begin
+      if (digit_negative(k) != inverted) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  localparam int DIGITS = digit_count();
+  localparam int TERMS = DIGITS + 1 + ADDEND;
+  localparam logic [SUM_WIDTH-1:0] ONES_PLAIN = SUM_WIDTH'(negative_count(1'b0));
+  localparam logic [SUM_WIDTH-1:0] ONES_NEGATED = SUM_WIDTH'(negative_count(1'b1));
+
+  logic signed [SUM_WIDTH-1:0] widened;
+  logic [TERMS-1:0][SUM_WIDTH-1:0] terms;
+  logic [SUM_WIDTH-1:0] sum;
+
+  assign widened = SUM_WIDTH'($signed(value)) <<< GUARD;
+
+  // TERMS
+  // A subtracted term enters inverted, and its +1 is collected in one constant.
+  for (genvar k = 0; k < DIGITS; k++) begin : digit
+    localparam int SHIFT = digit_shift(k);
+    logic [SUM_WIDTH-1:0] shifted;
+    if (SHIFT >= 0) begin : right
+      assign shifted = widened >>> SHIFT;
+    end else begin : left
+      assign shifted = widened <<< (-SHIFT);
+    end
+    assign terms[k] = (digit_negative(k) ^ negate) ? ~shifted : shifted;
+  end
+
+  assign terms[DIGITS] = negate ? ONES_NEGATED : ONES_PLAIN;
+
+  if (ADDEND != 0) begin : with_addend
+    assign terms[DIGITS+1] = addend;
+  end
+
+  engine_sum #(.WIDTH(SUM_WIDTH), .TERMS(TERMS)) tree (
+    .terms(terms),
+    .carry_in(1'b0),
+    .sum(sum)
+  );
+
+  assign result = WIDTH_OUT'($signed(sum) >>> SHIFT_OUT);
+
+endmodule

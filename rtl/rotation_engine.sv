@@ -1,0 +1,636 @@
+// Three sweeps of complex Jacobi rotations on two interleaved 3x3 Hermitian contexts.
+module rotation_engine #(
+  parameter int SLOT_OFFSET = 0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [6:0] frame,
+  input  logic start,
+  input  logic start_context,
+  input  logic [197:0] start_sums,
+  input  logic [27:0] start_tag,
+  output logic done,
+  output logic [74:0] done_lambda,
+  output logic [107:0] done_v,
+  output logic [27:0] done_tag,
+  output logic active
+);
+
+  localparam int WIDTH = 30;              // T words, 4 bits below one normalized sum unit
+  localparam int V_WIDTH = 22;            // V words, Q2.20
+  localparam int FRACTION = 4;
+  localparam int V_FRACTION = 20;
+  localparam int SUM_BITS = 22;
+  localparam int PHASE_ITERATIONS = 5;
+  localparam int ANGLE_ITERATIONS = 7;
+  localparam int LAST_ROTATION = 8;
+
+  // CONTROL TOKENS
+  // token_*[k] describes the rotation that is in cycle k of its 14 cycles.
+  // Cycle 0 is the read, cycles 1 to 5 the phase pass, 6 to 12 the angle pass
+  // and 13 the gain removal and write back.
+  logic [14:1] token_valid;
+  logic [14:1] token_context;
+  logic [1:0] token_pair [14:1];
+  logic [3:0] token_rotation [14:1];
+
+  logic continuing;
+  logic read_valid;
+  logic read_context;
+  logic [1:0] read_pair;
+  logic [3:0] read_rotation;
+
+  assign continuing = token_valid[14] && (token_rotation[14] != 4'(LAST_ROTATION));
+  assign read_valid = start || continuing;
+  assign read_context = start ? start_context : token_context[14];
+  assign read_pair = start ? 2'd0 : (token_pair[14] == 2'd2 ? 2'd0 : token_pair[14] + 2'd1);
+  assign read_rotation = start ? 4'd0 : token_rotation[14] + 4'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_valid <= '0;
+    end else begin
+      token_valid <= {token_valid[13:1], read_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    token_context <= {token_context[13:1], read_context};
+    token_pair[1] <= read_pair;
+    token_rotation[1] <= read_rotation;
+    for (int k = 1; k < 14; k++) begin
+      token_pair[k+1] <= token_pair[k];
+      token_rotation[k+1] <= token_rotation[k];
+    end
+  end
+
+  // INPUT NORMALIZATION
+  // Every term of a new pixel is shifted left by the same amount, the most
+  // the largest term allows, and the eigenvalues are shifted back on output.
+  logic [SUM_BITS-1:0] sum_term [9];
+  logic [SUM_BITS-1:0] significant;
+  logic [4:0] normalize_shift;
+  logic [SUM_BITS-1:0] normalized [9];
+  logic [WIDTH-1:0] start_word [9];
+
+  always_comb begin
+    significant = '0;
+    for (int t = 0; t < 9; t++) begin
+      sum_term[t] = start_sums[22*t +: 22];
+      if (t < 3) begin
+        significant |= sum_term[t];
+      end else begin
+        significant |= {sum_term[t][SUM_BITS-2:0] ^ {(SUM_BITS-1){sum_term[t][SUM_BITS-1]}}, 1'b0};
+      end
+    end
+    normalize_shift = 5'(SUM_BITS - 1);
+    for (int b = 0; b < SUM_BITS; b++) begin
+      if (significant[b]) begin
+        normalize_shift = 5'(SUM_BITS - 1 - b);
+      end
+    end
+    for (int t = 0; t < 9; t++) begin
+      normalized[t] = sum_term[t] << normalize_shift;
+      if (t < 3) begin
+        start_word[t] = WIDTH'({1'b0, normalized[t]}) << FRACTION;
+      end else begin
+        start_word[t] = WIDTH'($signed(normalized[t])) << FRACTION;
+      end
+    end
+  end
+
+  // STORAGE
+  logic [WIDTH-1:0] write_pp;             // write-back word, in the lane order of its pair
+  logic [WIDTH-1:0] write_qq;
+  logic [WIDTH-1:0] write_pq_re;
+  logic [WIDTH-1:0] write_pq_im;
+  logic [WIDTH-1:0] write_a_re;
+  logic [WIDTH-1:0] write_a_im;
+  logic [WIDTH-1:0] write_b_re;
+  logic [WIDTH-1:0] write_b_im;
+  logic [V_WIDTH-1:0] write_vp_re;
+  logic [V_WIDTH-1:0] write_vp_im;
+  logic [V_WIDTH-1:0] write_vq_re;
+  logic [V_WIDTH-1:0] write_vq_im;
+  logic [WIDTH-1:0] hold_rr [2];          // terms a rotation leaves alone, per context
+  logic [V_WIDTH-1:0] hold_vr_re [2];
+  logic [V_WIDTH-1:0] hold_vr_im [2];
+  logic [27:0] tag [2];
+  logic [4:0] shift [2];
+
+  // READ
+  logic [WIDTH-1:0] read_pp;
+  logic [WIDTH-1:0] read_qq;
+  logic [WIDTH-1:0] read_rr;
+  logic [WIDTH-1:0] read_pq_re;
+  logic [WIDTH-1:0] read_pq_im;
+  logic [WIDTH-1:0] read_a_re;
+  logic [WIDTH-1:0] read_a_im;
+  logic [WIDTH-1:0] read_b_re;
+  logic [WIDTH-1:0] read_b_im;
+  logic [V_WIDTH-1:0] read_vp_re;
+  logic [V_WIDTH-1:0] read_vp_im;
+  logic [V_WIDTH-1:0] read_vq_re;
+  logic [V_WIDTH-1:0] read_vq_im;
+  logic [V_WIDTH-1:0] read_vr_re;
+  logic [V_WIDTH-1:0] read_vr_im;
+  logic [3:0] read_flip;
+  logic [WIDTH-1:0] held_rr;
+  logic [V_WIDTH-1:0] held_vr_re;
+  logic [V_WIDTH-1:0] held_vr_im;
+
+  assign held_rr = hold_rr[token_context[14]];
+  assign held_vr_re = hold_vr_re[token_context[14]];
+  assign held_vr_im = hold_vr_im[token_context[14]];
+
+  always_comb begin
+    if (start) begin
+      read_pp = start_word[0];
+      read_qq = start_word[1];
+      read_rr = start_word[2];
+      read_pq_re = start_word[3];
+      read_pq_im = start_word[4];
+      read_a_re = start_word[5];
+      read_a_im = start_word[6];
+      read_b_re = start_word[7];
+      read_b_im = start_word[8];
+      read_vp_re = V_WIDTH'(1) << V_FRACTION;
+      read_vp_im = '0;
+      read_vq_re = '0;
+      read_vq_im = '0;
+      read_vr_re = '0;
+      read_vr_im = '0;
+    end else begin
+      case (token_pair[14])
+        2'd0: begin
+          read_pp = write_pp;
+          read_qq = held_rr;
+          read_rr = write_qq;
+          read_pq_re = write_a_re;
+          read_pq_im = write_a_im;
+          read_a_re = write_pq_re;
+          read_a_im = write_pq_im;
+          read_b_re = write_b_re;
+          read_b_im = write_b_im;
+          read_vp_re = write_vp_re;
+          read_vp_im = write_vp_im;
+          read_vq_re = held_vr_re;
+          read_vq_im = held_vr_im;
+          read_vr_re = write_vq_re;
+          read_vr_im = write_vq_im;
+        end
+        2'd1: begin
+          read_pp = held_rr;
+          read_qq = write_qq;
+          read_rr = write_pp;
+          read_pq_re = write_b_re;
+          read_pq_im = write_b_im;
+          read_a_re = write_a_re;
+          read_a_im = write_a_im;
+          read_b_re = write_pq_re;
+          read_b_im = write_pq_im;
+          read_vp_re = held_vr_re;
+          read_vp_im = held_vr_im;
+          read_vq_re = write_vq_re;
+          read_vq_im = write_vq_im;
+          read_vr_re = write_vp_re;
+          read_vr_im = write_vp_im;
+        end
+        default: begin
+          read_pp = held_rr;
+          read_qq = write_pp;
+          read_rr = write_qq;
+          read_pq_re = write_a_re;
+          read_pq_im = write_a_im;
+          read_a_re = write_b_re;
+          read_a_im = write_b_im;
+          read_b_re = write_pq_re;
+          read_b_im = write_pq_im;
+          read_vp_re = held_vr_re;
+          read_vp_im = held_vr_im;
+          read_vq_re = write_vp_re;
+          read_vq_im = write_vp_im;
+          read_vr_re = write_vq_re;
+          read_vr_im = write_vq_im;
+        end
+      endcase
+    end
+  end
+
+  // Phase flips {Vq, Vp, B, A}: a lane stored as the conjugate of T_rp or
+  // T_rq turns the other way, and the p side turns against the q side.
+  always_comb begin
+    case (read_pair)
+      2'd0: read_flip = 4'b0110;
+      2'd1: read_flip = 4'b0100;
+      default: read_flip = 4'b0101;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      hold_rr[read_context] <= read_rr;
+      hold_vr_re[read_context] <= read_vr_re;
+      hold_vr_im[read_context] <= read_vr_im;
+    end
+    if (start) begin
+      tag[start_context] <= start_tag;
+      shift[start_context] <= normalize_shift;
+    end
+  end
+
+  // PHASE PASS
+  logic [WIDTH-1:0] phase_x;
+  logic [WIDTH-1:0] phase_y;
+  logic [WIDTH-1:0] phase_a_re;
+  logic [WIDTH-1:0] phase_a_im;
+  logic [WIDTH-1:0] phase_b_re;
+  logic [WIDTH-1:0] phase_b_im;
+  logic [V_WIDTH-1:0] phase_vp_re;
+  logic [V_WIDTH-1:0] phase_vp_im;
+  logic [V_WIDTH-1:0] phase_vq_re;
+  logic [V_WIDTH-1:0] phase_vq_im;
+  logic [3:0] phase_flip;
+  logic [WIDTH-1:0] diagonal_p;
+  logic [WIDTH-1:0] diagonal_q;
+  logic phase_active;
+  logic [WIDTH-1:0] phase_next_x;
+  logic [WIDTH-1:0] phase_next_y;
+  logic [WIDTH-1:0] phase_next_a_re;
+  logic [WIDTH-1:0] phase_next_a_im;
+  logic [WIDTH-1:0] phase_next_b_re;
+  logic [WIDTH-1:0] phase_next_b_im;
+  logic [V_WIDTH-1:0] phase_next_vp_re;
+  logic [V_WIDTH-1:0] phase_next_vp_im;
+  logic [V_WIDTH-1:0] phase_next_vq_re;
+  logic [V_WIDTH-1:0] phase_next_vq_im;
+
+  assign phase_active = |token_valid[PHASE_ITERATIONS:1];
+
+  engine_cordic #(
+    .WIDTH(WIDTH),
+    .V_WIDTH(V_WIDTH),
+    .FIRST_SHIFT(0),
+    .STEPS(2),
+    .ITERATIONS(PHASE_ITERATIONS)
+  ) phase_cordic (
+    .iteration(token_valid[PHASE_ITERATIONS:1]),
+    .flip(phase_flip),
+    .x_in(phase_x),
+    .y_in(phase_y),
+    .t0_x_in(phase_a_re),
+    .t0_y_in(phase_a_im),
+    .t1_x_in(phase_b_re),
+    .t1_y_in(phase_b_im),
+    .v0_x_in(phase_vp_re),
+    .v0_y_in(phase_vp_im),
+    .v1_x_in(phase_vq_re),
+    .v1_y_in(phase_vq_im),
+    .x_out(phase_next_x),
+    .y_out(phase_next_y),
+    .t0_x_out(phase_next_a_re),
+    .t0_y_out(phase_next_a_im),
+    .t1_x_out(phase_next_b_re),
+    .t1_y_out(phase_next_b_im),
+    .v0_x_out(phase_next_vp_re),
+    .v0_y_out(phase_next_vp_im),
+    .v1_x_out(phase_next_vq_re),
+    .v1_y_out(phase_next_vq_im)
+  );
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      phase_x <= read_pq_re;
+      phase_y <= read_pq_im;
+      phase_a_re <= read_a_re;
+      phase_a_im <= read_a_im;
+      phase_b_re <= read_b_re;
+      phase_b_im <= read_b_im;
+      phase_vp_re <= read_vp_re;
+      phase_vp_im <= read_vp_im;
+      phase_vq_re <= read_vq_re;
+      phase_vq_im <= read_vq_im;
+      phase_flip <= read_flip;
+      diagonal_p <= read_pp;
+      diagonal_q <= read_qq;
+    end else if (phase_active) begin
+      phase_x <= phase_next_x;
+      phase_y <= phase_next_y;
+      phase_a_re <= phase_next_a_re;
+      phase_a_im <= phase_next_a_im;
+      phase_b_re <= phase_next_b_re;
+      phase_b_im <= phase_next_b_im;
+      phase_vp_re <= phase_next_vp_re;
+      phase_vp_im <= phase_next_vp_im;
+      phase_vq_re <= phase_next_vq_re;
+      phase_vq_im <= phase_next_vq_im;
+    end
+  end
+
+  // PREPARATION
+  // Cycle 1 forms T_pp + T_qq and |T_pp - T_qq|, cycle 2 brings the
+  // difference to the scale of the phase pass output (Kd0 / 2).
+  logic [WIDTH:0] rising;
+  logic [WIDTH:0] falling;
+  logic [WIDTH-1:0] prep_total;
+  logic prep_ascending;
+  logic [WIDTH-1:0] prep_magnitude;
+  logic [WIDTH-1:0] prep_prescaled;
+  logic [WIDTH-1:0] prescaled;
+  logic [WIDTH-1:0] total;
+
+  engine_adder #(.WIDTH(WIDTH+1)) rising_adder (
+    .a({diagonal_p[WIDTH-1], diagonal_p}),
+    .b(~{diagonal_q[WIDTH-1], diagonal_q}),
+    .carry_in(1'b1),
+    .sum(rising)
+  );
+
+  engine_adder #(.WIDTH(WIDTH+1)) falling_adder (
+    .a({diagonal_q[WIDTH-1], diagonal_q}),
+    .b(~{diagonal_p[WIDTH-1], diagonal_p}),
+    .carry_in(1'b1),
+    .sum(falling)
+  );
+
+  engine_adder #(.WIDTH(WIDTH)) total_adder (
+    .a(diagonal_p),
+    .b(diagonal_q),
+    .carry_in(1'b0),
+    .sum(total)
+  );
+
+  engine_scale #(
+    .SCALING(0),
+    .WIDTH_IN(WIDTH),
+    .WIDTH_OUT(WIDTH),
+    .GUARD(4),
+    .SHIFT_OUT(4)
+  ) prescaler (
+    .value(prep_magnitude),
+    .negate(1'b0),
+    .addend('0),
+    .result(prescaled)
+  );
+
+  always_ff @(posedge clk) begin
+    if (token_valid[1]) begin
+      prep_total <= total;
+      prep_ascending <= ~rising[WIDTH];
+      prep_magnitude <= rising[WIDTH] ? falling[WIDTH-1:0] : rising[WIDTH-1:0];
+    end
+    if (token_valid[2]) begin
+      prep_prescaled <= prescaled;
+    end
+  end
+
+  // ANGLE PASS
+  // The first iteration takes its inputs straight from the phase pass.
+  logic [WIDTH-1:0] angle_x;
+  logic [WIDTH-1:0] angle_y;
+  logic [WIDTH-1:0] angle_re_a;
+  logic [WIDTH-1:0] angle_re_b;
+  logic [WIDTH-1:0] angle_im_a;
+  logic [WIDTH-1:0] angle_im_b;
+  logic [V_WIDTH-1:0] angle_re_vp;
+  logic [V_WIDTH-1:0] angle_re_vq;
+  logic [V_WIDTH-1:0] angle_im_vp;
+  logic [V_WIDTH-1:0] angle_im_vq;
+  logic [3:0] angle_flip;
+  logic [WIDTH-1:0] angle_total;
+  logic angle_ascending;
+  logic [WIDTH-1:0] angle_residual;
+  logic angle_first;
+  logic angle_active;
+  logic [WIDTH-1:0] angle_in_x;
+  logic [WIDTH-1:0] angle_in_y;
+  logic [WIDTH-1:0] angle_in_re_a;
+  logic [WIDTH-1:0] angle_in_re_b;
+  logic [WIDTH-1:0] angle_in_im_a;
+  logic [WIDTH-1:0] angle_in_im_b;
+  logic [V_WIDTH-1:0] angle_in_re_vp;
+  logic [V_WIDTH-1:0] angle_in_re_vq;
+  logic [V_WIDTH-1:0] angle_in_im_vp;
+  logic [V_WIDTH-1:0] angle_in_im_vq;
+  logic [WIDTH-1:0] angle_next_x;
+  logic [WIDTH-1:0] angle_next_y;
+  logic [WIDTH-1:0] angle_next_re_a;
+  logic [WIDTH-1:0] angle_next_re_b;
+  logic [WIDTH-1:0] angle_next_im_a;
+  logic [WIDTH-1:0] angle_next_im_b;
+  logic [V_WIDTH-1:0] angle_next_re_vp;
+  logic [V_WIDTH-1:0] angle_next_re_vq;
+  logic [V_WIDTH-1:0] angle_next_im_vp;
+  logic [V_WIDTH-1:0] angle_next_im_vq;
+
+  assign angle_first = token_valid[6];
+  assign angle_active = |token_valid[12:6];
+
+  assign angle_in_x = angle_first ? prep_prescaled : angle_x;
+  assign angle_in_y = angle_first ? phase_x : angle_y;
+  assign angle_in_re_a = angle_first ? phase_a_re : angle_re_a;
+  assign angle_in_re_b = angle_first ? phase_b_re : angle_re_b;
+  assign angle_in_im_a = angle_first ? phase_a_im : angle_im_a;
+  assign angle_in_im_b = angle_first ? phase_b_im : angle_im_b;
+  assign angle_in_re_vp = angle_first ? phase_vp_re : angle_re_vp;
+  assign angle_in_re_vq = angle_first ? phase_vq_re : angle_re_vq;
+  assign angle_in_im_vp = angle_first ? phase_vp_im : angle_im_vp;
+  assign angle_in_im_vq = angle_first ? phase_vq_im : angle_im_vq;
+
+  engine_cordic #(
+    .WIDTH(WIDTH),
+    .V_WIDTH(V_WIDTH),
+    .FIRST_SHIFT(1),
+    .STEPS(2),
+    .ITERATIONS(ANGLE_ITERATIONS)
+  ) angle_cordic (
+    .iteration(token_valid[12:6]),
+    .flip(angle_flip),
+    .x_in(angle_in_x),
+    .y_in(angle_in_y),
+    .t0_x_in(angle_in_re_a),
+    .t0_y_in(angle_in_re_b),
+    .t1_x_in(angle_in_im_a),
+    .t1_y_in(angle_in_im_b),
+    .v0_x_in(angle_in_re_vp),
+    .v0_y_in(angle_in_re_vq),
+    .v1_x_in(angle_in_im_vp),
+    .v1_y_in(angle_in_im_vq),
+    .x_out(angle_next_x),
+    .y_out(angle_next_y),
+    .t0_x_out(angle_next_re_a),
+    .t0_y_out(angle_next_re_b),
+    .t1_x_out(angle_next_im_a),
+    .t1_y_out(angle_next_im_b),
+    .v0_x_out(angle_next_re_vp),
+    .v0_y_out(angle_next_re_vq),
+    .v1_x_out(angle_next_im_vp),
+    .v1_y_out(angle_next_im_vq)
+  );
+
+  // With T_pp < T_qq the pass vectors (|d|, b), so every pair turns the
+  // other way, and the imaginary pair of rotation (1,3) mixes T21 with T23.
+  always_ff @(posedge clk) begin
+    if (token_valid[5]) begin
+      angle_flip <= {4{~prep_ascending}} ^ {2'b00, token_pair[5] == 2'd1, 1'b0};
+    end
+    if (angle_first) begin
+      angle_total <= prep_total;
+      angle_ascending <= prep_ascending;
+      angle_residual <= phase_y;
+    end
+    if (angle_active) begin
+      angle_x <= angle_next_x;
+      angle_y <= angle_next_y;
+      angle_re_a <= angle_next_re_a;
+      angle_re_b <= angle_next_re_b;
+      angle_im_a <= angle_next_im_a;
+      angle_im_b <= angle_next_im_b;
+      angle_re_vp <= angle_next_re_vp;
+      angle_re_vq <= angle_next_re_vq;
+      angle_im_vp <= angle_next_im_vp;
+      angle_im_vq <= angle_next_im_vq;
+    end
+  end
+
+  // GAIN REMOVAL AND WRITE BACK
+  logic [WIDTH-1:0] final_pp;
+  logic [WIDTH-1:0] final_qq;
+  logic [WIDTH-1:0] final_pq_re;
+  logic [WIDTH-1:0] final_pq_im;
+  logic [WIDTH-1:0] final_a_re;
+  logic [WIDTH-1:0] final_a_im;
+  logic [WIDTH-1:0] final_b_re;
+  logic [WIDTH-1:0] final_b_im;
+  logic [V_WIDTH-1:0] final_vp_re;
+  logic [V_WIDTH-1:0] final_vp_im;
+  logic [V_WIDTH-1:0] final_vq_re;
+  logic [V_WIDTH-1:0] final_vq_im;
+  logic [WIDTH+7:0] total_aligned;
+
+  // new T_pp, T_qq = (T_pp + T_qq +- r) / 2, r from the angle pass modulus
+  assign total_aligned = {{8{angle_total[WIDTH-1]}}, angle_total} << 4;
+
+  engine_scale #(.SCALING(1), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH), .GUARD(5), .SHIFT_OUT(5), .ADDEND(1)) pp_scale (
+    .value(angle_x),
+    .negate(~angle_ascending),
+    .addend(total_aligned),
+    .result(final_pp)
+  );
+
+  engine_scale #(.SCALING(1), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH), .GUARD(5), .SHIFT_OUT(5), .ADDEND(1)) qq_scale (
+    .value(angle_x),
+    .negate(angle_ascending),
+    .addend(total_aligned),
+    .result(final_qq)
+  );
+
+  // residual of T_pq, kept for the next sweep
+  engine_scale #(.SCALING(1), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH)) pq_re_scale (
+    .value(angle_y),
+    .negate(1'b0),
+    .addend('0),
+    .result(final_pq_re)
+  );
+
+  engine_scale #(.SCALING(2), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH)) pq_im_scale (
+    .value(angle_residual),
+    .negate(1'b0),
+    .addend('0),
+    .result(final_pq_im)
+  );
+
+  // lanes
+  engine_scale #(.SCALING(3), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH)) a_re_scale (.value(angle_re_a), .negate(1'b0), .addend('0), .result(final_a_re));
+  engine_scale #(.SCALING(3), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH)) b_re_scale (.value(angle_re_b), .negate(1'b0), .addend('0), .result(final_b_re));
+  engine_scale #(.SCALING(3), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH)) a_im_scale (.value(angle_im_a), .negate(1'b0), .addend('0), .result(final_a_im));
+  engine_scale #(.SCALING(3), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH)) b_im_scale (.value(angle_im_b), .negate(1'b0), .addend('0), .result(final_b_im));
+  engine_scale #(.SCALING(3), .WIDTH_IN(V_WIDTH), .WIDTH_OUT(V_WIDTH)) vp_re_scale (.value(angle_re_vp), .negate(1'b0), .addend('0), .result(final_vp_re));
+  engine_scale #(.SCALING(3), .WIDTH_IN(V_WIDTH), .WIDTH_OUT(V_WIDTH)) vq_re_scale (.value(angle_re_vq), .negate(1'b0), .addend('0), .result(final_vq_re));
+  engine_scale #(.SCALING(3), .WIDTH_IN(V_WIDTH), .WIDTH_OUT(V_WIDTH)) vp_im_scale (.value(angle_im_vp), .negate(1'b0), .addend('0), .result(final_vp_im));
+  engine_scale #(.SCALING(3), .WIDTH_IN(V_WIDTH), .WIDTH_OUT(V_WIDTH)) vq_im_scale (.value(angle_im_vq), .negate(1'b0), .addend('0), .result(final_vq_im));
+
+  always_ff @(posedge clk) begin
+    if (token_valid[13]) begin
+      write_pp <= final_pp;
+      write_qq <= final_qq;
+      write_pq_re <= final_pq_re;
+      write_pq_im <= final_pq_im;
+      write_a_re <= final_a_re;
+      write_a_im <= final_a_im;
+      write_b_re <= final_b_re;
+      write_b_im <= final_b_im;
+      write_vp_re <= final_vp_re;
+      write_vp_im <= final_vp_im;
+      write_vq_re <= final_vq_re;
+      write_vq_im <= final_vq_im;
+    end
+  end
+
+  // RESULT
+  // The ninth write leaves pair (2,3) in lane order: T11 and V_11 sit in
+  // the hold registers, T22, T33, V_12 and V_13 in the write-back word.
+  logic done_q;
+  logic done_context;
+  logic [WIDTH-1:0] result_t [3];
+  logic [V_WIDTH-1:0] result_v_re [3];
+  logic [V_WIDTH-1:0] result_v_im [3];
+  logic [4:0] result_shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_q <= 1'b0;
+    end else begin
+      done_q <= token_valid[13] && (token_rotation[13] == 4'(LAST_ROTATION));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (token_valid[13]) begin
+      done_context <= token_context[13];
+    end
+  end
+
+  assign result_t[0] = hold_rr[done_context];
+  assign result_t[1] = write_pp;
+  assign result_t[2] = write_qq;
+  assign result_v_re[0] = hold_vr_re[done_context];
+  assign result_v_im[0] = hold_vr_im[done_context];
+  assign result_v_re[1] = write_vp_re;
+  assign result_v_im[1] = write_vp_im;
+  assign result_v_re[2] = write_vq_re;
+  assign result_v_im[2] = write_vq_im;
+  assign result_shift = shift[done_context];
+
+  // round half up while undoing the normalization
+  for (genvar i = 0; i < 3; i++) begin : output_term
+    logic [WIDTH-1:0] kept;
+    logic [WIDTH-1:0] rounded;
+    assign kept = $signed(result_t[i]) >>> (result_shift + 5'(FRACTION - 1));
+    assign rounded = kept + WIDTH'(1);
+    assign done_lambda[25*i +: 25] = rounded[25:1];
+    assign done_v[36*i+18 +: 18] = result_v_re[i][V_WIDTH-1:V_FRACTION-16];
+    assign done_v[36*i +: 18] = result_v_im[i][V_WIDTH-1:V_FRACTION-16];
+  end
+
+  assign done = done_q;
+  assign done_tag = tag[done_context];
+  assign active = start || (|token_valid) || done_q;
+
+  // SLOT CHECK
+  always_ff @(posedge clk) begin
+    if (rst_n && read_valid && !read_context) begin
+      assert (32'(frame) % 14 == SLOT_OFFSET % 14)
+        else $error("context A issued a rotation at frame %0d, off its slot", frame);
+    end
+    if (rst_n && read_valid && read_context) begin
+      assert (32'(frame) % 14 == (SLOT_OFFSET + 7) % 14)
+        else $error("context B issued a rotation at frame %0d, off its slot", frame);
+    end
+    if (rst_n && start) begin
+      assert (!continuing)
+        else $error("start into context %0d collides with a rotation in flight", start_context);
+    end
+  end
+
+endmodule

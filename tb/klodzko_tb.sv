@@ -1,0 +1,1160 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of klodzko against the reference model's case files.
+module klodzko_tb;
+
+  // CLOCKS AND RESETS
+
+  localparam real REG_PERIOD = 40.0;
+  localparam real CORE_SKEW = 1.0;  // inputs change this long after their clock rises
+  localparam real REG_SKEW = 2.0;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int REG_RESET_CYCLES = 4;
+
+  real core_period = 8.33;
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  // PORTS
+
+  logic pix_valid = 1'b0;
+  logic [127:0] pix_data = '0;
+  logic pix_first = 1'b0;
+  logic pix_last = 1'b0;
+  logic prod_ready = 1'b0;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+
+  wire pix_ready;
+  wire prod_valid;
+  wire [63:0] prod_data;
+  wire prod_first;
+  wire prod_last;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  wire [7:0] scan_out;
+  wire status_busy;
+  wire status_error;
+
+  klodzko dut (
+    .core_clk(core_clk),
+    .reg_clk(reg_clk),
+    .core_rst_n(core_rst_n),
+    .reg_rst_n(reg_rst_n),
+    .pix_valid(pix_valid),
+    .pix_ready(pix_ready),
+    .pix_data(pix_data),
+    .pix_first(pix_first),
+    .pix_last(pix_last),
+    .prod_valid(prod_valid),
+    .prod_ready(prod_ready),
+    .prod_data(prod_data),
+    .prod_first(prod_first),
+    .prod_last(prod_last),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .status_busy(status_busy),
+    .status_error(status_error)
+  );
+
+  // REGISTER MAP
+
+  localparam logic [7:0] IDENT = 8'h00;
+  localparam logic [7:0] CONTROL = 8'h01;
+  localparam logic [7:0] COMMIT = 8'h02;
+  localparam logic [7:0] STATUS = 8'h03;
+  localparam logic [7:0] COEF = 8'h10;
+  localparam logic [7:0] THRESHOLD = 8'h20;
+
+  localparam logic [31:0] BUSY = 32'h0000_0001;
+  localparam logic [31:0] CONFIG_LOST = 32'h0000_0100;
+  localparam logic [31:0] ORPHAN = 32'h0000_0200;
+  localparam logic [31:0] FIRST_MISPLACED = 32'h0000_0400;
+  localparam logic [31:0] LAST_MISPLACED = 32'h0000_0800;
+  localparam logic [31:0] ADDRESS_ERROR = 32'h0000_1000;
+  localparam logic [31:0] STICKY = 32'h0000_1F00;
+  localparam logic [31:0] ERRORS = 32'h0000_1E00;
+
+  function automatic logic is_mapped(logic [7:0] address);
+    return address <= STATUS || (address >= COEF && address <= THRESHOLD + 8'd7);
+  endfunction
+
+  function automatic logic [31:0] reset_value(logic [7:0] address);
+    if (address == STATUS) return CONFIG_LOST;
+    if (address >= COEF && address < THRESHOLD) return (address - COEF) % 5 == 0 ? 32'h2000_0000 : 32'h0;
+    case (address)
+      THRESHOLD + 8'd0: return 32'd2048;
+      THRESHOLD + 8'd1: return 32'd3686;
+      THRESHOLD + 8'd2: return 32'd1934;
+      THRESHOLD + 8'd3: return 32'd2162;
+      THRESHOLD + 8'd4: return 32'd1820;
+      THRESHOLD + 8'd5: return 32'd2276;
+      THRESHOLD + 8'd6: return 32'd2503;
+      THRESHOLD + 8'd7: return 32'd2048;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] stored_bits(logic [7:0] address);
+    if (address == CONTROL) return 32'h1;
+    if (address >= COEF && address < THRESHOLD) return 32'hFFFF_FFFF;
+    if (address >= THRESHOLD && address <= THRESHOLD + 8'd7) return 32'hFFF;
+    return 32'h0;
+  endfunction
+
+  // CASE DATA
+
+  localparam int MOST_WORDS = 16384;
+  localparam int MOST_SEGMENTS = 16;
+  localparam int SET_WORDS = 24;
+  localparam logic [31:0] KEEP = 32'hFFFF_FFFF;
+  localparam logic [31:0] PAUSE = 32'h1;
+  localparam logic [31:0] EARLY = 32'h2;
+  localparam logic [31:0] HELD = 32'h4;
+
+  logic [129:0] pixels [MOST_WORDS];
+  logic [65:0] products [MOST_WORDS];
+  logic [31:0] plan [1 + 4 * MOST_SEGMENTS];
+  logic [31:0] configs [8 * SET_WORDS];
+  int segments = 0;
+  int pixel_base [MOST_SEGMENTS + 1];
+  int product_base [MOST_SEGMENTS + 1];
+
+  function automatic int segment_config(int segment);
+    return int'(plan[3 + 4 * segment]);
+  endfunction
+
+  function automatic logic [31:0] segment_options(int segment);
+    return plan[4 + 4 * segment];
+  endfunction
+
+  // RUN STATE
+
+  string test = "workload";
+  int seed = 1;
+  int engines = 0;
+  int errors = 0;
+  bit checks_on = 1'b0;
+  bit data_noise = 1'b1;
+  bit pixel_abort = 1'b0;
+  int sink_mode = 0;  // 0 always ready, 1 random with long stalls
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic logic [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  task automatic finish_bench();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 30) $display("ERROR at %0.1f ns: %s", $realtime, message);
+    if (errors == 30) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endtask
+
+  // CORE DOMAIN STATE
+
+  int core_low_edges = 0;  // core_clk edges with core_rst_n low, since it fell
+  real last_core_edge = 0.0;
+  real core_fall_time = -1.0;
+  real core_rise_time = -1.0;
+  bit run_may = 1'b0;  // pix_ready may be high
+  bit scene_open = 1'b0;
+  int column = 0;
+  int pixels_taken = 0;
+  int outstanding = 0;  // pixels taken into a scene that have not left as products
+  int product_index = 0;
+  int product_end = 0;
+  logic [31:0] expected_status = CONFIG_LOST;
+  int busy_streak = 0;
+  int idle_streak = 0;
+  int clear_streak = 0;
+  int since_pixel = 0;
+  int quiet_cycles = 0;
+  int progress = 0;
+  int last_progress = 0;
+  bit held_valid = 1'b0;
+  logic [65:0] held_word = '0;
+  bit previous_sampled = 1'b0;
+  logic [65:0] previous_output = '0;
+  int measure_from = -1;
+  int measure_to = -1;
+  real measure_from_time = 0.0;
+  real measure_to_time = 0.0;
+  int watch_index = -1;
+  real watch_time = -1.0;
+
+  // REGISTER DOMAIN STATE
+
+  int reg_low_edges = 0;
+  real last_reg_edge = 0.0;
+  real reg_fall_time = -1.0;
+  bit previous_req = 1'b0;
+  bit previous_ack = 1'b0;
+  logic [31:0] previous_rdata = '0;
+  bit reading = 1'b0;
+  bit rdata_may_change = 1'b0;
+  bit reg_abort = 1'b0;
+  bit host_busy = 1'b0;
+  int requests = 0;
+  real request_time = 0.0;
+  real ack_time = 0.0;
+  real drop_time = 0.0;
+
+  // CLOCKS
+
+  task automatic start_clocks();
+    real reg_phase;
+    reg_phase = 3.0 + (random_below(1000) / 1000.0) * 30.0;
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(reg_phase);
+        forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
+      end
+    join_none
+  endtask
+
+  // Changes of resets land at least 0.3 ns from an edge of their own clock.
+  task automatic clear_of_core_edge();
+    if ($realtime - last_core_edge < 0.3 || last_core_edge + core_period - $realtime < 0.3) #0.6;
+  endtask
+
+  task automatic clear_of_reg_edge();
+    if ($realtime - last_reg_edge < 0.3 || last_reg_edge + REG_PERIOD - $realtime < 0.3) #0.6;
+  endtask
+
+  // RESETS
+
+  task automatic pulse_core_reset();
+    clear_of_core_edge();
+    core_rst_n = 1'b0;
+    core_fall_time = $realtime;
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    #(0.4 + (random_below(1000) / 1000.0) * (core_period - 0.8));
+    core_rst_n = 1'b1;
+    core_rise_time = $realtime;
+  endtask
+
+  // The host drops reg_req with its own reset, so the access in flight is abandoned.
+  task automatic pulse_reg_reset();
+    clear_of_reg_edge();
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_abort = 1'b1;
+    reg_fall_time = $realtime;
+    repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+    #(0.4 + (random_below(1000) / 1000.0) * (REG_PERIOD - 0.8));
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_both_resets();
+    clear_of_core_edge();
+    clear_of_reg_edge();
+    fork
+      pulse_core_reset();
+      pulse_reg_reset();
+    join
+  endtask
+
+  task automatic power_up();
+    fork
+      pulse_core_reset();
+      pulse_reg_reset();
+      begin
+        wait (core_low_edges >= 3 && reg_low_edges >= 3);
+        checks_on = 1'b1;
+      end
+    join
+    reg_abort = 1'b0;
+  endtask
+
+  // CORE DOMAIN MONITOR
+
+  task automatic take_pixel();
+    pixels_taken++;
+    progress++;
+    if (!scene_open) begin
+      if (pix_first) begin
+        scene_open = 1'b1;
+        column = 0;
+      end else begin
+        expected_status |= ORPHAN;
+      end
+    end else if (pix_first) begin
+      expected_status |= FIRST_MISPLACED;
+    end
+    if (scene_open) begin
+      outstanding++;
+      if (pix_last) begin
+        if (column == 511) scene_open = 1'b0;
+        else expected_status |= LAST_MISPLACED;
+      end
+      column = (column + 1) % 512;
+    end
+  endtask
+
+  task automatic take_product();
+    logic [65:0] word;
+    int segment;
+    word = {prod_last, prod_first, prod_data};
+    progress++;
+    if (product_index >= product_end) begin
+      fail($sformatf("extra product %h after product %0d", word, product_index));
+    end else begin
+      if (word !== products[product_index]) begin
+        segment = 0;
+        while (segment + 1 < segments && product_base[segment + 1] <= product_index) segment++;
+        fail($sformatf("product %0d (segment %0d, line %0d, column %0d) is %h, expected %h", product_index, segment,
+                       (product_index - product_base[segment]) / 512, (product_index - product_base[segment]) % 512,
+                       word, products[product_index]));
+      end
+      if (product_index == measure_from) measure_from_time = $realtime;
+      if (product_index == measure_to) measure_to_time = $realtime;
+      product_index++;
+    end
+    outstanding--;
+  endtask
+
+  always @(posedge core_clk) begin : core_monitor
+    last_core_edge = $realtime;
+    if (!core_rst_n) begin
+      if (core_low_edges < 1000000) core_low_edges++;
+    end else begin
+      core_low_edges = 0;
+    end
+
+    if (checks_on) begin
+      // link outputs in reset
+      if (core_low_edges >= 3) begin
+        if (pix_ready !== 1'b0) fail("pix_ready high in core reset");
+        if (prod_valid !== 1'b0) fail("prod_valid high in core reset");
+        if ({prod_last, prod_first, prod_data} !== '0) fail("product outputs not 0 in core reset");
+      end
+      if (pix_ready === 1'b1 && !run_may) fail("pix_ready high while RUN is 0");
+
+      // product link rules
+      if (held_valid && core_low_edges <= 2 && (prod_valid !== 1'b1 || {prod_last, prod_first, prod_data} !== held_word))
+        fail("prod_valid or the product changed before it was taken");
+      if (previous_sampled && prod_valid !== 1'b1 && core_low_edges <= 2 && {prod_last, prod_first, prod_data} !== previous_output)
+        fail("product outputs changed while prod_valid was low");
+      if (prod_valid === 1'b1 && outstanding <= 0)
+        fail($sformatf("product %h offered with no pixel in flight", {prod_last, prod_first, prod_data}));
+      if (prod_valid === 1'b1 && watch_time < 0.0 && product_index == watch_index) watch_time = $realtime;
+
+      // transfers
+      if (pix_valid && pix_ready === 1'b1) begin
+        take_pixel();
+        since_pixel = 0;
+      end else if (since_pixel < 1000000) begin
+        since_pixel++;
+      end
+      if (prod_valid === 1'b1 && prod_ready) take_product();
+
+      // reset takes effect at the second edge
+      if (core_low_edges == 2) begin
+        scene_open = 1'b0;
+        outstanding = 0;
+        expected_status = CONFIG_LOST;
+        run_may = 1'b0;
+      end
+
+      // busy and error outputs
+      if (outstanding > 0) begin
+        busy_streak++;
+        idle_streak = 0;
+      end else begin
+        idle_streak++;
+        busy_streak = 0;
+      end
+      if (busy_streak > 64 && status_busy !== 1'b1) fail("status_busy low with pixels in flight");
+      if (idle_streak > 8 && since_pixel > 64 && status_busy !== 1'b0) fail("status_busy high with no pixel in flight");
+      clear_streak = (expected_status & ERRORS) != 0 ? 0 : clear_streak + 1;
+      if (clear_streak > 8 && status_error !== 1'b0) fail("status_error high with no error recorded");
+      if (core_low_edges > 0 && reg_ack === 1'b1) rdata_may_change = 1'b1;
+
+      // watchdog
+      if (progress != last_progress) begin
+        last_progress = progress;
+        quiet_cycles = 0;
+      end else if (++quiet_cycles > 200000) begin
+        fail("watchdog: no pixel, product or register acknowledge for 200000 cycles");
+        finish_bench();
+      end
+    end
+
+    held_valid = prod_valid === 1'b1 && !prod_ready;
+    held_word = {prod_last, prod_first, prod_data};
+    previous_output = {prod_last, prod_first, prod_data};
+    previous_sampled = checks_on;
+  end
+
+  // REGISTER DOMAIN MONITOR
+
+  always @(posedge reg_clk) begin : reg_monitor
+    last_reg_edge = $realtime;
+    if (!reg_rst_n) begin
+      if (reg_low_edges < 1000000) reg_low_edges++;
+    end else begin
+      reg_low_edges = 0;
+    end
+
+    if (checks_on) begin
+      if (reg_low_edges >= 3 && reg_ack !== 1'b0) fail("reg_ack high in register port reset");
+      // Until the synchronized reset acts, an acknowledge already on its way may still rise after the host dropped reg_req.
+      if (reg_ack === 1'b1 && !previous_ack && !previous_req && !(reg_low_edges >= 1 && reg_low_edges <= 2))
+        fail("reg_ack rose with no request");
+      if (reg_ack !== 1'b1 && previous_ack && previous_req && reg_low_edges == 0) fail("reg_ack fell before reg_req");
+      if (reg_ack === 1'b1 && previous_ack && reading && !rdata_may_change && reg_rdata !== previous_rdata)
+        fail("reg_rdata changed while reg_ack was high");
+      if (reg_ack === 1'b1 && !previous_ack) progress++;
+    end
+
+    previous_req = reg_req;
+    previous_ack = reg_ack === 1'b1;
+    previous_rdata = reg_rdata;
+  end
+
+  // OUTPUT TIMING
+
+  // Inputs change between edges, so an output that moves there has a combinational path or an unsynchronized reset.
+  always @(pix_ready or prod_valid or prod_data or prod_first or prod_last or status_busy or status_error)
+    if (checks_on && $realtime != last_core_edge) fail("a core_clk output changed between core_clk edges");
+
+  always @(reg_ack)
+    if (checks_on && $realtime != last_reg_edge) fail("reg_ack changed between reg_clk edges");
+
+  always @(reg_rdata)
+    if (checks_on && $realtime != last_reg_edge && $realtime != last_core_edge) fail("reg_rdata changed between clock edges");
+
+  // REGISTER HOST
+
+  task automatic reg_access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] result, output bit acknowledged,
+                            input bit prompt = 1'b0, input real timeout_ns = 50000.0);
+    real start;
+    result = '0;
+    acknowledged = 1'b0;
+    while (host_busy) @(posedge reg_clk);
+    host_busy = 1'b1;
+
+    @(posedge reg_clk);
+    #(REG_SKEW);
+    if (reg_abort) begin
+      host_busy = 1'b0;
+      return;
+    end
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = write ? data : random_word();
+    if (!prompt && random_below(3) == 0) begin
+      @(posedge reg_clk);
+      #(REG_SKEW);
+    end
+    if (reg_abort) begin
+      host_busy = 1'b0;
+      return;
+    end
+
+    reading = !write;
+    rdata_may_change = 1'b0;
+    reg_req = 1'b1;
+    request_time = $realtime;
+    requests++;
+    if (!is_mapped(address)) expected_status |= ADDRESS_ERROR;
+    if (write && address == CONTROL && data[0]) run_may = 1'b1;
+
+    // acknowledge
+    start = $realtime;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_abort) break;
+      if (reg_ack === 1'b1) begin
+        result = reg_rdata;
+        acknowledged = 1'b1;
+        ack_time = $realtime;
+        break;
+      end
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("no reg_ack for %s of address %h", write ? "a write" : "a read", address));
+        break;
+      end
+    end
+    if (acknowledged) begin
+      if (write && address == STATUS) expected_status &= ~(data & STICKY);
+      if (write && address == CONTROL && !data[0]) run_may = 1'b0;
+    end
+
+    // release
+    if (!reg_abort) begin
+      #(REG_SKEW);
+      reg_req = 1'b0;
+      drop_time = $realtime;
+      start = $realtime;
+      forever begin
+        @(posedge reg_clk);
+        if (reg_abort || reg_ack !== 1'b1) break;
+        if ($realtime - start > timeout_ns) begin
+          fail($sformatf("reg_ack stays high after an access to address %h", address));
+          break;
+        end
+      end
+      #(REG_SKEW);
+    end
+    reg_write = random_word() % 2 == 1;
+    reg_addr = 8'(random_word());
+    reg_wdata = random_word();
+    reading = 1'b0;
+    host_busy = 1'b0;
+  endtask
+
+  task automatic reg_write_word(logic [7:0] address, logic [31:0] data, real timeout_ns = 50000.0);
+    logic [31:0] unused;
+    bit acknowledged;
+    reg_access(1'b1, address, data, unused, acknowledged, 1'b0, timeout_ns);
+  endtask
+
+  task automatic reg_read_word(logic [7:0] address, output logic [31:0] data);
+    bit acknowledged;
+    reg_access(1'b0, address, '0, data, acknowledged);
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected);
+    logic [31:0] value;
+    reg_read_word(address, value);
+    if (value !== expected) fail($sformatf("register %h reads %h, expected %h", address, value, expected));
+  endtask
+
+  // A commit waits for the pipeline when a copy or promotion is pending.
+  localparam real COMMIT_TIMEOUT_NS = 5.0e6;
+
+  task automatic load_config(int set, bit commit_it);
+    for (int k = 0; k < SET_WORDS; k++)
+      reg_write_word(k < 16 ? COEF + 8'(k) : THRESHOLD + 8'(k - 16), configs[SET_WORDS * set + k]);
+    if (commit_it) reg_write_word(COMMIT, 32'h1, COMMIT_TIMEOUT_NS);
+  endtask
+
+  task automatic read_ident(bit print_figure);
+    logic [31:0] value;
+    reg_read_word(IDENT, value);
+    engines = int'(value[3:0]);
+    if (value[31:4] !== 28'h4B5_0010 || engines < 1 || engines > 4)
+      fail($sformatf("IDENT reads %h", value));
+    if (print_figure) $display("FIGURE engines %0d", engines);
+  endtask
+
+  task automatic check_quiet_status();
+    repeat (64) @(posedge core_clk);
+    if (status_error !== ((expected_status & ERRORS) != 0))
+      fail($sformatf("status_error is %b with STATUS expected %h", status_error, expected_status));
+    if (status_busy !== 1'b0) fail("status_busy high with the pipeline empty");
+    expect_register(STATUS, expected_status);
+  endtask
+
+  // PIXEL SOURCE
+
+  task automatic present_idle();
+    pix_valid = 1'b0;
+    if (data_noise) begin
+      pix_data = {random_word(), random_word(), random_word(), random_word()};
+      pix_first = random_word() % 2 == 1;
+      pix_last = random_word() % 2 == 1;
+    end
+  endtask
+
+  task automatic send_pixels(int first, int count, int gap_percent);
+    int index;
+    index = first;
+    @(posedge core_clk);
+    #(CORE_SKEW);
+    while (index < first + count && !pixel_abort) begin
+      if (gap_percent > 0 && random_below(100) < gap_percent) begin
+        present_idle();
+        repeat (1 + random_below(random_below(8) == 0 ? 200 : 12)) @(posedge core_clk);
+        #(CORE_SKEW);
+      end else begin
+        {pix_last, pix_first, pix_data} = pixels[index];
+        pix_valid = 1'b1;
+        @(posedge core_clk);
+        while (pix_ready !== 1'b1 && !pixel_abort) @(posedge core_clk);
+        #(CORE_SKEW);
+        index++;
+      end
+    end
+    present_idle();
+  endtask
+
+  task automatic wait_drained();
+    while (!(product_index >= product_end && outstanding == 0 && status_busy === 1'b0)) @(posedge core_clk);
+    repeat (32) @(posedge core_clk);
+  endtask
+
+  task automatic send_segment(int segment, int gap_percent);
+    product_end = product_base[segment + 1];
+    send_pixels(pixel_base[segment], pixel_base[segment + 1] - pixel_base[segment], gap_percent);
+    if ((segment_options(segment) & PAUSE) != 0) wait_drained();
+  endtask
+
+  task automatic run_segments(int first, int last, int gap_percent);
+    for (int segment = first; segment <= last; segment++) begin
+      if (segment_config(segment) != int'(KEEP)) load_config(segment_config(segment), 1'b1);
+      if (!run_may) reg_write_word(CONTROL, 32'h1);
+      send_segment(segment, gap_percent);
+    end
+  endtask
+
+  // PRODUCT SINK
+
+  task automatic start_sink();
+    fork
+      begin : sink
+        int stall;
+        stall = 0;
+        forever begin
+          @(posedge core_clk);
+          #(CORE_SKEW);
+          if (sink_mode == 0) begin
+            prod_ready = 1'b1;
+          end else if (stall > 0) begin
+            prod_ready = 1'b0;
+            stall--;
+          end else if (random_below(1000) < 2) begin
+            prod_ready = 1'b0;
+            stall = 40 + random_below(500);
+          end else begin
+            prod_ready = random_below(100) < 55;
+          end
+        end
+      end
+    join_none
+  endtask
+
+  // CASE FILES
+
+  task automatic read_case();
+    string prefix;
+    prefix = {"tests/cases/", test};
+    $readmemh({prefix, "_pixels.hex"}, pixels);
+    $readmemh({prefix, "_products.hex"}, products);
+    $readmemh({prefix, "_plan.hex"}, plan);
+    $readmemh({prefix, "_configs.hex"}, configs);
+    segments = int'(plan[0]);
+    if (segments < 0 || segments > MOST_SEGMENTS) begin
+      fail($sformatf("case %s has %0d segments", test, segments));
+      finish_bench();
+    end
+    pixel_base[0] = 0;
+    product_base[0] = 0;
+    for (int segment = 0; segment < segments; segment++) begin
+      pixel_base[segment + 1] = pixel_base[segment] + int'(plan[1 + 4 * segment]);
+      product_base[segment + 1] = product_base[segment] + int'(plan[2 + 4 * segment]);
+    end
+    if (pixel_base[segments] > MOST_WORDS || product_base[segments] > MOST_WORDS) begin
+      fail($sformatf("case %s is larger than the bench's arrays", test));
+      finish_bench();
+    end
+  endtask
+
+  task automatic final_checks();
+    wait_drained();
+    repeat (1000) @(posedge core_clk);
+    if (product_index != product_base[segments])
+      fail($sformatf("%0d products arrived, expected %0d", product_index, product_base[segments]));
+    check_quiet_status();
+  endtask
+
+  // TEST: WORKLOAD
+
+  task automatic test_workload();
+    real idle_start;
+    real cycles;
+    data_noise = 1'b0;
+    power_up();
+    read_ident(1'b1);
+    measure_from = 512;
+    measure_to = product_base[segments] - 513;
+    if ((segment_options(1) & HELD) == 0) fail("the workload case has another plan");
+    load_config(segment_config(0), 1'b1);
+    reg_write_word(CONTROL, 32'h1);
+
+    // a second commit is held off behind the pending copy until the first scene's first product
+    watch_index = product_base[0];
+    watch_time = -1.0;
+    fork
+      begin
+        send_segment(0, 0);
+        send_segment(1, 0);
+      end
+      begin
+        reg_write_word(COMMIT, 32'h1, COMMIT_TIMEOUT_NS);
+        if (watch_time < 0.0 || ack_time <= watch_time) fail("a commit during a pending copy was not held off");
+        expect_register(COMMIT, 32'h1);
+        load_config(segment_config(1), 1'b0);
+      end
+    join
+    wait_drained();
+    cycles = (measure_to_time - measure_from_time) / (measure_to - measure_from) / core_period;
+    $display("FIGURE cycles_per_pixel %.3f", cycles);
+    if (cycles > 64.0 / engines + 0.01)
+      fail($sformatf("sustained rate is below one pixel per %0.1f cycles", 64.0 / engines));
+
+    // idle window
+    repeat (200) @(posedge core_clk);
+    idle_start = $realtime;
+    $display("FIGURE idle_start_ns %.1f", idle_start);
+    #(10000.0);
+    $display("FIGURE idle_end_ns %.1f", $realtime);
+    final_checks();
+  endtask
+
+  // TEST: STALLS
+
+  bit traffic_done = 1'b0;
+
+  task automatic toggle_run();
+    while (!traffic_done) begin
+      repeat (2000 + random_below(20000)) @(posedge core_clk);
+      if (traffic_done) break;
+      reg_write_word(CONTROL, 32'h0);
+      repeat (50 + random_below(1500)) @(posedge core_clk);
+      reg_write_word(CONTROL, 32'h1);
+    end
+  endtask
+
+  task automatic test_stalls();
+    logic [31:0] value;
+    power_up();
+    read_ident(1'b0);
+    sink_mode = 1;
+    fork
+      begin
+        run_segments(0, segments - 1, 30);
+        traffic_done = 1'b1;
+      end
+      begin
+        wait (pixels_taken > 600);
+        reg_read_word(STATUS, value);
+        if ((value & BUSY) == 0) fail("STATUS.BUSY is 0 in the middle of a scene");
+        toggle_run();
+      end
+    join
+    if (!run_may) reg_write_word(CONTROL, 32'h1);
+    final_checks();
+  endtask
+
+  // TEST: FRAMING
+
+  task automatic test_framing();
+    power_up();
+    read_ident(1'b0);
+
+    // orphans before any scene
+    run_segments(0, 0, 10);
+    if (expected_status !== (CONFIG_LOST | ORPHAN)) fail("the bench's framing model missed the orphans");
+    check_quiet_status();
+    reg_write_word(STATUS, CONFIG_LOST | ORPHAN);
+    check_quiet_status();
+
+    // scenes of one, two and three lines back to back with orphans between, then the tail drains alone
+    run_segments(1, segments - 1, 5);
+    if (expected_status !== (ORPHAN | FIRST_MISPLACED | LAST_MISPLACED)) fail("the bench's framing model missed a flag");
+    final_checks();
+    reg_write_word(STATUS, 32'hFFFF_FFFF);
+    check_quiet_status();
+  endtask
+
+  // TEST: COMMIT
+
+  task automatic test_commit();
+    int early;
+    power_up();
+    read_ident(1'b0);
+    early = segment_config(1);
+    if ((segment_options(1) & EARLY) == 0) fail("the commit case has another plan");
+
+    load_config(segment_config(0), 1'b1);
+    expect_register(COMMIT, 32'h1);
+    reg_write_word(CONTROL, 32'h1);
+
+    // next set committed during the first scene's fill
+    watch_index = product_base[0];
+    watch_time = -1.0;
+    fork
+      begin
+        send_segment(0, 0);
+        send_segment(1, 0);
+      end
+      begin
+        wait (pixels_taken >= pixel_base[0] + 64);
+        repeat (100) @(posedge core_clk);
+        expect_register(COMMIT, 32'h2);
+        load_config(early - 1, 1'b1);
+        if (watch_time < 0.0 || ack_time <= watch_time) fail("a commit during a pending promotion was not held off");
+        expect_register(COMMIT, 32'h1);
+        load_config(early, 1'b0);
+      end
+    join
+    final_checks();
+  endtask
+
+  // TEST: REGISTERS
+
+  function automatic logic [31:0] pattern(logic [7:0] address, bit invert);
+    logic [31:0] word;
+    word = {~address, address, address ^ 8'h5A, ~address ^ 8'hC3};
+    return (invert ? ~word : word) & stored_bits(address);
+  endfunction
+
+  task automatic write_walk(bit invert);
+    logic [7:0] address;
+    reg_write_word(CONTROL, pattern(CONTROL, invert));
+    for (int k = 0; k < 24; k++) begin
+      address = k < 16 ? COEF + 8'(k) : THRESHOLD + 8'(k - 16);
+      reg_write_word(address, invert ? ~32'h0 : 32'h0);
+      reg_write_word(address, pattern(address, invert));
+    end
+  endtask
+
+  task automatic read_walk(bit invert);
+    logic [7:0] address;
+    expect_register(CONTROL, pattern(CONTROL, invert));
+    for (int k = 0; k < 24; k++) begin
+      address = k < 16 ? COEF + 8'(k) : THRESHOLD + 8'(k - 16);
+      expect_register(address, pattern(address, invert));
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [7:0] address;
+    logic [7:0] neighbours [$];
+    power_up();
+    read_ident(1'b0);
+
+    // reset values, and every unmapped address reads 0
+    for (int a = 1; a < 256; a++) begin
+      address = 8'(a);
+      if (a == 4) check_quiet_status();
+      expect_register(address, is_mapped(address) ? reset_value(address) : 32'h0);
+    end
+    check_quiet_status();
+
+    // write 1 to clear
+    reg_write_word(STATUS, ADDRESS_ERROR);
+    check_quiet_status();
+    reg_write_word(STATUS, 32'h0000_00FF);
+    check_quiet_status();
+    reg_write_word(STATUS, CONFIG_LOST);
+    check_quiet_status();
+
+    // read-only and write-only bits
+    reg_write_word(IDENT, 32'hFFFF_FFFF);
+    read_ident(1'b0);
+    reg_write_word(COMMIT, 32'hFFFF_FFFE);
+    expect_register(COMMIT, 32'h0);
+    check_quiet_status();
+
+    // RUN lets pix_ready rise
+    reg_write_word(CONTROL, 32'h1);
+    repeat (8) @(posedge core_clk);
+    if (pix_ready !== 1'b1) fail("pix_ready low with RUN set and no pixel offered");
+    reg_write_word(CONTROL, 32'hFFFF_FFFE);
+    repeat (8) @(posedge core_clk);
+
+    // every bit of every register both ways, with writes to neighbouring unmapped addresses between
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      address = COEF ^ (8'h1 << bit_index);
+      if (!is_mapped(address)) neighbours.push_back(address);
+      address = (THRESHOLD + 8'd7) ^ (8'h1 << bit_index);
+      if (!is_mapped(address)) neighbours.push_back(address);
+    end
+    neighbours.push_back(8'h04);
+    neighbours.push_back(8'hFF);
+    for (int pass = 0; pass < 2; pass++) begin
+      write_walk(pass == 1);
+      foreach (neighbours[k]) reg_write_word(neighbours[k], pass == 1 ? 32'h0 : 32'hFFFF_FFFF);
+      read_walk(pass == 1);
+      foreach (neighbours[k]) expect_register(neighbours[k], 32'h0);
+      check_quiet_status();
+      reg_write_word(STATUS, ADDRESS_ERROR);
+    end
+    reg_write_word(CONTROL, 32'h0);
+    final_checks();
+  endtask
+
+  // RESETS DURING REGISTER TRANSFERS
+
+  localparam int CORE = 0;
+  localparam int REGISTER_PORT = 1;
+  localparam int BOTH = 2;
+
+  task automatic transfer_trial(int kind, int step, bit write);
+    logic [7:0] target;
+    logic [31:0] before_value;
+    logic [31:0] new_value;
+    logic [31:0] cleared;
+    logic [31:0] result;
+    logic [31:0] after;
+    bit acknowledged;
+    bit readback_acknowledged;
+    int count;
+    real unit;
+    real margin;
+    real requested;
+    real answered;
+    real dropped;
+    bit performed_before;
+    target = THRESHOLD + 8'd6;
+    cleared = reset_value(target);
+    before_value = 32'h100 + 32'(step + 8) * 32'd37;
+    new_value = before_value ^ 32'hA5A;
+    unit = kind == REGISTER_PORT ? REG_PERIOD / 4.0 : core_period;
+    margin = 2.0 * core_period;
+
+    reg_write_word(target, before_value);
+    repeat (random_below(3)) @(posedge reg_clk);
+    count = requests;
+    fork
+      begin
+        if (step < 0) #(-step * unit);
+        reg_access(write, target, new_value, result, acknowledged, 1'b1);
+      end
+      begin
+        if (step >= 0) begin
+          wait (requests > count);
+          #(step * unit + (random_below(100) / 100.0));
+        end
+        case (kind)
+          CORE: pulse_core_reset();
+          REGISTER_PORT: pulse_reg_reset();
+          default: pulse_both_resets();
+        endcase
+      end
+    join
+    reg_abort = 1'b0;
+    requested = request_time;
+    answered = ack_time;
+    dropped = drop_time;
+    performed_before = acknowledged && answered < (kind == REGISTER_PORT ? reg_fall_time : core_fall_time);
+
+    // first access after the reset
+    reg_access(1'b0, target, '0, after, readback_acknowledged, 1'b1);
+    if (!readback_acknowledged) fail("the first access after a reset was not acknowledged");
+    case (kind)
+      CORE: begin
+        if (!acknowledged) fail("an access across a core reset was not acknowledged");
+        if (requested > core_fall_time + 3.0 * core_period && requested < core_rise_time && answered < core_rise_time)
+          fail("reg_ack rose while the core was in reset");
+        if (write) begin
+          if (dropped > core_rise_time + margin) begin
+            if (after !== new_value) fail($sformatf("step %0d: write across a core reset left %h, expected %h", step, after, new_value));
+          end else if (performed_before && dropped < core_rise_time - margin) begin
+            if (after !== cleared) fail($sformatf("step %0d: write before a core reset left %h, expected %h", step, after, cleared));
+          end else if (after !== new_value && after !== cleared) begin
+            fail($sformatf("step %0d: write across a core reset left %h", step, after));
+          end
+        end else begin
+          if (performed_before) begin
+            if (result !== before_value) fail($sformatf("step %0d: read before a core reset gave %h", step, result));
+          end else if (requested > core_fall_time + 3.0 * core_period) begin
+            if (result !== cleared) fail($sformatf("step %0d: read after a core reset gave %h", step, result));
+          end else if (result !== before_value && result !== cleared) begin
+            fail($sformatf("step %0d: read across a core reset gave %h", step, result));
+          end
+          if (after !== cleared) fail($sformatf("step %0d: register holds %h after a core reset", step, after));
+        end
+      end
+      REGISTER_PORT: begin
+        if (write) begin
+          if (performed_before && after !== new_value) fail($sformatf("step %0d: acknowledged write lost", step));
+          if (after !== new_value && after !== before_value)
+            fail($sformatf("step %0d: write across a register port reset left %h", step, after));
+        end else begin
+          if (acknowledged && result !== before_value) fail($sformatf("step %0d: read gave %h", step, result));
+          if (after !== before_value) fail($sformatf("step %0d: a read changed the register to %h", step, after));
+        end
+      end
+      default: begin
+        if (write) begin
+          if (performed_before && after !== cleared) fail($sformatf("step %0d: write before both resets survived", step));
+          if (after !== new_value && after !== cleared) fail($sformatf("step %0d: write across both resets left %h", step, after));
+        end else begin
+          if (performed_before && result !== before_value) fail($sformatf("step %0d: read before both resets gave %h", step, result));
+          if (acknowledged && result !== before_value && result !== cleared)
+            fail($sformatf("step %0d: read across both resets gave %h", step, result));
+          if (after !== cleared) fail($sformatf("step %0d: register holds %h after both resets", step, after));
+        end
+      end
+    endcase
+  endtask
+
+  task automatic transfer_sweep(int kind, int first_step, int last_step);
+    for (int step = first_step; step <= last_step; step++) transfer_trial(kind, step, step % 2 == 0);
+    if (kind != REGISTER_PORT) begin
+      expect_register(CONTROL, 32'h0);
+      check_quiet_status();
+    end
+  endtask
+
+  // RESETS IN MID-TRAFFIC
+
+  // The reset lands in the second line of a scene that follows another, while a register read is in flight.
+  task automatic reset_in_traffic(int kind);
+    logic [31:0] value;
+    bit acknowledged;
+    logic [31:0] configured;
+    int count;
+    configured = configs[SET_WORDS * segment_config(0) + 17];
+    load_config(segment_config(0), 1'b1);
+    reg_write_word(CONTROL, 32'h1);
+    sink_mode = 1;
+    fork
+      begin
+        send_segment(0, 0);
+        send_segment(1, 0);
+      end
+      begin
+        wait (pixels_taken >= pixel_base[1] + 512 + random_below(400));
+        fork
+          reg_access(1'b0, THRESHOLD + 8'd1, '0, value, acknowledged, 1'b0);
+          begin
+            #(random_below(300) * 1.0);
+            if (kind == CORE) pulse_core_reset();
+            else pulse_both_resets();
+            pixel_abort = 1'b1;
+          end
+        join
+        if (acknowledged && value !== configured && value !== reset_value(THRESHOLD + 8'd1))
+          fail($sformatf("a read across a reset in traffic gave %h", value));
+      end
+    join
+    reg_abort = 1'b0;
+    pixel_abort = 1'b0;
+    if (product_index > product_base[2]) fail("products of the interrupted scene overran it");
+    product_index = product_base[2];
+
+    // pixels wait while the host reloads
+    count = pixels_taken;
+    fork
+      send_segment(2, 0);
+      begin
+        expect_register(STATUS, CONFIG_LOST);
+        expect_register(CONTROL, 32'h0);
+        expect_register(COMMIT, 32'h0);
+        expect_register(COEF, 32'h2000_0000);
+        expect_register(COEF + 8'd1, 32'h0);
+        expect_register(THRESHOLD + 8'd1, reset_value(THRESHOLD + 8'd1));
+        load_config(segment_config(2), 1'b1);
+        repeat (100) @(posedge core_clk);
+        if (pixels_taken != count) fail("a pixel was taken after the reset before RUN was set");
+        reg_write_word(CONTROL, 32'h1);
+      end
+    join
+    final_checks();
+  endtask
+
+  task automatic test_reset_core();
+    power_up();
+    read_ident(1'b0);
+    transfer_sweep(CORE, -3, 44);
+    reset_in_traffic(CORE);
+  endtask
+
+  task automatic test_reset_both();
+    power_up();
+    read_ident(1'b0);
+    transfer_sweep(BOTH, -3, 44);
+    reset_in_traffic(BOTH);
+  endtask
+
+  task automatic test_reset_reg();
+    power_up();
+    read_ident(1'b0);
+    load_config(segment_config(0), 1'b1);
+    reg_write_word(CONTROL, 32'h1);
+    sink_mode = 1;
+    fork
+      send_segment(0, 10);
+      begin
+        repeat (200) @(posedge core_clk);
+        transfer_sweep(REGISTER_PORT, 0, 40);
+        if (product_index >= product_base[segments]) fail("the register port sweep outlasted the traffic");
+      end
+    join
+    run_segments(1, segments - 1, 10);
+    final_checks();
+  endtask
+
+  // MAIN
+
+  // The design's own assertions are judged only once both resets have reached its registers, since their state
+  // before that is arbitrary.
+  initial begin : assertions_after_reset
+    $assertoff;
+    repeat (3) @(posedge core_clk);
+    repeat (3) @(posedge reg_clk);
+    $asserton;
+  end
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    random_state ^= 32'(seed) * 32'h9E37_79B9;
+    void'(random_word());
+    start_clocks();
+    start_sink();
+    read_case();
+    fork
+      begin
+        #((pixel_base[segments] * 80.0 + 400000.0) * core_period);
+        fail("time limit reached");
+        finish_bench();
+      end
+    join_none
+
+    case (test)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "framing": test_framing();
+      "commit": test_commit();
+      "registers": test_registers();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "reset_both": test_reset_both();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_bench();
+  end
+
+endmodule

@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+build=build/tb/sim
+jobs=${JOBS:-4}
+period_ns=8.33
+mkdir -p "$build"
+rm -f "$build"/run.*.log
+
+runs=(
+  "+test=workload"
+  "+test=stalls +seed=1"
+  "+test=framing"
+  "+test=commit"
+  "+test=registers"
+  "+test=reset_core"
+  "+test=reset_reg"
+  "+test=reset_both +verilator+rand+reset+2"
+)
+
+# RTL FILES
+if [ -n "${RTL_FILES:-}" ]; then
+  read -r -a rtl <<< "$RTL_FILES"
+elif [ -f design.json ]; then
+  read -r -a rtl <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
+else
+  rtl=($(ls rtl/*_pkg.sv 2>/dev/null) $(ls rtl/*.sv | grep -v '_pkg\.sv$'))
+fi
+
+# KIT MODELS
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+models=(
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
+)
+
+# The kit's Verilog for the clock gate relies on specify-block delays, which Verilator drops, so its Liberty function is used.
+cat > "$build/cells.sv" <<'EOF'
+module sg13g2_slgcp_1 (output wire GCLK, input wire GATE, input wire CLK, input wire SCE);
+  logic enable;
+  always_latch if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+EOF
+
+# BUILD
+start=$(date +%s)
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -O1 -j "$jobs" \
+  --top-module klodzko_tb --Mdir "$build/obj" -o klodzko_tb -Irtl \
+  "${rtl[@]}" "${models[@]}" "$build/cells.sv" tb/klodzko_tb.sv > "$build/build.log" 2>&1 \
+  || { grep -m 5 '%Error' "$build/build.log"; echo "build failed, see $build/build.log"; exit 1; }
+echo "built in $(( $(date +%s) - start )) s"
+
+# RUNS
+run_one() {
+  local name=$1 log
+  shift
+  log=$build/run.${name}.log
+  "$build/obj/klodzko_tb" +verilator+seed+1 "$@" "+period_ns=$period_ns" > "$log" 2>&1 || true
+  local verdict cpu
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
+  cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
+  printf '%-34s %-8s %s\n' "$name" "${cpu:-?} s" "${verdict:-no verdict, see $log}"
+}
+
+for entry in "${runs[@]}"; do
+  read -r -a words <<< "$entry"
+  name=$(printf '%s\n' "${words[@]}" | sed 's/^+//' | paste -sd, -)
+  run_one "$name" "${words[@]}" &
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+done
+wait
+
+failed=0
+for log in "$build"/run.*.log; do
+  [ "$(grep -v -E '^(- |FIGURE |$)' "$log" | tail -n 1)" = "BENCH PASS" ] || failed=1
+done
+grep -h '^FIGURE' "$build/run.test=workload.log" || true
+exit $failed
