@@ -82,7 +82,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.tcl",
+    "config": "flow/config.mk",
     "sdc": [
       "constraints/klodzko_func.sdc",
       "constraints/klodzko_shift.sdc"

@@ -35,9 +35,11 @@ RADIUS_DIGITS = (                   # 1 / (Kd0 * Kd1)
     (1, 2), (1, 5), (-1, 7), (-1, 9), (1, 11), (-1, 17), (-1, 19), (-1, 21),
     (-1, 23), (-1, 26),
 )
-PHASE_DIGITS = (                    # 1 / Kd0
-    (1, 1), (-1, 3), (-1, 7), (1, 9), (-1, 11), (1, 13), (-1, 16), (-1, 18),
-    (1, 20), (1, 22), (1, 24),
+RESIDUAL_DIGITS = (                 # 1 / (Kd0 * Kd1), short: it scales a residual
+    (1, 2), (1, 5), (-1, 7), (-1, 9), (1, 11),
+)
+PHASE_DIGITS = (                    # 1 / Kd0, short: it scales a residual
+    (1, 1), (-1, 3), (-1, 7), (1, 9), (-1, 11), (1, 13),
 )
 LANE_DIGITS = (                     # 1 / (K0 * K1)
     (1, 1), (1, 5), (-1, 7), (-1, 9), (1, 16), (1, 21), (1, 23),
@@ -61,13 +63,14 @@ PHASE_LANE_GAIN = cordic_gain(PHASE_FIRST, PHASE_STEPS, False)
 ANGLE_LANE_GAIN = cordic_gain(ANGLE_FIRST, ANGLE_STEPS, False)
 
 CONSTANT_TARGETS = (
-    (PRESCALE_DIGITS, PHASE_DOUBLE_GAIN / 2),
-    (RADIUS_DIGITS, 1.0 / (PHASE_DOUBLE_GAIN * ANGLE_DOUBLE_GAIN)),
-    (PHASE_DIGITS, 1.0 / PHASE_DOUBLE_GAIN),
-    (LANE_DIGITS, 1.0 / (PHASE_LANE_GAIN * ANGLE_LANE_GAIN)),
+    (PRESCALE_DIGITS, PHASE_DOUBLE_GAIN / 2, 2.0 ** -24),
+    (RADIUS_DIGITS, 1.0 / (PHASE_DOUBLE_GAIN * ANGLE_DOUBLE_GAIN), 2.0 ** -24),
+    (RESIDUAL_DIGITS, 1.0 / (PHASE_DOUBLE_GAIN * ANGLE_DOUBLE_GAIN), 2.0 ** -12),
+    (PHASE_DIGITS, 1.0 / PHASE_DOUBLE_GAIN, 2.0 ** -14),
+    (LANE_DIGITS, 1.0 / (PHASE_LANE_GAIN * ANGLE_LANE_GAIN), 2.0 ** -24),
 )
-for _digits, _target in CONSTANT_TARGETS:
-    assert abs(digits_value(_digits) / _target - 1.0) < 2.0 ** -24
+for _digits, _target, _tolerance in CONSTANT_TARGETS:
+    assert abs(digits_value(_digits) / _target - 1.0) < _tolerance
 
 
 # ARITHMETIC HELPERS
@@ -212,12 +215,12 @@ def rotate_pair(state, pair):
 
     # ANGLE PASS
     x_angle, y_angle, angle_directions = vectoring(prescaled, x_phase, ANGLE_FIRST, ANGLE_STEPS, T_BITS)
-    flip = [select(ascending, False, True) for _ in range(4)]
-    flip_imaginary = [f ^ (conj_a != conj_b) for f in flip]
-    re = rotation_lanes(lane_a[0], lane_b[0], angle_directions, flip[0], T_BITS)
-    im = rotation_lanes(lane_a[1], lane_b[1], angle_directions, flip_imaginary[1], T_BITS)
-    v_re = rotation_lanes(v_p[0], v_q[0], angle_directions, flip[2], V_BITS)
-    v_im = rotation_lanes(v_p[1], v_q[1], angle_directions, flip[3], V_BITS)
+    flip = select(ascending, False, True)
+    flip_imaginary = flip ^ (conj_a != conj_b)
+    re = rotation(lane_a[0], lane_b[0], ANGLE_FIRST, angle_directions, flip, T_BITS)
+    im = rotation(lane_a[1], lane_b[1], ANGLE_FIRST, angle_directions, flip_imaginary, T_BITS)
+    v_re = rotation(v_p[0], v_q[0], ANGLE_FIRST, angle_directions, flip, V_BITS)
+    v_im = rotation(v_p[1], v_q[1], ANGLE_FIRST, angle_directions, flip, V_BITS)
 
     # GAIN REMOVAL AND WRITE BACK
     radius_terms = scale_terms(x_angle, RADIUS_DIGITS, GUARD_BITS + 1)
@@ -225,7 +228,7 @@ def rotate_pair(state, pair):
     signed_radius = select(ascending, radius, -radius)
     new_p = check(((total << GUARD_BITS) + signed_radius) >> (GUARD_BITS + 1), T_BITS, "diagonal")
     new_q = check(((total << GUARD_BITS) - signed_radius) >> (GUARD_BITS + 1), T_BITS, "diagonal")
-    residual = (scale(y_angle, RADIUS_DIGITS), scale(y_phase, PHASE_DIGITS))
+    residual = (scale(y_angle, RESIDUAL_DIGITS), scale(y_phase, PHASE_DIGITS))
 
     new_diagonal = list(diagonal)
     new_diagonal[p] = new_p
@@ -240,10 +243,6 @@ def rotate_pair(state, pair):
     return new_diagonal, new_upper, new_v
 
 
-def rotation_lanes(x, y, directions, flip, bits):
-    return rotation(x, y, ANGLE_FIRST, directions, flip, bits)
-
-
 # WHOLE PIXEL
 
 def initial_state(sums):
@@ -256,7 +255,7 @@ def initial_state(sums):
         (1, 2): (scaled[7], scaled[8]),
     }
     one = 1 << V_FRACTION_BITS
-    zero = one * 0 * sums[0] if isinstance(sums[0], np.ndarray) else 0
+    zero = np.zeros_like(sums[0]) if isinstance(sums[0], np.ndarray) else 0
     v_row = [(zero + one, zero), (zero, zero), (zero, zero)]
     return (diagonal, upper, v_row), shift
 

@@ -150,9 +150,11 @@ module calibration (
   // Channels are written as they finish and cal_tag is loaded four cycles early, so
   // cal_data and cal_tag are whole only in the cycle of cal_valid.
   always_ff @(posedge clk) begin
-    if (sum_done) begin
-      cal_data[112 - 32 * sum_channel +: 16] <= saturate(sum_real[34:13]);
-      cal_data[96 - 32 * sum_channel +: 16] <= saturate(sum_imag[34:13]);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (sum_done && sum_channel == channel) begin
+        cal_data[112 - 32 * channel +: 16] <= saturate(sum_real[34:13]);
+        cal_data[96 - 32 * channel +: 16] <= saturate(sum_imag[34:13]);
+      end
     end
   end
 

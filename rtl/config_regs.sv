@@ -127,11 +127,15 @@ module config_regs #(
       if (control_select) begin
         run <= cfg_wdata[0];
       end
-      if (coef_select) begin
-        staging_coef[32*coef_index +: 32] <= cfg_wdata;
+      for (int entry = 0; entry < 16; entry++) begin
+        if (coef_select && coef_index == entry) begin
+          staging_coef[32*entry +: 32] <= cfg_wdata;
+        end
       end
-      if (threshold_select) begin
-        staging_thresholds[12*threshold_index +: 12] <= cfg_wdata[11:0];
+      for (int entry = 0; entry < 8; entry++) begin
+        if (threshold_select && threshold_index == entry) begin
+          staging_thresholds[12*entry +: 12] <= cfg_wdata[11:0];
+        end
       end
     end
   end

@@ -1,6 +1,7 @@
-// Kogge-Stone adder with carry in.
+// Parallel-prefix adder with carry in, Sklansky or Brent-Kung.
 module engine_adder #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter int FAST = 0          // 1 Sklansky, 0 Brent-Kung
 ) (
   input  logic [WIDTH-1:0] a,
   input  logic [WIDTH-1:0] b,
@@ -8,10 +9,36 @@ module engine_adder #(
   output logic [WIDTH-1:0] sum
 );
 
-  localparam int LEVELS = $clog2(WIDTH);
+  localparam int SPAN = $clog2(WIDTH);
+  localparam int LEVELS = FAST != 0 ? SPAN : 2 * SPAN - 1;
 
-  logic [WIDTH-1:0] generate_bits [LEVELS+1];
-  logic [WIDTH-1:0] propagate_bits [LEVELS+1];
+  // Position that a prefix node merges with, or -1 where the level passes it on.
+  function automatic int source(int level, int position);
+    int stride;
+    if (FAST != 0) begin
+      if (((position >> level) & 1) == 1) begin
+        return ((position >> level) << level) - 1;
+      end
+      return -1;
+    end
+    if (level < SPAN) begin
+      stride = 1 << (level + 1);
+      if (position % stride == stride - 1) begin
+        return position - stride / 2;
+      end
+      return -1;
+    end
+    stride = 1 << (2 * SPAN - 1 - level);
+    if (position >= stride && position % stride == stride / 2 - 1) begin
+      return position - stride / 2;
+    end
+    return -1;
+  endfunction
+
+  // The levels are kept so that logic optimization cannot fold the tree back
+  // into a carry chain, which it does whenever its own delay estimate looks safe.
+  (* keep *) logic [WIDTH-1:0] generate_bits [LEVELS+1];
+  (* keep *) logic [WIDTH-1:0] propagate_bits [LEVELS+1];
   logic [WIDTH-1:0] half_sum;
   logic [WIDTH-1:0] carries;
 
@@ -22,10 +49,11 @@ module engine_adder #(
   // PREFIX TREE
   for (genvar level = 0; level < LEVELS; level++) begin : prefix
     for (genvar position = 0; position < WIDTH; position++) begin : bit_position
-      if (position >= (1 << level)) begin : merge
-        assign generate_bits[level+1][position] = generate_bits[level][position] | (propagate_bits[level][position] & generate_bits[level][position - (1 << level)]);
-        assign propagate_bits[level+1][position] = propagate_bits[level][position] & propagate_bits[level][position - (1 << level)];
-      end else begin : keep
+      localparam int FROM = source(level, position);
+      if (FROM >= 0) begin : merge
+        assign generate_bits[level+1][position] = generate_bits[level][position] | (propagate_bits[level][position] & generate_bits[level][FROM]);
+        assign propagate_bits[level+1][position] = propagate_bits[level][position] & propagate_bits[level][FROM];
+      end else begin : pass
         assign generate_bits[level+1][position] = generate_bits[level][position];
         assign propagate_bits[level+1][position] = propagate_bits[level][position];
       end

@@ -132,26 +132,29 @@ module engine_cordic #(
     assign y_minus_majority = (y[step] & ~y_square) | (y[step] & ~x_double) | (~y_square & ~x_double);
 
     // The second +1 of a double subtraction rides in the free carry LSB.
-    engine_adder #(.WIDTH(WIDTH)) x_plus_adder (.a(x_plus_sum), .b({x_plus_majority[WIDTH-2:0], 1'b0}), .carry_in(1'b1), .sum(x_plus));
-    engine_adder #(.WIDTH(WIDTH)) x_minus_adder (.a(x_minus_sum), .b({x_minus_majority[WIDTH-2:0], 1'b1}), .carry_in(1'b1), .sum(x_minus));
-    engine_adder #(.WIDTH(WIDTH)) y_plus_adder (.a(y_plus_sum), .b({y_plus_majority[WIDTH-2:0], 1'b0}), .carry_in(1'b1), .sum(y_plus));
-    engine_adder #(.WIDTH(WIDTH)) y_minus_adder (.a(y_minus_sum), .b({y_minus_majority[WIDTH-2:0], 1'b1}), .carry_in(1'b1), .sum(y_minus));
+    engine_adder #(.WIDTH(WIDTH), .FAST(1)) x_plus_adder (.a(x_plus_sum), .b({x_plus_majority[WIDTH-2:0], 1'b0}), .carry_in(1'b1), .sum(x_plus));
+    engine_adder #(.WIDTH(WIDTH), .FAST(1)) x_minus_adder (.a(x_minus_sum), .b({x_minus_majority[WIDTH-2:0], 1'b1}), .carry_in(1'b1), .sum(x_minus));
+    engine_adder #(.WIDTH(WIDTH), .FAST(1)) y_plus_adder (.a(y_plus_sum), .b({y_plus_majority[WIDTH-2:0], 1'b0}), .carry_in(1'b1), .sum(y_plus));
+    engine_adder #(.WIDTH(WIDTH), .FAST(1)) y_minus_adder (.a(y_minus_sum), .b({y_minus_majority[WIDTH-2:0], 1'b1}), .carry_in(1'b1), .sum(y_minus));
 
     assign clockwise = ~y[step][WIDTH-1];
     assign x[step+1] = clockwise ? x_plus : x_minus;
     assign y[step+1] = clockwise ? y_minus : y_plus;
 
     // ROTATION PAIRS
+    // The last step of a cycle waits for a late direction bit, so its adders are the fast kind.
+    localparam int LANE_FAST = step == STEPS - 1 ? 1 : 0;
+
     assign turn = {4{clockwise}} ^ flip;
 
-    engine_adder #(.WIDTH(WIDTH)) t0_x_adder (.a(t0_x[step]), .b(turn[0] ? t0_y_shift : ~t0_y_shift), .carry_in(~turn[0]), .sum(t0_x[step+1]));
-    engine_adder #(.WIDTH(WIDTH)) t0_y_adder (.a(t0_y[step]), .b(turn[0] ? ~t0_x_shift : t0_x_shift), .carry_in(turn[0]), .sum(t0_y[step+1]));
-    engine_adder #(.WIDTH(WIDTH)) t1_x_adder (.a(t1_x[step]), .b(turn[1] ? t1_y_shift : ~t1_y_shift), .carry_in(~turn[1]), .sum(t1_x[step+1]));
-    engine_adder #(.WIDTH(WIDTH)) t1_y_adder (.a(t1_y[step]), .b(turn[1] ? ~t1_x_shift : t1_x_shift), .carry_in(turn[1]), .sum(t1_y[step+1]));
-    engine_adder #(.WIDTH(V_WIDTH)) v0_x_adder (.a(v0_x[step]), .b(turn[2] ? v0_y_shift : ~v0_y_shift), .carry_in(~turn[2]), .sum(v0_x[step+1]));
-    engine_adder #(.WIDTH(V_WIDTH)) v0_y_adder (.a(v0_y[step]), .b(turn[2] ? ~v0_x_shift : v0_x_shift), .carry_in(turn[2]), .sum(v0_y[step+1]));
-    engine_adder #(.WIDTH(V_WIDTH)) v1_x_adder (.a(v1_x[step]), .b(turn[3] ? v1_y_shift : ~v1_y_shift), .carry_in(~turn[3]), .sum(v1_x[step+1]));
-    engine_adder #(.WIDTH(V_WIDTH)) v1_y_adder (.a(v1_y[step]), .b(turn[3] ? ~v1_x_shift : v1_x_shift), .carry_in(turn[3]), .sum(v1_y[step+1]));
+    engine_adder #(.WIDTH(WIDTH), .FAST(LANE_FAST)) t0_x_adder (.a(t0_x[step]), .b(turn[0] ? t0_y_shift : ~t0_y_shift), .carry_in(~turn[0]), .sum(t0_x[step+1]));
+    engine_adder #(.WIDTH(WIDTH), .FAST(LANE_FAST)) t0_y_adder (.a(t0_y[step]), .b(turn[0] ? ~t0_x_shift : t0_x_shift), .carry_in(turn[0]), .sum(t0_y[step+1]));
+    engine_adder #(.WIDTH(WIDTH), .FAST(LANE_FAST)) t1_x_adder (.a(t1_x[step]), .b(turn[1] ? t1_y_shift : ~t1_y_shift), .carry_in(~turn[1]), .sum(t1_x[step+1]));
+    engine_adder #(.WIDTH(WIDTH), .FAST(LANE_FAST)) t1_y_adder (.a(t1_y[step]), .b(turn[1] ? ~t1_x_shift : t1_x_shift), .carry_in(turn[1]), .sum(t1_y[step+1]));
+    engine_adder #(.WIDTH(V_WIDTH), .FAST(LANE_FAST)) v0_x_adder (.a(v0_x[step]), .b(turn[2] ? v0_y_shift : ~v0_y_shift), .carry_in(~turn[2]), .sum(v0_x[step+1]));
+    engine_adder #(.WIDTH(V_WIDTH), .FAST(LANE_FAST)) v0_y_adder (.a(v0_y[step]), .b(turn[2] ? ~v0_x_shift : v0_x_shift), .carry_in(turn[2]), .sum(v0_y[step+1]));
+    engine_adder #(.WIDTH(V_WIDTH), .FAST(LANE_FAST)) v1_x_adder (.a(v1_x[step]), .b(turn[3] ? v1_y_shift : ~v1_y_shift), .carry_in(~turn[3]), .sum(v1_x[step+1]));
+    engine_adder #(.WIDTH(V_WIDTH), .FAST(LANE_FAST)) v1_y_adder (.a(v1_y[step]), .b(turn[3] ? ~v1_x_shift : v1_x_shift), .carry_in(turn[3]), .sum(v1_y[step+1]));
   end
 
   assign x_out = x[STEPS];

@@ -1,17 +1,16 @@
 // Multiplication by a fixed gain-correction constant through shifts and adds.
 module engine_scale #(
-  parameter int SCALING = 0,     // 0 prescale Kd0/2, 1 radius, 2 phase residual, 3 lane
+  parameter int SCALING = 0,     // 0 prescale, 1 radius, 2 imaginary residual, 3 lane, 4 real residual
   parameter int WIDTH_IN = 30,
   parameter int WIDTH_OUT = 30,
   parameter int GUARD = 4,
   parameter int SHIFT_OUT = 4,
-  parameter int ADDEND = 0,
   parameter int SUM_WIDTH = WIDTH_IN + GUARD + 3
 ) (
   input  logic [WIDTH_IN-1:0] value,
-  input  logic negate,
-  input  logic [SUM_WIDTH-1:0] addend,   // added unscaled, already aligned to the sum
-  output logic [WIDTH_OUT-1:0] result
+  output logic [WIDTH_OUT-1:0] result,
+  output logic [SUM_WIDTH-1:0] save_sum,   // the same total in carry-save form, before the adder
+  output logic [SUM_WIDTH-1:0] save_carry
 );
 
   // DIGITS
@@ -19,14 +18,16 @@ module engine_scale #(
     case (SCALING)
       0: return 11;
       1: return 10;
-      2: return 11;
-      default: return 7;
+      2: return 6;
+      3: return 7;
+      4: return 5;
+      default: return 0;
     endcase
   endfunction
 
   function automatic int digit_shift(int k);
     case (SCALING)
-      0: begin  // prescale Kd0 / 2
+      0: begin  // Kd0 / 2
         case (k)
           0: return -1;
           1: return 1;
@@ -41,7 +42,7 @@ module engine_scale #(
           default: return 25;
         endcase
       end
-      1: begin  // radius 1 / (Kd0 Kd1)
+      1: begin  // 1 / (Kd0 Kd1)
         case (k)
           0: return 2;
           1: return 5;
@@ -55,22 +56,17 @@ module engine_scale #(
           default: return 26;
         endcase
       end
-      2: begin  // phase residual 1 / Kd0
+      2: begin  // 1 / Kd0, short
         case (k)
           0: return 1;
           1: return 3;
           2: return 7;
           3: return 9;
           4: return 11;
-          5: return 13;
-          6: return 16;
-          7: return 18;
-          8: return 20;
-          9: return 22;
-          default: return 24;
+          default: return 13;
         endcase
       end
-      default: begin  // lane 1 / (K0 K1)
+      3: begin  // 1 / (K0 K1)
         case (k)
           0: return 1;
           1: return 5;
@@ -81,12 +77,22 @@ module engine_scale #(
           default: return 23;
         endcase
       end
+      4: begin  // 1 / (Kd0 Kd1), short
+        case (k)
+          0: return 2;
+          1: return 5;
+          2: return 7;
+          3: return 9;
+          default: return 11;
+        endcase
+      end
+      default: return 0;
     endcase
   endfunction
 
   function automatic bit digit_negative(int k);
     case (SCALING)
-      0: begin  // prescale Kd0 / 2
+      0: begin  // Kd0 / 2
         case (k)
           0: return 0;
           1: return 1;
@@ -101,7 +107,7 @@ module engine_scale #(
           default: return 0;
         endcase
       end
-      1: begin  // radius 1 / (Kd0 Kd1)
+      1: begin  // 1 / (Kd0 Kd1)
         case (k)
           0: return 0;
           1: return 0;
@@ -115,22 +121,17 @@ module engine_scale #(
           default: return 1;
         endcase
       end
-      2: begin  // phase residual 1 / Kd0
+      2: begin  // 1 / Kd0, short
         case (k)
           0: return 0;
           1: return 1;
           2: return 1;
           3: return 0;
           4: return 1;
-          5: return 0;
-          6: return 1;
-          7: return 1;
-          8: return 0;
-          9: return 0;
           default: return 0;
         endcase
       end
-      default: begin  // lane 1 / (K0 K1)
+      3: begin  // 1 / (K0 K1)
         case (k)
           0: return 0;
           1: return 0;
@@ -141,14 +142,24 @@ module engine_scale #(
           default: return 0;
         endcase
       end
+      4: begin  // 1 / (Kd0 Kd1), short
+        case (k)
+          0: return 0;
+          1: return 0;
+          2: return 1;
+          3: return 1;
+          default: return 0;
+        endcase
+      end
+      default: return 0;
     endcase
   endfunction
 
-  function automatic int negative_count(bit inverted);
+  function automatic int negative_count();
     int count;
     count = 0;
     for (int k = 0; k < digit_count(); k++) begin
-      if (digit_negative(k) != inverted) begin
+      if (digit_negative(k)) begin
         count++;
       end
     end
@@ -156,9 +167,8 @@ module engine_scale #(
   endfunction
 
   localparam int DIGITS = digit_count();
-  localparam int TERMS = DIGITS + 1 + ADDEND;
-  localparam logic [SUM_WIDTH-1:0] ONES_PLAIN = SUM_WIDTH'(negative_count(1'b0));
-  localparam logic [SUM_WIDTH-1:0] ONES_NEGATED = SUM_WIDTH'(negative_count(1'b1));
+  localparam int TERMS = DIGITS + 1;
+  localparam logic [SUM_WIDTH-1:0] ONES = SUM_WIDTH'(negative_count());
 
   logic signed [SUM_WIDTH-1:0] widened;
   logic [TERMS-1:0][SUM_WIDTH-1:0] terms;
@@ -176,19 +186,17 @@ module engine_scale #(
     end else begin : left
       assign shifted = widened <<< (-SHIFT);
     end
-    assign terms[k] = (digit_negative(k) ^ negate) ? ~shifted : shifted;
+    assign terms[k] = digit_negative(k) ? ~shifted : shifted;
   end
 
-  assign terms[DIGITS] = negate ? ONES_NEGATED : ONES_PLAIN;
-
-  if (ADDEND != 0) begin : with_addend
-    assign terms[DIGITS+1] = addend;
-  end
+  assign terms[DIGITS] = ONES;
 
   engine_sum #(.WIDTH(SUM_WIDTH), .TERMS(TERMS)) tree (
     .terms(terms),
     .carry_in(1'b0),
-    .sum(sum)
+    .sum(sum),
+    .save_sum(save_sum),
+    .save_carry(save_carry)
   );
 
   assign result = WIDTH_OUT'($signed(sum) >>> SHIFT_OUT);

@@ -5,7 +5,9 @@ module engine_sum #(
 ) (
   input  logic [TERMS-1:0][WIDTH-1:0] terms,
   input  logic carry_in,
-  output logic [WIDTH-1:0] sum
+  output logic [WIDTH-1:0] sum,
+  output logic [WIDTH-1:0] save_sum,
+  output logic [WIDTH-1:0] save_carry
 );
 
   function automatic int operands(int layer);
@@ -69,6 +71,9 @@ module engine_sum #(
       assign level[layer+1][slot] = '0;
     end
   end
+
+  assign save_sum = level[LAYERS][0];
+  assign save_carry = level[LAYERS][1];
 
   // FINAL ADDER
   engine_adder #(.WIDTH(WIDTH)) adder (

@@ -1,6 +1,6 @@
 // Polarimetric H/A/alpha decomposition engine, top level.
 module klodzko #(
-  parameter int ENGINES = 2
+  parameter int ENGINES = 1
 ) (
   input  logic         core_clk,
   input  logic         reg_clk,

@@ -33,6 +33,7 @@ module parameter_unit (
   localparam int ROOT_ISSUE = 6;
   localparam int LOG_ISSUE = 8;
   localparam int TOTAL_LOG = 4;       // once per result
+  localparam int SORT = 13;
   localparam int SIDE_LOAD = 14;
   localparam int MANTISSA_COPY = 19;
   localparam int DIVIDE_LOAD = 28;
@@ -271,7 +272,8 @@ module parameter_unit (
   assign folded = upper ? 32'(33'h1_0000_0000 - square_sum) : square_sum[31:0];
 
   // INTERPOLATOR
-  logic [31:0] folded_held;  // for the root, one step after the arcsine factor
+  // The log3 and square-root argument is registered one step ahead of its
+  // issue, so that the normalizer starts from a flop.
   logic [1:0]  function_issue;
   logic [31:0] function_operand;
   logic [15:0] mantissa;
@@ -279,12 +281,24 @@ module parameter_unit (
   logic [20:0] function_result;
   logic [3:0]  function_half;
 
+  always_ff @(posedge clk) begin
+    if (timeline[TOTAL_LOG-1]) begin
+      function_operand <= {6'd0, total};
+    end
+    for (int item = 0; item < 3; item++) begin
+      if (timeline[ITEM_STRIDE*item+ROOT_ISSUE-1]) begin
+        function_operand <= folded;
+      end
+      if (timeline[ITEM_STRIDE*item+LOG_ISSUE-1]) begin
+        function_operand <= {8'd0, item == 2 ? late_lambda : lambda[item]};
+      end
+    end
+  end
+
   always_comb begin
     function_issue = FUNCTION_IDLE;
-    function_operand = 32'd0;
     if (timeline[TOTAL_LOG]) begin
       function_issue = FUNCTION_LOG;
-      function_operand = {6'd0, total};
     end
     for (int item = 0; item < 3; item++) begin
       if (timeline[ITEM_STRIDE*item+ARC_ISSUE]) begin
@@ -292,11 +306,9 @@ module parameter_unit (
       end
       if (timeline[ITEM_STRIDE*item+ROOT_ISSUE]) begin
         function_issue = FUNCTION_ROOT;
-        function_operand = folded_held;
       end
       if (timeline[ITEM_STRIDE*item+LOG_ISSUE]) begin
         function_issue = FUNCTION_LOG;
-        function_operand = {8'd0, item == 2 ? late_lambda : lambda[item]};
       end
     end
   end
@@ -354,7 +366,6 @@ module parameter_unit (
     end
     if (arc_issue) begin
       sector <= {full, upper};
-      folded_held <= folded;
     end
     if (arc_capture) begin
       arc_factor <= function_result[15:0];
@@ -417,6 +428,8 @@ module parameter_unit (
   logic [23:0] upper_pair;
   logic [23:0] smallest;
   logic [23:0] middle;
+  logic [23:0] smallest_held;
+  logic [23:0] middle_held;
   logic [24:0] pair_sum;
   logic [23:0] pair_difference;
   logic [24:0] pair_divisor;
@@ -432,13 +445,17 @@ module parameter_unit (
   assign upper_below = order[0] ? order[2] : order[1];
   assign smallest = lower_below ? lower_pair : lambda[2];
   assign middle = lower_below ? (upper_below ? upper_pair : lambda[2]) : lower_pair;
-  assign pair_sum = {1'b0, middle} + {1'b0, smallest};
-  assign pair_difference = middle - smallest;
+  assign pair_sum = {1'b0, middle_held} + {1'b0, smallest_held};
+  assign pair_difference = middle_held - smallest_held;
   assign side_step = |timeline[SIDE_WRITE-1:SIDE_LOAD+1];
 
   always_ff @(posedge clk) begin
+    if (timeline[SORT]) begin
+      middle_held <= middle;
+      smallest_held <= smallest;
+    end
     if (timeline[SIDE_LOAD]) begin
-      pair_divisor <= middle == 24'd0 ? 25'h1FF_FFFF : pair_sum;
+      pair_divisor <= middle_held == 24'd0 ? 25'h1FF_FFFF : pair_sum;
     end
   end
 

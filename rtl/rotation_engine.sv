@@ -253,7 +253,6 @@ module rotation_engine #(
   logic [3:0] phase_flip;
   logic [WIDTH-1:0] diagonal_p;
   logic [WIDTH-1:0] diagonal_q;
-  logic phase_active;
   logic [WIDTH-1:0] phase_next_x;
   logic [WIDTH-1:0] phase_next_y;
   logic [WIDTH-1:0] phase_next_a_re;
@@ -264,8 +263,6 @@ module rotation_engine #(
   logic [V_WIDTH-1:0] phase_next_vp_im;
   logic [V_WIDTH-1:0] phase_next_vq_re;
   logic [V_WIDTH-1:0] phase_next_vq_im;
-
-  assign phase_active = |token_valid[PHASE_ITERATIONS:1];
 
   engine_cordic #(
     .WIDTH(WIDTH),
@@ -313,7 +310,7 @@ module rotation_engine #(
       phase_flip <= read_flip;
       diagonal_p <= read_pp;
       diagonal_q <= read_qq;
-    end else if (phase_active) begin
+    end else begin
       phase_x <= phase_next_x;
       phase_y <= phase_next_y;
       phase_a_re <= phase_next_a_re;
@@ -368,9 +365,9 @@ module rotation_engine #(
     .SHIFT_OUT(4)
   ) prescaler (
     .value(prep_magnitude),
-    .negate(1'b0),
-    .addend('0),
-    .result(prescaled)
+    .result(prescaled),
+    .save_sum(),
+    .save_carry()
   );
 
   always_ff @(posedge clk) begin
@@ -385,7 +382,9 @@ module rotation_engine #(
   end
 
   // ANGLE PASS
-  // The first iteration takes its inputs straight from the phase pass.
+  // The first iteration takes its inputs straight from the phase pass. Its
+  // select is a copy of token_valid[6] without reset, so that the input
+  // multiplexers do not share one net with every shift selection.
   logic [WIDTH-1:0] angle_x;
   logic [WIDTH-1:0] angle_y;
   logic [WIDTH-1:0] angle_re_a;
@@ -401,7 +400,6 @@ module rotation_engine #(
   logic angle_ascending;
   logic [WIDTH-1:0] angle_residual;
   logic angle_first;
-  logic angle_active;
   logic [WIDTH-1:0] angle_in_x;
   logic [WIDTH-1:0] angle_in_y;
   logic [WIDTH-1:0] angle_in_re_a;
@@ -423,8 +421,6 @@ module rotation_engine #(
   logic [V_WIDTH-1:0] angle_next_im_vp;
   logic [V_WIDTH-1:0] angle_next_im_vq;
 
-  assign angle_first = token_valid[6];
-  assign angle_active = |token_valid[12:6];
 
   assign angle_in_x = angle_first ? prep_prescaled : angle_x;
   assign angle_in_y = angle_first ? phase_x : angle_y;
@@ -474,23 +470,27 @@ module rotation_engine #(
     if (token_valid[5]) begin
       angle_flip <= {4{~prep_ascending}} ^ {2'b00, token_pair[5] == 2'd1, 1'b0};
     end
-    if (angle_first) begin
+    if (token_valid[6]) begin
       angle_total <= prep_total;
       angle_ascending <= prep_ascending;
       angle_residual <= phase_y;
     end
-    if (angle_active) begin
-      angle_x <= angle_next_x;
-      angle_y <= angle_next_y;
-      angle_re_a <= angle_next_re_a;
-      angle_re_b <= angle_next_re_b;
-      angle_im_a <= angle_next_im_a;
-      angle_im_b <= angle_next_im_b;
-      angle_re_vp <= angle_next_re_vp;
-      angle_re_vq <= angle_next_re_vq;
-      angle_im_vp <= angle_next_im_vp;
-      angle_im_vq <= angle_next_im_vq;
-    end
+  end
+
+  // The pass registers carry no hold. At full load both contexts keep them
+  // busy, and a context reads them before the next edge overwrites them.
+  always_ff @(posedge clk) begin
+    angle_first <= token_valid[5];
+    angle_x <= angle_next_x;
+    angle_y <= angle_next_y;
+    angle_re_a <= angle_next_re_a;
+    angle_re_b <= angle_next_re_b;
+    angle_im_a <= angle_next_im_a;
+    angle_im_b <= angle_next_im_b;
+    angle_re_vp <= angle_next_re_vp;
+    angle_re_vq <= angle_next_re_vq;
+    angle_im_vp <= angle_next_im_vp;
+    angle_im_vq <= angle_next_im_vq;
   end
 
   // GAIN REMOVAL AND WRITE BACK
@@ -508,47 +508,67 @@ module rotation_engine #(
   logic [V_WIDTH-1:0] final_vq_im;
   logic [WIDTH+7:0] total_aligned;
 
-  // new T_pp, T_qq = (T_pp + T_qq +- r) / 2, r from the angle pass modulus
+  // new T_pp, T_qq = (T_pp + T_qq +- r) / 2, r from the angle pass modulus.
+  // One carry-save tree forms r, and the sum and the difference share it.
+  localparam int RADIUS_WIDTH = WIDTH + 8;
+
+  logic [RADIUS_WIDTH-1:0] radius_sum;
+  logic [RADIUS_WIDTH-1:0] radius_carry;
+  logic [RADIUS_WIDTH-1:0] diagonal_plus;
+  logic [RADIUS_WIDTH-1:0] diagonal_minus;
+
   assign total_aligned = {{8{angle_total[WIDTH-1]}}, angle_total} << 4;
 
-  engine_scale #(.SCALING(1), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH), .GUARD(5), .SHIFT_OUT(5), .ADDEND(1)) pp_scale (
+  engine_scale #(.SCALING(1), .WIDTH_IN(WIDTH), .WIDTH_OUT(RADIUS_WIDTH), .GUARD(5), .SHIFT_OUT(0)) radius_scale (
     .value(angle_x),
-    .negate(~angle_ascending),
-    .addend(total_aligned),
-    .result(final_pp)
+    .result(),
+    .save_sum(radius_sum),
+    .save_carry(radius_carry)
   );
 
-  engine_scale #(.SCALING(1), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH), .GUARD(5), .SHIFT_OUT(5), .ADDEND(1)) qq_scale (
-    .value(angle_x),
-    .negate(angle_ascending),
-    .addend(total_aligned),
-    .result(final_qq)
+  engine_sum #(.WIDTH(RADIUS_WIDTH), .TERMS(3)) plus_sum (
+    .terms({total_aligned, radius_sum, radius_carry}),
+    .carry_in(1'b0),
+    .sum(diagonal_plus),
+    .save_sum(),
+    .save_carry()
   );
+
+  engine_sum #(.WIDTH(RADIUS_WIDTH), .TERMS(4)) minus_sum (
+    .terms({total_aligned, ~radius_sum, ~radius_carry, RADIUS_WIDTH'(1)}),
+    .carry_in(1'b1),
+    .sum(diagonal_minus),
+    .save_sum(),
+    .save_carry()
+  );
+
+  assign final_pp = WIDTH'($signed(angle_ascending ? diagonal_plus : diagonal_minus) >>> 5);
+  assign final_qq = WIDTH'($signed(angle_ascending ? diagonal_minus : diagonal_plus) >>> 5);
 
   // residual of T_pq, kept for the next sweep
-  engine_scale #(.SCALING(1), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH)) pq_re_scale (
+  engine_scale #(.SCALING(4), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH)) pq_re_scale (
     .value(angle_y),
-    .negate(1'b0),
-    .addend('0),
-    .result(final_pq_re)
+    .result(final_pq_re),
+    .save_sum(),
+    .save_carry()
   );
 
   engine_scale #(.SCALING(2), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH)) pq_im_scale (
     .value(angle_residual),
-    .negate(1'b0),
-    .addend('0),
-    .result(final_pq_im)
+    .result(final_pq_im),
+    .save_sum(),
+    .save_carry()
   );
 
   // lanes
-  engine_scale #(.SCALING(3), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH)) a_re_scale (.value(angle_re_a), .negate(1'b0), .addend('0), .result(final_a_re));
-  engine_scale #(.SCALING(3), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH)) b_re_scale (.value(angle_re_b), .negate(1'b0), .addend('0), .result(final_b_re));
-  engine_scale #(.SCALING(3), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH)) a_im_scale (.value(angle_im_a), .negate(1'b0), .addend('0), .result(final_a_im));
-  engine_scale #(.SCALING(3), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH)) b_im_scale (.value(angle_im_b), .negate(1'b0), .addend('0), .result(final_b_im));
-  engine_scale #(.SCALING(3), .WIDTH_IN(V_WIDTH), .WIDTH_OUT(V_WIDTH)) vp_re_scale (.value(angle_re_vp), .negate(1'b0), .addend('0), .result(final_vp_re));
-  engine_scale #(.SCALING(3), .WIDTH_IN(V_WIDTH), .WIDTH_OUT(V_WIDTH)) vq_re_scale (.value(angle_re_vq), .negate(1'b0), .addend('0), .result(final_vq_re));
-  engine_scale #(.SCALING(3), .WIDTH_IN(V_WIDTH), .WIDTH_OUT(V_WIDTH)) vp_im_scale (.value(angle_im_vp), .negate(1'b0), .addend('0), .result(final_vp_im));
-  engine_scale #(.SCALING(3), .WIDTH_IN(V_WIDTH), .WIDTH_OUT(V_WIDTH)) vq_im_scale (.value(angle_im_vq), .negate(1'b0), .addend('0), .result(final_vq_im));
+  engine_scale #(.SCALING(3), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH)) a_re_scale (.value(angle_re_a), .result(final_a_re), .save_sum(), .save_carry());
+  engine_scale #(.SCALING(3), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH)) b_re_scale (.value(angle_re_b), .result(final_b_re), .save_sum(), .save_carry());
+  engine_scale #(.SCALING(3), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH)) a_im_scale (.value(angle_im_a), .result(final_a_im), .save_sum(), .save_carry());
+  engine_scale #(.SCALING(3), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH)) b_im_scale (.value(angle_im_b), .result(final_b_im), .save_sum(), .save_carry());
+  engine_scale #(.SCALING(3), .WIDTH_IN(V_WIDTH), .WIDTH_OUT(V_WIDTH)) vp_re_scale (.value(angle_re_vp), .result(final_vp_re), .save_sum(), .save_carry());
+  engine_scale #(.SCALING(3), .WIDTH_IN(V_WIDTH), .WIDTH_OUT(V_WIDTH)) vq_re_scale (.value(angle_re_vq), .result(final_vq_re), .save_sum(), .save_carry());
+  engine_scale #(.SCALING(3), .WIDTH_IN(V_WIDTH), .WIDTH_OUT(V_WIDTH)) vp_im_scale (.value(angle_im_vp), .result(final_vp_im), .save_sum(), .save_carry());
+  engine_scale #(.SCALING(3), .WIDTH_IN(V_WIDTH), .WIDTH_OUT(V_WIDTH)) vq_im_scale (.value(angle_im_vq), .result(final_vq_im), .save_sum(), .save_carry());
 
   always_ff @(posedge clk) begin
     if (token_valid[13]) begin
@@ -569,53 +589,69 @@ module rotation_engine #(
 
   // RESULT
   // The ninth write leaves pair (2,3) in lane order: T11 and V_11 sit in
-  // the hold registers, T22, T33, V_12 and V_13 in the write-back word.
-  logic done_q;
-  logic done_context;
+  // the hold registers, T22, T33, V_12 and V_13 in the write-back word. The
+  // next cycle rounds them into the output registers.
+  logic result_pending;
+  logic result_context;
   logic [WIDTH-1:0] result_t [3];
   logic [V_WIDTH-1:0] result_v_re [3];
   logic [V_WIDTH-1:0] result_v_im [3];
   logic [4:0] result_shift;
+  logic [74:0] result_lambda;
+  logic [107:0] result_v;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      done_q <= 1'b0;
+      result_pending <= 1'b0;
+      done <= 1'b0;
     end else begin
-      done_q <= token_valid[13] && (token_rotation[13] == 4'(LAST_ROTATION));
+      result_pending <= token_valid[13] && (token_rotation[13] == 4'(LAST_ROTATION));
+      done <= result_pending;
     end
   end
 
   always_ff @(posedge clk) begin
     if (token_valid[13]) begin
-      done_context <= token_context[13];
+      result_context <= token_context[13];
     end
   end
 
-  assign result_t[0] = hold_rr[done_context];
+  assign result_t[0] = hold_rr[result_context];
   assign result_t[1] = write_pp;
   assign result_t[2] = write_qq;
-  assign result_v_re[0] = hold_vr_re[done_context];
-  assign result_v_im[0] = hold_vr_im[done_context];
+  assign result_v_re[0] = hold_vr_re[result_context];
+  assign result_v_im[0] = hold_vr_im[result_context];
   assign result_v_re[1] = write_vp_re;
   assign result_v_im[1] = write_vp_im;
   assign result_v_re[2] = write_vq_re;
   assign result_v_im[2] = write_vq_im;
-  assign result_shift = shift[done_context];
+  assign result_shift = shift[result_context];
 
   // round half up while undoing the normalization
   for (genvar i = 0; i < 3; i++) begin : output_term
     logic [WIDTH-1:0] kept;
     logic [WIDTH-1:0] rounded;
     assign kept = $signed(result_t[i]) >>> (result_shift + 5'(FRACTION - 1));
-    assign rounded = kept + WIDTH'(1);
-    assign done_lambda[25*i +: 25] = rounded[25:1];
-    assign done_v[36*i+18 +: 18] = result_v_re[i][V_WIDTH-1:V_FRACTION-16];
-    assign done_v[36*i +: 18] = result_v_im[i][V_WIDTH-1:V_FRACTION-16];
+    engine_adder #(.WIDTH(WIDTH)) round_adder (
+      .a(kept),
+      .b('0),
+      .carry_in(1'b1),
+      .sum(rounded)
+    );
+    assign result_lambda[25*i +: 25] = rounded[25:1];
+    assign result_v[36*i+18 +: 18] = result_v_re[i][V_WIDTH-1:V_FRACTION-16];
+    assign result_v[36*i +: 18] = result_v_im[i][V_WIDTH-1:V_FRACTION-16];
   end
 
-  assign done = done_q;
-  assign done_tag = tag[done_context];
-  assign active = start || (|token_valid) || done_q;
+  always_ff @(posedge clk) begin
+    if (result_pending) begin
+      done_lambda <= result_lambda;
+      done_v <= result_v;
+      done_tag <= tag[result_context];
+    end
+  end
+
+  assign active = start || (|token_valid) || result_pending || done;
 
   // SLOT CHECK
   always_ff @(posedge clk) begin

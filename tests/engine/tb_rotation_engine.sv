@@ -4,7 +4,7 @@
 module tb_rotation_engine;
 
   localparam int SLOT_OFFSET = 5;         // must match gen_vectors.py
-  localparam int LATENCY = 126;
+  localparam int LATENCY = 127;
   localparam int FRAME = 126;
   localparam int MAX_RECORDS = 4096;
   localparam logic [31:0] END_MARK = 32'hffff_ffff;

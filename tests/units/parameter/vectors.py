@@ -14,6 +14,7 @@ RANDOM_COUNT = 3000
 SEED = 7
 LAST_TRACE = 49 * (1 << 18) - 1  # largest trace the 20-bit span takes
 ARM_CLEARANCE = 4  # results between a first product and a later arming
+TABLE_LIMITS = {"log3": 4.5, "sqrt": 2.5, "arcsine": 3.0}  # largest error of each table in its LSB
 
 # Record, most significant field first:
 # gap 8, arm 1, lambdas 75, v row 108, tag 28, pending thresholds 96, expected word 64, expected promote 1, pad 3
@@ -167,6 +168,9 @@ def random_results(sequence, generator):
 
 def main():
     output = Path(sys.argv[1]) if len(sys.argv) > 1 else Path("parameter_vectors.hex")
+    for name, error in parameters.table_errors().items():
+        if error > TABLE_LIMITS[name]:
+            sys.exit(f"{name} table is off by {error:.2f} LSB, more than {TABLE_LIMITS[name]}")
     generator = np.random.default_rng(SEED)
     sequence = Sequence()
     directed(sequence)
