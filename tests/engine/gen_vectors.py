@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Generates vectors.hex for the engine-alone testbench from the bit-exact model.
+# Generates tests/cases/engine_vectors.hex for the engine-alone testbench from the bit-exact model.
 import argparse
 import pathlib
 import sys
@@ -82,7 +82,7 @@ def schedule(rng, frames):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--output", default=str(HERE / "vectors.hex"))
+    parser.add_argument("--output", default=str(HERE.parent / "cases" / "engine_vectors.hex"))
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--frames", type=int, default=400)
     arguments = parser.parse_args()

@@ -8,12 +8,12 @@ mkdir -p "$BUILD"
 RTL="$ROOT/rtl/engine_adder.sv $ROOT/rtl/engine_sum.sv $ROOT/rtl/engine_scale.sv $ROOT/rtl/engine_cordic.sv $ROOT/rtl/rotation_engine.sv"
 TB="$HERE/tb_rotation_engine.sv"
 
-python3 "$HERE/gen_vectors.py" --output "$HERE/vectors.hex"
+python3 "$HERE/gen_vectors.py" --output "$HERE/../cases/engine_vectors.hex"
 
 # VERILATOR
 verilator --binary --timing -j 2 -Wno-fatal -Wno-UNOPTFLAT -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --top-module tb_rotation_engine -Mdir "$BUILD/verilator" -o tb $TB $RTL > "$BUILD/verilator_build.log"
-"$BUILD/verilator/tb" +vectors="$HERE/vectors.hex" | tee "$BUILD/verilator.log"
+"$BUILD/verilator/tb" +vectors="$HERE/../cases/engine_vectors.hex" | tee "$BUILD/verilator.log"
 grep -q '^PASS' "$BUILD/verilator.log"
 
 # ICARUS

@@ -87,7 +87,7 @@ module tb_rotation_engine;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vector_file)) begin
-      vector_file = "vectors.hex";
+      vector_file = "tests/cases/engine_vectors.hex";
     end
     for (int k = 0; k < MAX_RECORDS; k++) begin
       records[k] = '1;

@@ -1,0 +1,284 @@
+Rotation engine
+===============
+
+``rotation_engine`` finds the eigenvalues and the first row of the eigenvector matrix ``V`` of one window's 3x3
+Hermitian coherency matrix ``T`` by three sweeps of complex Jacobi rotations over the pairs (1,2), (1,3), (2,3), nine
+rotations a pixel. It holds two matrix contexts, A and B, which share one datapath. A context issues a rotation every 14
+cycles and the two contexts issue 7 cycles apart, so the datapath is busy in every cycle at full load. A context turns
+over in exactly 9 x 14 = 126 cycles and an engine takes a pixel every 63 cycles.
+
+The bit-exact model is ``decompose`` in ``model/engine.py``. The testbench in ``tests/engine`` compares the RTL with it
+result by result.
+
+Interface
+---------
+
+==================  ====  =====  ===========================================================================
+Port                Dir   Bits   Use
+==================  ====  =====  ===========================================================================
+``clk``             in    1      the engine's gated clock
+``rst_n``           in    1      synchronized core reset, active low, clears the control state only
+``frame``           in    7      the shared frame counter 0..125, read by the slot assertion only
+``start``           in    1      a new pixel enters context ``start_context`` in this cycle
+``start_context``   in    1      0 is A, 1 is B
+``start_sums``      in    198    nine 22-bit window sums, term t at [22t+21:22t], order T11, T22, T33
+                                 (unsigned), Re T12, Im T12, Re T13, Im T13, Re T23, Im T23 (two's complement)
+``start_tag``       in    28     returned unchanged on ``done_tag``
+``done``            out   1      one-cycle strobe, exactly 127 cycles after the start cycle
+``done_lambda``     out   75     ``lambda_i`` at [25i+24:25i], 25-bit two's complement, the diagonal terms T11, T22,
+                                 T33 after the ninth rotation, one LSB per unit of a window sum, not sorted
+``done_v``          out   108    ``V_1i`` at [36i+35:36i] as {re[17:0], im[17:0]}, Q1.16 (1.0 = 65536)
+``done_tag``        out   28     the tag of the pixel in ``done_lambda``
+``active``          out   1      a start, a rotation in flight, a result being formed or ``done``
+==================  ====  =====  ===========================================================================
+
+All outputs except ``active`` come straight from registers. ``done_lambda``, ``done_v`` and ``done_tag`` change only
+in the cycle ``done`` rises and hold until the next result. ``active`` includes ``start`` combinationally, so a gate
+enabled by ``active`` alone already opens for the start cycle. It stays high through the ``done`` cycle, so the edge
+that clears ``done`` always arrives.
+
+The dispatcher must start context A only when ``frame`` is ``SLOT_OFFSET`` and context B only when ``frame`` is
+``SLOT_OFFSET + 63``, and only into a context that is idle or whose pixel is in its ninth rotation. An immediate
+assertion checks that every read of context A falls on ``frame mod 14 == SLOT_OFFSET mod 14`` and every read of
+context B on ``(SLOT_OFFSET + 7) mod 14``. A second assertion flags a start in a cycle where a pixel in flight is due
+for its next read. Stopping the clock freezes everything, and nothing else is needed for back-pressure.
+
+Schedule
+--------
+
+Each rotation of a context takes 14 cycles, counted from its read. The start cycle of a pixel is the read of its first
+rotation, where the new sums bypass the context storage.
+
+========  ===========================================================================================================
+Cycle     Work
+========  ===========================================================================================================
+0         read: the write-back word of the previous rotation (or the normalized start sums) is permuted into the lane
+          order of this rotation's pair and loaded into the phase-pass registers
+1 to 5    phase pass, two double steps a cycle; in cycle 1 also ``T_pp + T_qq`` and ``|T_pp - T_qq|``
+2         the difference is multiplied by ``Kd0 / 2``
+5         the turn directions of the angle pass are fixed
+6 to 12   angle pass, two double steps a cycle; cycle 6 takes its inputs from the phase pass
+13        gain removal, new diagonal terms and residual, write-back register
+126       after the ninth write, eigenvalues are rounded and loaded into the output registers
+127       ``done``
+========  ===========================================================================================================
+
+Each of the four register groups (phase pass, preparation, angle pass, write-back) holds a context for at most 7 cycles,
+so A and B never meet in one of them. The terms a rotation does not touch (``T_rr`` and ``V_1r``) wait in a register of
+their own context from the read to the next read. The latency from start to ``done`` is therefore 8 x 14 + 14 + 1 =
+127 cycles, the same for every pixel.
+
+Arithmetic
+----------
+
+Normalization
+~~~~~~~~~~~~~
+
+At the start every term is shifted left by the same ``n``, the largest shift that keeps all nine terms inside their
+22-bit formats. For a diagonal term the headroom is 22 minus its bit length, for an off-diagonal term 21 minus the bit
+length of the term XOR its sign, and ``n`` is the smallest headroom, at most 21. The eigen decomposition is scale
+invariant, so the rotations see every pixel at full scale and the error relative to the pixel's own trace no longer
+depends on its brightness. ``n`` is stored with the context and undone on output.
+
+Words
+~~~~~
+
+======  =========  ==============================================================
+Word    Bits       Value
+======  =========  ==============================================================
+T       30         sum x 2^(n+4), two's complement
+V       22         Q2.20, the first row of ``V`` starts as (1, 0, 0)
+======  =========  ==============================================================
+
+Every shift is arithmetic, so every truncation is a floor. The 26 integer bits of a T word cover any Hermitian input
+in the port format, including inputs that are not positive semi-definite. The eigenvalues then lie in
+[-5.93e6, 10.12e6] units, ``|T_pq|`` stays below half their spread (8.04e6), and the largest intermediate is the angle
+pass x lane at 8.04e6 x 2.712 x 1.356 = 29.6e6 units, below 2^25. The model checks every word against its width.
+
+Lanes of a pair
+~~~~~~~~~~~~~~~
+
+The context stores T11, T22, T33, T12, T13, T23 and V_11, V_12, V_13. For the pair (p, q) with third index r, the
+rotation works on the lanes below. ``A`` and ``B`` are the stored terms that hold ``T_rp`` and ``T_rq``. Where the
+stored term is the conjugate, its lane turns the other way instead of being conjugated.
+
+======  ====  ====  ====  ====  ====  ====  ====  ====  ====  =====================================
+Pair    pp    qq    rr    pq    A     B     Vp    Vq    Vr    Phase flips (A, B, Vp, Vq)
+======  ====  ====  ====  ====  ====  ====  ====  ====  ====  =====================================
+(1,2)   T11   T22   T33   T12   T13   T23   V11   V12   V13   0, 1, 1, 0
+(1,3)   T11   T33   T22   T13   T12   T23   V11   V13   V12   0, 0, 1, 0
+(2,3)   T22   T33   T11   T23   T12   T13   V12   V13   V11   1, 0, 1, 0
+======  ====  ====  ====  ====  ====  ====  ====  ====  ====  =====================================
+
+Update equations
+~~~~~~~~~~~~~~~~
+
+Write ``T_pq = b e^(i phi)`` with ``b >= 0``. The rotation is ``T'' = J^H T J`` and ``V'' = V J`` with ``J = P R``.
+``P`` is diagonal with ``P_pp = e^(i phi/2)`` and ``P_qq = e^(-i phi/2)``, which makes ``T'_pq = b`` real and turns
+``T_rp`` by ``+phi/2`` and ``T_rq`` by ``-phi/2`` (and ``V_1p``, ``V_1q`` alike). Splitting the phase evenly gives all
+four complex lanes the same CORDIC gain. ``R`` is the real rotation ``[[c, -s], [s, c]]`` on (p, q) with
+``tan 2 theta = b / d`` and ``d = (T_pp - T_qq) / 2``, taking ``|theta| <= 45`` degrees. It turns each real pair
+(``T_rp``, ``T_rq``) and (``V_1p``, ``V_1q``) by ``-theta`` and gives
+
+* ``T''_pp = (T_pp + T_qq) / 2 + sign(d) r / 2`` and ``T''_qq = (T_pp + T_qq) / 2 - sign(d) r / 2``, with
+  ``r / 2 = sqrt(d^2 + b^2)``,
+* ``T''_pq = b cos 2theta - d sin 2theta + i Im T'_pq``.
+
+The vectoring passes never reach exactly zero, so ``T''_pq`` keeps a small residual. We write it back instead of
+forcing zero, which keeps ``T`` exactly similar to the input, and the next rotation of the pair picks it up. The
+imaginary part of ``T'_pq`` left by the phase pass is unchanged by ``R``. These equations were checked in floating
+point against ``numpy.linalg.eigh`` before the fixed-point model was written (``model.engine.float_decompose``).
+
+Phase pass
+~~~~~~~~~~
+
+The pass vectors (Re T_pq, Im T_pq) by ten double steps, ``i = 0 .. 9``, two in each of cycles 1 to 5. With
+``c = (y >= 0)``:
+
+* ``x' = x - (x >> 2i) + (y >> (i-1))`` if ``c``, else ``x - (x >> 2i) - (y >> (i-1))``
+* ``y' = y - (y >> 2i) - (x >> (i-1))`` if ``c``, else ``y - (y >> 2i) + (x >> (i-1))``
+
+where ``>> -1`` means a left shift by one. A double step turns the vector by ``2 atan(2^-i)``, so the ten steps cover
++-199.7 degrees and need no pre-rotation. Each complex lane takes one plain step per double step, with the direction
+``c XOR flip``: ``x' = x + (y >> i)``, ``y' = y - (x >> i)`` if the direction is set, else the opposite signs. The lanes
+thus turn by exactly half the vector's angle. The RTL computes both outcomes of each vectoring sum in carry-save form
+and lets ``c`` select, so the sign never waits in front of an adder.
+
+Angle pass
+~~~~~~~~~~
+
+In cycle 1 ``s = T_pp + T_qq`` and ``|T_pp - T_qq|`` are formed, and ``ascending`` records ``T_pp >= T_qq``. In cycle 2
+the difference is scaled by ``Kd0 / 2``, which puts it on the scale of the phase pass output ``x = b Kd0``. The pass
+vectors (``|T_pp - T_qq| Kd0 / 2``, ``x``) by fourteen double steps, ``i = 1 .. 14`` (range +-109.8 degrees), with the
+same step equations. Its lanes are the real pairs (Re A, Re B), (Im A, Im B), (Re Vp, Re Vq), (Im Vp, Im Vq). All four
+turn the other way when ``ascending`` is clear, because the pass then measures ``-2 theta``. The imaginary T pair turns
+once more for pair (1,3), where ``A`` holds a conjugate and ``B`` does not.
+
+Gain removal
+~~~~~~~~~~~~
+
+============  =========================================  ============================
+Gain          Steps                                      Value
+============  =========================================  ============================
+``Kd0``       phase double steps, ``prod (1 + 4^-i)``    2.711815899
+``Kd1``       angle double steps                         1.355909672
+``K0 K1``     lanes, ``sqrt(Kd0 Kd1)``                   1.917544630
+============  =========================================  ============================
+
+A constant ``C = sum s_k 2^-e_k`` is applied as ``scale(v) = (sum_k s_k ((v << 4) >> e_k)) >> 4``, one carry-save tree
+and one adder. A subtracted term enters inverted and its +1 joins one constant operand.
+
+===========  =============================  ======  ========================================================
+Constant     Used for                       Error   Digits (``s_k 2^-e_k``)
+===========  =============================  ======  ========================================================
+Kd0 / 2      ``|T_pp - T_qq|``              2e-9    +2^1 -2^-1 -2^-3 -2^-6 -2^-8 +2^-11 -2^-14 +2^-16 -2^-18
+                                                    +2^-21 +2^-25
+1/(Kd0 Kd1)  diagonal terms                 4e-10   +2^-2 +2^-5 -2^-7 -2^-9 +2^-11 -2^-17 -2^-19 -2^-21 -2^-23
+                                                    -2^-26
+1/(Kd0 Kd1)  real residual (short)          4e-5    +2^-2 +2^-5 -2^-7 -2^-9 +2^-11
+1/Kd0        imaginary residual (short)     5e-5    +2^-1 -2^-3 -2^-7 +2^-9 -2^-11 +2^-13
+1/(K0 K1)    the eight lane words           4e-8    +2^-1 +2^-5 -2^-7 -2^-9 +2^-16 +2^-21 +2^-23
+===========  =============================  ======  ========================================================
+
+The diagonal terms come from one tree, ``R = sum_k s_k ((x << 5) >> e_k)`` over the angle pass output ``x``, and
+``T''_pp = ((s << 4) + R) >> 5``, ``T''_qq = ((s << 4) - R) >> 5`` when ``ascending``, swapped otherwise. The
+residual constants are short because they scale values that are already small. The prescale and the diagonal constant
+must be exact to the last unit, because an error there makes the diagonal update disagree with the rotation actually
+applied, and the precision study showed a 12-bit prescale costing 700 LSB.
+
+Output
+~~~~~~
+
+``lambda_i = ((T_ii >> (n + 3)) + 1) >> 1``, rounding half up while undoing the normalization and the four fraction
+bits, and ``V_1i = V >> 4``, a floor. Rounding matters for small sums. The review case with diagonal 2 and
+``T12 = 1`` at unit scale reads 3, 1 and 0, where a floor gave 3, 0 and -1.
+
+Precision study
+---------------
+
+``model/precision_study.py`` runs the bit-exact model and floating-point variants of the algorithm against
+``numpy.linalg.eigh`` on seven sets of integer window sums: windows of 49 looks of a random scattering vector, random
+unitaries with known eigenvalues, repeated eigenvalues, eigenvalues 1e-4 to 1e-1 apart, zero off-diagonals, full scale
+and rank one, and small sums with a trace below 1200. Eigenvalue errors are in output LSB. ``beyond/tr`` is the error
+beyond the half LSB of output rounding, relative to the trace. ``v`` is the error of ``|V_1i|`` in LSB of Q1.16, taken
+only where every eigenvalue gap exceeds 1% of the trace and 4 units, since ``V`` is not defined by a degenerate
+spectrum. ``Norm`` is the worst departure of ``sum |V_1i|^2`` from one.
+
+Bit-exact model, 4000 matrices a set:
+
+==========================  =======  =========  ======  ======  =======
+Set                         λ max    beyond/tr  v max   v rms   Norm
+==========================  =======  =========  ======  ======  =======
+windows of 49 looks         1.79     3.2e-7     7.7     2.39    7.1e-5
+known eigenvalues           1.59     3.5e-7     7.9     2.37    6.5e-5
+repeated eigenvalues        1.17     2.3e-7     ..      ..      6.7e-5
+close eigenvalues           1.16     3.0e-7     5.7     2.35    6.7e-5
+zero off-diagonals          1.00     2.3e-7     4.5     3.59    5.5e-5
+full scale, rank one        1.71     2.0e-7     5.9     2.43    6.7e-5
+small sums                  0.50     6.0e-8     7.6     2.37    6.5e-5
+==========================  =======  =========  ======  ======  =======
+
+Floating point with CORDIC angles, 200 matrices a set, worst case over all sets:
+
+===================================  =======  =========  ======
+Variant                              λ max    beyond/tr  v max
+===================================  =======  =========  ======
+exact angles, residuals kept         0.50     0          1.3
+16 + 16 steps, residuals zeroed      92.6     9.2e-6     8.6
+12 + 12 steps, residuals kept        1.20     8.1e-8     20.9
+8 + 16 steps, residuals kept         0.97     1.3e-7     21.7
+10 + 14 steps, residuals kept        0.54     4.5e-9     6.0
+16 + 16 steps, residuals kept        0.50     0          2.0
+===================================  =======  =========  ======
+
+Word widths in the bit-exact model, worst case over all sets:
+
+==========  ==========  =====  =======  =========  ======
+T fraction  V fraction  Guard  λ max    beyond/tr  v max
+==========  ==========  =====  =======  =========  ======
+2           16          2      6.16     1.3e-6     17.8
+4           18          4      1.66     2.8e-7     6.3
+4           20          4      1.66     2.8e-7     5.4
+6           20          4      0.81     6.0e-8     5.4
+==========  ==========  =====  =======  =========  ======
+
+From these tables we take the following.
+
+* Keeping the residual is worth far more than extra steps. The planned 16 + 16 steps with the residual forced to zero
+  leave up to 93 LSB on the eigenvalues, since every zeroed residual is an error that no later rotation sees.
+* The angle pass sets the eigenvector error, because its residual mixes two columns of ``V`` by the angle resolution.
+  The phase pass only changes column phases, and its residual scales with the shrinking ``|T_pq|``. Fourteen angle
+  steps and ten phase steps give the same ``V`` error as the plan's 16 + 16 and an eigenvalue error at the output
+  rounding. Twelve and twelve, or eight and sixteen, double the ``V`` error.
+* Four fraction bits on T and twenty on V are the narrowest words that stay close to the floating-point limit.
+  Two more bits on T only halve an error that is already below two LSB.
+
+``python3 model/precision_study.py --count 4000`` reproduces the tables in about ten seconds.
+
+Loop timing and the step rate
+-----------------------------
+
+The plan gave the loop four CORDIC steps a cycle. At the slow corner one step measured about 2.7 ns when its adders keep
+a prefix structure (prefix adder, carry-save stage, shift selection and the direction select), so four steps need
+about 11 ns and three about 8.1 ns plus register overhead, against 8.08 ns less the 5% derate. Carry-save lanes do not
+help, because the vectoring lane's direction needs the exact sign of ``y`` in every step. We therefore kept two steps a
+cycle and regained the precision by keeping the residuals, as the tables above show. Two steps a cycle give 24 steps
+in the 12 compute cycles, split 10 + 14. The run record "Engine-alone synthesis at the slow corner" gives the figures
+that decided this.
+
+The same record shows that logic optimization folds prefix adders back into carry chains whenever its own delay
+estimate looks safe, so ``engine_adder`` keeps its prefix levels with a ``keep`` attribute. The vectoring sums and the
+last step of each cycle use a Sklansky tree, the rest Brent-Kung.
+
+Verification
+------------
+
+``tests/engine/run.sh`` regenerates ``tests/engine/vectors.hex`` from the model with ``gen_vectors.py``, then runs the
+testbench under Verilator on all of it and under Icarus on its first 24 frames. The vectors carry 510 pixels over 400
+frames. Frames 0 to 9 hold single pixels with idle gaps, frames 10 to 69 keep both contexts busy back to back, and later
+frames use each slot with probability 0.6. They include both review cases at three scales (diagonal 2 with ``T12 = 1``,
+and the tridiagonal matrix with diagonal 2 and ``T12 = T23 = 1``, whose eigenvalues are 3.414, 2 and 0.586), edge
+cases at the limits of the format, and matrices from every set of the precision study. The testbench stops the engine
+clock through a latch-based gate whenever ``active`` is low, and freezes the engine and the frame counter for random
+spells of 1 to 16 cycles. It checks ``done`` in every cycle, the tag, eigenvalues and ``V`` of every result, and
+``active`` in every cycle. Moving one start two cycles off its slot makes the slot assertion fire at the first read.
