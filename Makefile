@@ -1,0 +1,191 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+include flow/config.mk
+
+SYNTH_DIR := build/klodzko
+BUILD_DIR := build/klodzko-$(VARIANT)
+SWEEP_DIR := build/klodzko-sweep
+LOG_DIR := $(BUILD_DIR)/logs
+OPENROAD := openroad -no_splash -exit -threads $(THREADS)
+OPENROAD_PYTHON := openroad -no_splash -exit -threads $(THREADS) -python
+
+export SYNTH_NETLIST := $(SYNTH_DIR)/1_synth.v
+export SYNTH_STAT := $(SYNTH_DIR)/1_synth.stat.json
+export BUILD_DIR
+export FLOORPLAN_ODB := $(BUILD_DIR)/2_floorplan.odb
+export FLOORPLAN_JSON := $(BUILD_DIR)/2_floorplan.json
+export PDN_ODB := $(BUILD_DIR)/3_pdn.odb
+export SCAN_ODB := $(BUILD_DIR)/4_scan.odb
+export SCAN_JSON := $(BUILD_DIR)/4_scan.json
+export GPL_ODB := $(BUILD_DIR)/5_1_gpl.odb
+export PLACE_ODB := $(BUILD_DIR)/5_place.odb
+export CHAINS_JSON := $(BUILD_DIR)/5_place.chains.json
+
+# A stage reruns only when the content of its inputs or its settings changed. Each stage's .sig file holds their
+# checksums and is rewritten only when they differ, so its timestamp moves only then.
+define signature
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(foreach name,$(1),echo '$(name)=$($(name))';) } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# The tool's whole output goes to the log, and its last lines to the terminal when it fails.
+define run
+	@mkdir -p $(dir $(1))
+	@echo "$(notdir $(basename $(1)))"
+	@$(2) > $(1) 2>&1 || { tail -40 $(1); echo "failed, see $(1)"; exit 1; }
+endef
+
+.PHONY: help synth synth-sweep floorplan pdn scan place reports flow check-floorplan check-floorplan-fault \
+  ci-flow ci-flow-base clean-flow FORCE
+
+help:
+	@echo "make flow [VARIANT=base|narrow]   synthesis through global placement, with reports"
+	@echo "make ci-flow                        the flow for base with every check, as CI runs it"
+	@echo "make synth-sweep                    cell counts at ENGINES = $(SWEEP_ENGINES)"
+
+# SYNTHESIS
+$(SYNTH_DIR)/1_synth.sig: $(RTL_FILES) flow/synth.tcl $(ABC_SCRIPT) FORCE
+	$(call signature,TOP ENGINES ABC_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF CLOCK_GATE_MIN_FLOPS DONT_USE_CELLS \
+	  SLOW_STD_LIB SLOW_MACRO_LIBS)
+
+$(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/1_synth.sig flow/cell_table.py
+	$(call run,$(SYNTH_DIR)/logs/1_synth.log,SYNTH_OUT=$@ yosys -c flow/synth.tcl)
+	@python3 flow/cell_table.py --liberty $(SLOW_STD_LIB) $(SYNTH_STAT) -o $(SYNTH_DIR)/1_synth.units.rst
+	@cat $(SYNTH_DIR)/1_synth.units.rst
+
+synth: $(SYNTH_DIR)/1_synth.v
+
+$(SWEEP_DIR)/engines%/1_synth.v: $(RTL_FILES) flow/synth.tcl $(ABC_SCRIPT)
+	$(call run,$(@D)/synth.log,ENGINES=$* SYNTH_OUT=$@ yosys -c flow/synth.tcl)
+
+$(SWEEP_DIR)/cells.rst: $(foreach count,$(SWEEP_ENGINES),$(SWEEP_DIR)/engines$(count)/1_synth.v) flow/cell_table.py
+	@python3 flow/cell_table.py --liberty $(SLOW_STD_LIB) --sweep -o $@ \
+	  $(foreach count,$(SWEEP_ENGINES),$(count)=$(SWEEP_DIR)/engines$(count)/1_synth.stat.json)
+	@cat $@
+
+synth-sweep: $(SWEEP_DIR)/cells.rst
+
+# FLOORPLAN
+$(BUILD_DIR)/2_floorplan.sig: $(SYNTH_NETLIST) flow/floorplan.py flow/flow_common.py FORCE
+	$(call signature,VARIANT TECH_LEF STD_LEF MACRO_LEFS UTILIZATION NARROW_UTILIZATION ASPECT_RATIO CORE_MARGIN_X \
+	  CORE_MARGIN_Y MACRO_HALO MIN_CHANNEL CHANNEL_DENSITY CHANNEL_UNITS MOUTH_DEPTH TRACK_PITCH_X TRACK_PITCH_Y \
+	  SIGNAL_LAYERS SCAN_FLOP_MAP)
+
+$(FLOORPLAN_ODB): $(BUILD_DIR)/2_floorplan.sig
+	$(call run,$(LOG_DIR)/2_floorplan.log,$(OPENROAD_PYTHON) flow/floorplan.py)
+
+floorplan: $(FLOORPLAN_ODB)
+
+# POWER GRID
+$(BUILD_DIR)/3_pdn.sig: $(FLOORPLAN_ODB) flow/pdn.tcl flow/common.tcl FORCE
+	$(call signature,RAIL_WIDTH TOP_STRAP_WIDTH TOP_STRAP_PITCH TOP_STRAP_OFFSET SRAM_STRAP_WIDTH SRAM_STRAP_PITCH \
+	  SRAM_STRAP_OFFSET)
+
+$(PDN_ODB): $(BUILD_DIR)/3_pdn.sig
+	$(call run,$(LOG_DIR)/3_pdn.log,$(OPENROAD) flow/pdn.tcl)
+
+pdn: $(PDN_ODB)
+
+# SCAN FLOPS
+$(BUILD_DIR)/4_scan.sig: $(PDN_ODB) flow/scan_insert.py flow/flow_common.py FORCE
+	$(call signature,SCAN_FLOP_MAP CLOCK_GATE_CELLS)
+
+$(SCAN_ODB): $(BUILD_DIR)/4_scan.sig
+	$(call run,$(LOG_DIR)/4_scan.log,$(OPENROAD_PYTHON) flow/scan_insert.py)
+
+scan: $(SCAN_ODB)
+
+# GLOBAL PLACEMENT AND SCAN CHAINS
+$(BUILD_DIR)/5_1_gpl.sig: $(SCAN_ODB) flow/place.tcl flow/common.tcl flow/rc.tcl $(FUNC_SDC) FORCE
+	$(call signature,PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_REPAIR_TIMING CELL_PAD SIGNAL_LAYERS ROUTING_ADJUSTMENT)
+
+$(GPL_ODB): $(BUILD_DIR)/5_1_gpl.sig
+	$(call run,$(LOG_DIR)/5_1_gpl.log,$(OPENROAD) flow/place.tcl)
+
+$(BUILD_DIR)/5_place.sig: $(GPL_ODB) $(SYNTH_STAT) flow/scan_stitch.py flow/flow_common.py FORCE
+	$(call signature,SCAN_FLOP_MAP SYNC_MODULE CORE_CHAINS CHAIN_BAND)
+
+$(PLACE_ODB): $(BUILD_DIR)/5_place.sig
+	$(call run,$(LOG_DIR)/5_2_stitch.log,$(OPENROAD_PYTHON) flow/scan_stitch.py)
+
+place: $(PLACE_ODB)
+
+# REPORTS
+# The picture needs Qt without a display, and Qt wants a runtime folder of its own.
+$(BUILD_DIR)/5_place.%.sig: $(PLACE_ODB) flow/report.tcl flow/common.tcl flow/rc.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(call signature,SIGNAL_LAYERS ROUTING_ADJUSTMENT CONGESTION_ITERATIONS IMAGE_WIDTH)
+
+$(BUILD_DIR)/5_place.%.json: $(BUILD_DIR)/5_place.%.sig
+	@mkdir -p -m 700 $(BUILD_DIR)/qt
+	$(call run,$(LOG_DIR)/5_3_report_$*.log,MODE=$* QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(BUILD_DIR)/qt \
+	  $(OPENROAD) flow/report.tcl)
+	@cat $@
+
+reports: $(BUILD_DIR)/5_place.func.json $(BUILD_DIR)/5_place.shift.json
+
+flow: reports
+
+# CHECKS
+# The narrow outline is held to the base outline's pins.
+REFERENCE_ODB := $(if $(filter-out base,$(VARIANT)),build/klodzko-base/2_floorplan.odb)
+CHECK_FLOORPLAN = $(OPENROAD_PYTHON) scripts/check_floorplan.py --config flow/config.mk --variant $(VARIANT) \
+  --synth-stat $(SYNTH_STAT) $(if $(REFERENCE_ODB),--reference $(REFERENCE_ODB))
+FAULT_DIR := $(BUILD_DIR)/fault
+
+ifneq ($(REFERENCE_ODB),)
+$(REFERENCE_ODB): FORCE
+	$(MAKE) VARIANT=base $@
+endif
+
+check-floorplan: $(PLACE_ODB) $(REFERENCE_ODB)
+	$(call run,$(LOG_DIR)/check_floorplan.log,$(CHECK_FLOORPLAN) --odb $(PLACE_ODB))
+	@tail -3 $(LOG_DIR)/check_floorplan.log
+
+# The check must fail on a placed database with a known set of faults, and name each of them.
+check-floorplan-fault: $(PLACE_ODB)
+	@mkdir -p $(FAULT_DIR)
+	$(call run,$(FAULT_DIR)/make_fault.log,$(OPENROAD_PYTHON) tests/faults/floorplan_fault.py $(PLACE_ODB) \
+	  $(FAULT_DIR)/5_place.odb)
+	@if $(CHECK_FLOORPLAN) --odb $(FAULT_DIR)/5_place.odb > $(FAULT_DIR)/check.log 2>&1; then \
+	  echo "check_floorplan passed the faulty database $(FAULT_DIR)/5_place.odb"; exit 1; fi
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" $(FAULT_DIR)/check.log || { echo "check_floorplan missed: $$expected"; exit 1; }; \
+	done < tests/faults/floorplan_expected.txt
+	@echo "check_floorplan found every fault in tests/faults/floorplan_expected.txt"
+
+ci-flow:
+	$(MAKE) VARIANT=base ci-flow-base
+
+ci-flow-base: reports check-floorplan check-floorplan-fault
+
+# VERIFICATION
+.PHONY: model-test bench engine-bench signoff-function signoff-early ci
+
+model-test:
+	python3 -m pytest -q model
+
+bench:
+	bash tb/run.sh
+
+engine-bench:
+	bash tests/engine/run.sh
+
+signoff-function:
+	signoff run signoff/klodzko.toml --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+
+signoff-early: $(PLACE_ODB)
+	signoff run signoff/klodzko.toml --early $(PLACE_ODB) --out build/signoff/early -j $(SIGNOFF_CORES)
+
+# The test command. Every step must pass; the flow fails on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply, and the floorplan check must also fail on its faulty input.
+ci: model-test signoff-function
+	$(MAKE) VARIANT=base ci-flow-base
+	$(MAKE) VARIANT=base signoff-early
+
+# CLEAN
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(BUILD_DIR) $(SWEEP_DIR)

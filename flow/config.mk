@@ -1,0 +1,71 @@
+# DESIGN
+export TOP := klodzko
+export ENGINES ?= 1
+export VARIANT ?= base
+export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+export THREADS ?= 4
+export SIGNOFF_CORES ?= 8
+
+# PDK
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export STD_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export MACRO_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+export SLOW_STD_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SLOW_MACRO_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+# SYNTHESIS
+export ABC_PERIOD_PS := 8000
+export ABC_DRIVER_CELL := sg13g2_buf_4
+export ABC_LOAD_FF := 10
+export ABC_SCRIPT := flow/abc_delay.script
+export CLOCK_GATE_MIN_FLOPS := 8
+export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+export SWEEP_ENGINES := 1 2 3 4
+
+# FLOORPLAN
+export UTILIZATION := 50
+export NARROW_UTILIZATION := 56
+export ASPECT_RATIO := 1.4
+export CORE_MARGIN_X := 3.84
+export CORE_MARGIN_Y := 3.78
+export MACRO_HALO := 10
+export MIN_CHANNEL := 20
+export CHANNEL_DENSITY := 40
+export CHANNEL_UNITS := u_line_buffer
+export MOUTH_DEPTH := 100
+export TRACK_PITCH_X := 0.48
+export TRACK_PITCH_Y := 0.42
+export SIGNAL_LAYERS := Metal1-Metal5
+
+# POWER GRID
+export RAIL_WIDTH := 0.44
+export TOP_STRAP_WIDTH := 3.0
+export TOP_STRAP_PITCH := 75.6
+export TOP_STRAP_OFFSET := 20
+export SRAM_STRAP_WIDTH := 2.0
+export SRAM_STRAP_PITCH := 30
+export SRAM_STRAP_OFFSET := 10
+
+# SCAN
+export SCAN_FLOP_MAP := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbp_1:sg13g2_sdfrbp_1 \
+  sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+export CLOCK_GATE_CELLS := sg13g2_slgcp_1
+export SYNC_MODULE := sync_2ff
+export CORE_CHAINS := 7
+export CHAIN_BAND := 40
+
+# PLACEMENT
+export PLACE_DENSITY := 0.60
+export GPL_TIMING_DRIVEN := 0
+export PLACE_TIMING_DRIVEN ?= 0
+export PLACE_REPAIR_TIMING ?= 0
+export CELL_PAD := 0
+export ROUTING_ADJUSTMENT := Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export CONGESTION_ITERATIONS := 10
+export IMAGE_WIDTH := 900
+
+# CONSTRAINTS
+export FUNC_SDC := constraints/klodzko_func.sdc
+export SHIFT_SDC := constraints/klodzko_shift.sdc

@@ -1,0 +1,287 @@
+import json
+import math
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import flow_common as common  # noqa: E402
+
+env = os.environ
+variant = env["VARIANT"]
+halo = float(env["MACRO_HALO"])
+
+# READ
+tech = Tech()
+for lef in common.words(env["TECH_LEF"]) + common.words(env["STD_LEF"]) + common.words(env["MACRO_LEFS"]):
+    tech.readLef(lef)
+for lib in common.words(env["SLOW_STD_LIB"]) + common.words(env["SLOW_MACRO_LIBS"]):
+    tech.readLiberty(lib)
+design = Design(tech)
+design.readVerilog(env["SYNTH_NETLIST"])
+design.link(env["TOP"])
+block = design.getBlock()
+database = design.getDb()
+dbu = block.getDbUnitsPerMicron()
+site = common.core_site(database)
+site_width = site.getWidth() / dbu
+row_height = site.getHeight() / dbu
+
+
+def to_dbu(value):
+    return int(round(value * dbu))
+
+
+# TIE CELLS
+# One tie cell a load, so that no tie net crosses the core.
+design.evalTclString("repair_tie_fanout sg13g2_tielo/L_LO")
+design.evalTclString("repair_tie_fanout sg13g2_tiehi/L_HI")
+
+# CELL AREA AFTER SCAN
+scan_map = common.scan_map(env["SCAN_FLOP_MAP"])
+masters = {master.getName(): master for lib in database.getLibs() for master in lib.getMasters()}
+macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()), key=lambda inst: inst.getName())
+cell_area = 0.0
+flops = 0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock():
+        continue
+    if master.getName() in scan_map:
+        master = masters[scan_map[master.getName()]]
+        flops += 1
+    cell_area += master.getWidth() * master.getHeight() / dbu / dbu
+
+wide = [inst for inst in macros if inst.getMaster().getName().startswith("RM_IHPSG13_1P_512x64")]
+narrow_macros = [inst for inst in macros if inst.getMaster().getName().startswith("RM_IHPSG13_1P_512x32")]
+if len(wide) != 13 or len(narrow_macros) != 1:
+    sys.exit(f"floorplan: expected 13 RM_IHPSG13_1P_512x64 and one RM_IHPSG13_1P_512x32, found {len(wide)} and "
+             f"{len(narrow_macros)}")
+macro_width = max(inst.getMaster().getWidth() for inst in macros) / dbu
+macro_height = max(inst.getMaster().getHeight() for inst in macros) / dbu
+
+# MACRO ORDER
+# Slots run south to north in each column: three face-to-face pairs, then the single macro against the north edge.
+# Every channel row takes its four macros in line-buffer order, west column first, so a term's two macros share a
+# channel wherever the count allows. The 512x32 macro holds the top bits and takes the east single slot.
+order = sorted(wide, key=lambda inst: common.natural_key(inst.getName())) + narrow_macros
+slots = []
+for pair in range(3):
+    slots += [(0, 2 * pair), (0, 2 * pair + 1), (1, 2 * pair), (1, 2 * pair + 1)]
+slots += [(0, 6), (1, 6)]
+assignment = dict(zip(slots, order))
+
+
+def macro_rows(height):
+    """Core-relative y of each slot's lower edge with its orientation, and the four channels between macro faces."""
+    back_gap = halo
+    channel = (height - 7 * macro_height - 2 * back_gap) / 4
+    rows = []
+    channels = []
+    y = 0.0
+    for pair in range(3):
+        rows.append((y, "MX"))
+        channels.append((y + macro_height, y + macro_height + channel))
+        y += macro_height + channel
+        rows.append((y, "R0"))
+        y += macro_height + (back_gap if pair < 2 else 0)
+    channels.append((y, height - macro_height))
+    rows.append((height - macro_height, "R0"))
+    return rows, channels, channel
+
+
+def snap(value, step):
+    return round(round(value / step) * step, 6)
+
+
+min_channel = float(env["MIN_CHANNEL"])
+
+
+def floorplan(width, height):
+    """Core of width by height inside the die margins, macros placed, rows cut; gives the free row area."""
+    rows, channels, channel = macro_rows(height)
+    if channel - 2 * halo < min_channel:
+        sys.exit(f"floorplan: a {height:.1f} um core leaves channels of {channel:.1f} um, under {min_channel + 2 * halo}"
+                 " um with halos; the macro block does not fit the height")
+    die = (0, 0, width + 2 * margin_x, height + 2 * margin_y)
+    core = (margin_x, margin_y, margin_x + width, margin_y + height)
+    design.evalTclString("initialize_floorplan -die_area {%g %g %g %g} -core_area {%g %g %g %g} -site %s"
+                         % (*die, *core, site.getName()))
+    column_x = [0.0, macro_width + halo]
+    for (column, slot), inst in assignment.items():
+        y, orient = rows[slot]
+        inst.setPlacementStatus("PLACED")
+        inst.setOrient(orient)
+        inst.setLocation(to_dbu(margin_x + snap(column_x[column], site_width)), to_dbu(margin_y + snap(y, 0.005)))
+        inst.setPlacementStatus("FIRM")
+    design.evalTclString(f"cut_rows -halo_width_x {halo} -halo_width_y {halo}")
+    free = sum(row.getSiteCount() for row in block.getRows()) * site_width * row_height
+    channels = [(margin_y + low, margin_y + high) for low, high in channels]
+    return channels, channel, free
+
+
+# CORE SIZE
+# The core must give the scan-inserted cell area the target utilization of the rows that macros and halos leave.
+# The outline's height follows the aspect ratio on whole rows, and the width is then trimmed to the target in whole
+# sites, since every column of sites east of the macros adds a full-height strip of rows.
+utilization = float(env["UTILIZATION"]) / 100
+aspect = float(env["ASPECT_RATIO"])
+margin_x = float(env["CORE_MARGIN_X"])
+margin_y = float(env["CORE_MARGIN_Y"])
+blocked = len(macros) * (macro_width + 2 * halo) * (macro_height + 2 * halo)
+for attempt in range(3):
+    area = blocked + cell_area / utilization
+    die_height = math.sqrt((area + 2 * margin_y * aspect * 2 * margin_x) / aspect)
+    height = round(snap((die_height - 2 * margin_y) / row_height, 1) * row_height, 6)
+    width = round(snap((aspect * (height + 2 * margin_y) - 2 * margin_x) / site_width, 1) * site_width, 6)
+    channels, channel, free = floorplan(width, height)
+    blocked = width * height - free
+width = round(width + snap((cell_area / utilization - free) / height, site_width), 6)
+channels, channel, free = floorplan(width, height)
+base_width = width
+base_free = free
+
+# NARROW STRIP
+# The east strip is sized from the same cell area, so that the narrow outline has the second utilization target.
+narrow_utilization = float(env["NARROW_UTILIZATION"]) / 100
+strip = snap((base_free - cell_area / narrow_utilization) / height, site_width)
+narrow_width = round(base_width - strip, 6)
+macro_east = margin_x + 2 * macro_width + halo
+if margin_x + narrow_width < macro_east + 2 * halo + 100:
+    sys.exit("floorplan: the narrow outline leaves no logic region east of the macros")
+if variant == "narrow":
+    width = narrow_width
+    channels, channel, free = floorplan(width, height)
+die_width = round(width + 2 * margin_x, 6)
+die_height = round(height + 2 * margin_y, 6)
+narrow_die_width = round(narrow_width + 2 * margin_x, 6)
+
+# KEEP-OUTS
+# Hard blockages over the halos, since global placement does not read the cut rows and would fill them.
+for inst in macros:
+    box = inst.getBBox()
+    core = block.getCoreArea()
+    odb.dbBlockage_create(block, max(box.xMin() - to_dbu(halo), core.xMin()), max(box.yMin() - to_dbu(halo), core.yMin()),
+                          min(box.xMax() + to_dbu(halo), core.xMax()), min(box.yMax() + to_dbu(halo), core.yMax()))
+
+# CHANNELS AND MOUTHS
+channel_boxes = [(margin_x, low + halo, macro_east + halo, high - halo) for low, high in channels]
+
+# Partial blockages in front of each channel mouth cap the density where the channel nets enter the logic region.
+# They stay out of the fenced channels themselves, since the placer diverges (GPL-0305) with both on one area.
+mouth_depth = float(env["MOUTH_DEPTH"])
+channel_density = float(env["CHANNEL_DENSITY"])
+for _, low, east, high in channel_boxes:
+    box = (east, low, east + mouth_depth, high)
+    blockage = odb.dbBlockage_create(block, *[to_dbu(value) for value in box])
+    blockage.setMaxDensity(channel_density)
+
+# CHANNEL FENCE
+# The SRAMs block both vertical signal layers (Metal2 and Metal4), so a net between two channels has to leave
+# through the logic region. Only the units that serve the macros may sit in the channels, and they stay there.
+region = odb.dbRegion.create(block, "channels")
+region.setRegionType("EXCLUSIVE")
+for box in channel_boxes:
+    odb.dbBox.create(region, *[to_dbu(value) for value in box])
+group = odb.dbGroup.create(region, "channel_units")
+prefixes = tuple(unit + "." for unit in common.words(env["CHANNEL_UNITS"]))
+fenced = 0
+for inst in block.getInsts():
+    if not inst.getMaster().isBlock() and inst.getName().replace("\\", "").startswith(prefixes):
+        group.addInst(inst)
+        fenced += 1
+
+# TRACKS AND LAYERS
+# Tracks on Metal1 to Metal5 follow the cells' grid: 0.48 um columns and 0.42 um rows, each offset zero.
+for level in range(1, 6):
+    design.evalTclString(f"make_tracks Metal{level} -x_offset 0 -x_pitch {env['TRACK_PITCH_X']}"
+                         f" -y_offset 0 -y_pitch {env['TRACK_PITCH_Y']}")
+design.evalTclString("make_tracks TopMetal1")
+design.evalTclString("make_tracks TopMetal2")
+technology = database.getTech()
+bottom, top = env["SIGNAL_LAYERS"].split("-")
+block.setMinRoutingLayer(technology.findLayer(bottom).getRoutingLevel())
+block.setMaxRoutingLayer(technology.findLayer(top).getRoutingLevel())
+block.setMinLayerForClock(technology.findLayer(bottom).getRoutingLevel())
+block.setMaxLayerForClock(technology.findLayer(top).getRoutingLevel())
+
+# PINS
+pins = common.PinPlacer(block, technology, dbu)
+ports = {bterm.getName(): bterm for bterm in block.getBTerms()}
+
+
+def group(prefix):
+    names = [name for name in ports if name.startswith(prefix)]
+    return sorted(names, key=common.port_order)
+
+
+def place_west(names):
+    """Pixel pins spread over the west mouths of the four channels, north to south."""
+    mouths = sorted(channels, key=lambda span: -span[0])
+    share = math.ceil(len(names) / len(mouths))
+    for index, (low, high) in enumerate(mouths):
+        chunk = names[index * share:(index + 1) * share]
+        top_y = high - halo
+        bottom_y = low + halo
+        step = (top_y - bottom_y) / (len(chunk) + 1)
+        for position, name in enumerate(chunk):
+            pins.place(ports[name], "west", top_y - (position + 1) * step)
+
+
+def place_east(names):
+    """Product pins centred on the east edge, north to south, on every eighth track."""
+    step = 8 * float(env["TRACK_PITCH_Y"])
+    top_y = die_height / 2 + step * (len(names) - 1) / 2
+    for position, name in enumerate(names):
+        pins.place(ports[name], "east", top_y - position * step)
+
+
+def place_south(names):
+    """South pins between the macro block and the narrow edge, so that both outlines keep them."""
+    west_x = macro_east + halo + 40
+    east_x = narrow_die_width - 40
+    step = (east_x - west_x) / (len(names) - 1)
+    for position, name in enumerate(names):
+        pins.place(ports[name], "south", west_x + position * step)
+
+
+west = group("pix_")
+east = group("prod_")
+clocks = ["reg_clk", "reg_rst_n", "core_clk", "core_rst_n"]
+south = [name for name in group("reg_") if name not in clocks] + clocks + group("status_") + group("scan_")
+placed = set(west) | set(east) | set(south)
+missing = sorted(set(ports) - placed)
+if missing:
+    sys.exit(f"floorplan: no side for ports {missing}")
+place_west(west)
+place_east(east)
+place_south(south)
+
+# REPORT
+figures = {
+    "variant": variant,
+    "die_width_um": die_width,
+    "die_height_um": die_height,
+    "core_width_um": width,
+    "core_height_um": height,
+    "base_core_width_um": base_width,
+    "narrow_core_width_um": narrow_width,
+    "strip_um": strip,
+    "channel_um": round(channel, 3),
+    "channel_cells": fenced,
+    "halo_um": halo,
+    "cell_area_um2": round(cell_area, 1),
+    "scan_flops": flops,
+    "free_area_um2": round(free, 1),
+    "utilization_pct": round(100 * cell_area / free, 3),
+    "macros": {inst.getName(): {"x": inst.getLocation()[0] / dbu, "y": inst.getLocation()[1] / dbu,
+                                "orient": inst.getOrient()} for inst in macros},
+    "channels": channel_boxes,
+}
+print(json.dumps({key: value for key, value in figures.items() if key not in ("macros", "channels")}, indent=1))
+with open(env["FLOORPLAN_JSON"], "w") as handle:
+    json.dump(figures, handle, indent=1)
+
+design.writeDb(env["FLOORPLAN_ODB"])

@@ -1,0 +1,70 @@
+source [file dirname [info script]]/common.tcl
+read_db $::env(SCAN_ODB)
+read_constraints $::env(FUNC_SDC)
+source [file dirname [info script]]/rc.tcl
+set_layers
+
+# Timing-driven placement stops with RSZ-2008 inside its virtual repair on the one-engine netlist, so it is an option.
+set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
+global_placement {*}$timing_driven -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
+
+# ELECTRICAL REPAIR
+# ABC's buffers were removed in synthesis, so high-fanout nets are buffered here against the placed wires.
+estimate_parasitics -placement
+repair_design
+if {$::env(PLACE_REPAIR_TIMING)} {
+  repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 3
+}
+
+# Repair buffers come without supply connections.
+global_connect
+
+# KEEP-OUTS
+# Global placement leaves a few cells across a halo, mostly the tie cells of SRAM inputs, which pull towards the
+# macro's pins. Each is moved straight out over the nearest halo edge, as legalization would move it.
+set block [ord::get_db_block]
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set core [$block getCoreArea]
+set zones {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  lappend zones [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+  foreach zone $zones {
+    lassign $zone zone_left zone_bottom zone_right zone_top
+    if {$right <= $zone_left || $left >= $zone_right || $top <= $zone_bottom || $bottom >= $zone_top} { continue }
+    set moves [list \
+      [list [expr {$right - $zone_left}] [expr {$zone_left - ($right - $left)}] $bottom] \
+      [list [expr {$zone_right - $left}] $zone_right $bottom] \
+      [list [expr {$top - $zone_bottom}] $left [expr {$zone_bottom - ($top - $bottom)}]] \
+      [list [expr {$zone_top - $bottom}] $left $zone_top]]
+    set free {}
+    foreach move $moves {
+      lassign $move distance x y
+      set x_end [expr {$x + $right - $left}]
+      set y_end [expr {$y + $top - $bottom}]
+      if {$x < [$core xMin] || $y < [$core yMin] || $x_end > [$core xMax] || $y_end > [$core yMax]} { continue }
+      set clear 1
+      foreach other $zones {
+        lassign $other other_left other_bottom other_right other_top
+        if {$x_end > $other_left && $x < $other_right && $y_end > $other_bottom && $y < $other_top} { set clear 0 }
+      }
+      if {$clear} { lappend free $move }
+    }
+    if {![llength $free]} { error "no place outside the keep-outs for [$inst getName]" }
+    lassign [lindex [lsort -integer -index 0 $free] 0] distance x y
+    $inst setLocation $x $y
+    incr moved
+    break
+  }
+}
+puts "moved $moved cells out of the macro keep-outs"
+
+write_db $::env(GPL_ODB)
