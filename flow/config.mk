@@ -33,7 +33,6 @@ export CORE_MARGIN_Y := 3.78
 export MACRO_HALO := 10
 export MIN_CHANNEL := 20
 export CHANNEL_DENSITY := 40
-export CHANNEL_UNITS := u_line_buffer
 export MOUTH_DEPTH := 100
 export TRACK_PITCH_X := 0.48
 export TRACK_PITCH_Y := 0.42

@@ -180,18 +180,28 @@ for _, low, east, high in channel_boxes:
 
 # CHANNEL FENCE
 # The SRAMs block both vertical signal layers (Metal2 and Metal4), so a net between two channels has to leave
-# through the logic region. Only the units that serve the macros may sit in the channels, and they stay there.
+# through the logic region. The channels hold only the cells on a net of exactly one SRAM (capture registers,
+# write data and mask drivers, ties), and nothing else may enter them. Nets shared by several SRAMs, such as the
+# address, are driven from the logic region.
 region = odb.dbRegion.create(block, "channels")
 region.setRegionType("EXCLUSIVE")
 for box in channel_boxes:
     odb.dbBox.create(region, *[to_dbu(value) for value in box])
-group = odb.dbGroup.create(region, "channel_units")
-prefixes = tuple(unit + "." for unit in common.words(env["CHANNEL_UNITS"]))
-fenced = 0
-for inst in block.getInsts():
-    if not inst.getMaster().isBlock() and inst.getName().replace("\\", "").startswith(prefixes):
-        group.addInst(inst)
-        fenced += 1
+group = odb.dbGroup.create(region, "sram_neighbours")
+macro_ids = {inst.getId() for inst in macros}
+fenced = set()
+for inst in macros:
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if len({other.getInst().getId() for other in net.getITerms() if other.getInst().getId() in macro_ids}) != 1:
+            continue
+        for other in net.getITerms():
+            if other.getInst().getId() not in macro_ids and other.getInst().getId() not in fenced:
+                fenced.add(other.getInst().getId())
+                group.addInst(other.getInst())
+fenced = len(fenced)
 
 # TRACKS AND LAYERS
 # Tracks on Metal1 to Metal5 follow the cells' grid: 0.48 um columns and 0.42 um rows, each offset zero.

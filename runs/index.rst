@@ -1,0 +1,19 @@
+Runs
+====
+
+One row for each run that decided something, failed ones too. Timing is at the slow corner in ``func`` with estimated
+wires and ideal clocks until the clock tree exists. Records: first synthesis (S1), trial placement (P1 to P4), and the
+engine alone (its own record).
+
+====  ==========================================  ================  =========  ==========  ========  ========  ===  ============
+Run   What changed                                Stage reached     WNS ns     TNS ns      Hold ns   Overflow  DRC  Cell area
+====  ==========================================  ================  =========  ==========  ========  ========  ===  ============
+S1    first full synthesis, ENGINES 1 to 4        synthesis         ..         ..          ..        ..        ..   1,318,729 um2
+                                                                                                                    (1 engine)
+P1    timing-driven global placement              failed, RSZ-2008  ..         ..          ..        ..        ..   ..
+P2    plain global placement, no repair           global placement  -138.94    -1,230,166  0.19      13,834    ..   ..
+P3    plus repair_design after placement         global placement  -18.78     -23,727     -0.39     20,634    ..   1,718,779 um2
+                                                                                                                    (scan, est.)
+====  ==========================================  ================  =========  ==========  ========  ========  ===  ============
+
+The hold figures are before any hold repair. DRC is not run before routing.
