@@ -135,25 +135,29 @@ of the expected list, and the run continues with the next scene's products.
 Results
 -------
 
-Measured with ``tb/run.sh`` on the RTL with two engines, one run at a time. Times are Verilator's processor seconds.
+Measured with ``tb/run.sh`` on the RTL with one engine (the default), eight runs at a time. Times are Verilator's
+processor seconds.
 
 ==============================  ======  ==================================================================
 Run                             s       Result
 ==============================  ======  ==================================================================
-``workload``                    11.2    pass, 31.5 cycles per pixel
-``stalls``                      4.1     pass
-``framing``                     9.7     pass
-``commit``                      7.9     pass
-``registers``                   0.5     pass
-``reset_core``                  2.7     pass
-``reset_reg``                   2.3     pass
-``reset_both``                  2.8     fails from the random start on the line buffer's capture assertion at
-                                        4 ns, before either reset can act; passes from a zero start
+``workload``                    8.8     pass, 1 engine, 63.0 cycles per pixel
+``stalls``                      2.7     pass
+``framing``                     7.0     pass
+``commit``                      5.9     pass
+``registers``                   0.4     pass
+``reset_core``                  2.1     pass
+``reset_reg``                   1.5     pass
+``reset_both``                  1.9     pass, from a random start
 ==============================  ======  ==================================================================
 
-The eight runs take about 41 s together. Most of that time goes into the rotation engines, where Verilator
-re-evaluates the unpacked ``tree.level`` arrays of the scale adders as event triggers on every pass (about 40% of the
-profile).
+The design's own assertions are switched off until both resets have reached its registers (three edges of each
+clock), since from a random start they would judge a state that no reset has yet cleared.
+
+Mutants (``signoff run --only mutants``) pass, with six survivors that no run yet catches: the core reset's term and
+the front-end enable of the root clock gates, which only save power, a clock-gate input inverted, the boxcar's
+line-border condition, and the missing reset of ``line_buffer.read_cycle`` and ``calibration.early_valid``. Each needs
+a better test.
 
 Not covered
 -----------

@@ -43,8 +43,9 @@ It keeps the column and line counters and the framing state, so that every later
 knowledge of scenes.
 
 Lines are counted globally from reset by ``line`` (``g``); the line buffer slot written by line ``g`` is ``g mod 6``. A
-history of the last seven lines (``g - 6`` to ``g``) keeps, for each, whether it was a real line of a scene, its scene
-parity and whether it was the scene's first line. A line is real when its pixels come from a scene; a phantom line is
+history of the last seven lines (``g - 6`` to ``g``) keeps, for each, whether it was a real line of a scene and whether
+it was the scene's first line. Scene membership is found from the first-line marks, since one parity bit cannot tell
+apart the scenes of one or two lines that can share the seven-line span. A line is real when its pixels come from a scene; a phantom line is
 one that the block makes itself to drain a scene's tail.
 
 The window row ``w = g - 3`` is emitted during line ``g`` when line ``g - 3`` is real. Row mask bit ``i`` (0 to 6) is set
@@ -52,7 +53,8 @@ when line ``g - i`` is real and in the same scene as line ``g - 3``; the window 
 by these masks. The window row is its scene's first line when line ``g - 4`` is not in its scene, and its last line when
 line ``g - 2`` is not in its scene.
 
-A drain is pending while any of lines ``g - 3``, ``g - 2``, ``g - 1`` is real and a new line ``g`` is about to start.
+A drain is pending while no scene is open, any of lines ``g - 3``, ``g - 2``, ``g - 1`` is real and a new line ``g``
+is about to start. Inside an open scene a late pixel never starts a phantom line.
 If a pixel is waiting at the head of the skid buffer, that pixel's line becomes line ``g``: a new scene's line when the
 pixel opens one, otherwise handled by the framing rules. If none is waiting when the first slot of the line is due, a
 phantom line starts and runs all 512 slots with zero data, while real pixels wait. A phantom line writes nothing into
@@ -77,7 +79,8 @@ Tag bits   Name                Meaning
 22         ``row_last``        the window row is its scene's last line
 =========  ==================  ==============================================================================
 
-Framing errors and the ``pixel_taken`` count for ``BUSY`` are reported to ``config_regs`` by one-cycle strobes.
+Framing is judged when a pixel is taken, so an orphan never enters the skid buffer. Framing errors and the
+``pixel_taken`` count for ``BUSY`` are reported to ``config_regs`` by one-cycle strobes, one cycle after the transfer.
 
 Front-end arithmetic
 --------------------

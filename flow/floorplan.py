@@ -180,28 +180,29 @@ for _, low, east, high in channel_boxes:
 
 # CHANNEL FENCE
 # The SRAMs block both vertical signal layers (Metal2 and Metal4), so a net between two channels has to leave
-# through the logic region. The channels hold only the cells on a net of exactly one SRAM (capture registers,
-# write data and mask drivers, ties), and nothing else may enter them. Nets shared by several SRAMs, such as the
-# address, are driven from the logic region.
+# through the logic region. The channels hold only the cells that touch exactly one SRAM (capture registers, write
+# data and mask drivers, ties), and nothing else may enter them. Cells that touch several SRAMs, such as the
+# address drivers and the read-data multiplexers, are placed in the logic region.
 region = odb.dbRegion.create(block, "channels")
 region.setRegionType("EXCLUSIVE")
 for box in channel_boxes:
     odb.dbBox.create(region, *[to_dbu(value) for value in box])
 group = odb.dbGroup.create(region, "sram_neighbours")
 macro_ids = {inst.getId() for inst in macros}
-fenced = set()
+neighbours = {}
 for inst in macros:
     for iterm in inst.getITerms():
         net = iterm.getNet()
         if net is None or net.getSigType() in ("POWER", "GROUND"):
             continue
-        if len({other.getInst().getId() for other in net.getITerms() if other.getInst().getId() in macro_ids}) != 1:
-            continue
         for other in net.getITerms():
-            if other.getInst().getId() not in macro_ids and other.getInst().getId() not in fenced:
-                fenced.add(other.getInst().getId())
-                group.addInst(other.getInst())
-fenced = len(fenced)
+            if other.getInst().getId() not in macro_ids:
+                neighbours.setdefault(other.getInst().getId(), (other.getInst(), set()))[1].add(inst.getId())
+fenced = 0
+for cell, touched in neighbours.values():
+    if len(touched) == 1:
+        group.addInst(cell)
+        fenced += 1
 
 # TRACKS AND LAYERS
 # Tracks on Metal1 to Metal5 follow the cells' grid: 0.48 um columns and 0.42 um rows, each offset zero.
