@@ -180,28 +180,17 @@ for _, low, east, high in channel_boxes:
 
 # CHANNEL FENCE
 # The SRAMs block both vertical signal layers (Metal2 and Metal4), so a net between two channels has to leave
-# through the logic region. The channels hold only the cells that touch exactly one SRAM (capture registers, write
-# data and mask drivers, ties), and nothing else may enter them. Cells that touch several SRAMs, such as the
-# address drivers and the read-data multiplexers, are placed in the logic region.
+# through the logic region. Only the units that serve the macros may sit in the channels, and they stay there.
 region = odb.dbRegion.create(block, "channels")
 region.setRegionType("EXCLUSIVE")
 for box in channel_boxes:
     odb.dbBox.create(region, *[to_dbu(value) for value in box])
-group = odb.dbGroup.create(region, "sram_neighbours")
-macro_ids = {inst.getId() for inst in macros}
-neighbours = {}
-for inst in macros:
-    for iterm in inst.getITerms():
-        net = iterm.getNet()
-        if net is None or net.getSigType() in ("POWER", "GROUND"):
-            continue
-        for other in net.getITerms():
-            if other.getInst().getId() not in macro_ids:
-                neighbours.setdefault(other.getInst().getId(), (other.getInst(), set()))[1].add(inst.getId())
+group = odb.dbGroup.create(region, "channel_units")
+prefixes = tuple(unit + "." for unit in common.words(env["CHANNEL_UNITS"]))
 fenced = 0
-for cell, touched in neighbours.values():
-    if len(touched) == 1:
-        group.addInst(cell)
+for inst in block.getInsts():
+    if not inst.getMaster().isBlock() and inst.getName().replace("\\", "").startswith(prefixes):
+        group.addInst(inst)
         fenced += 1
 
 # TRACKS AND LAYERS

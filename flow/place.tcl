@@ -5,23 +5,16 @@ source [file dirname [info script]]/rc.tcl
 set_layers
 
 # Timing-driven placement stops with RSZ-2008 inside its virtual repair on the one-engine netlist, so it is an option.
-# The fenced channels diverged (GPL-0307) at the default step limit, so the step is held a little smaller.
 set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
-global_placement {*}$timing_driven -density $::env(PLACE_DENSITY) -max_phi_coef $::env(PLACE_MAX_PHI_COEF) \
-  -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
+global_placement {*}$timing_driven -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
 # ELECTRICAL REPAIR
 # ABC's buffers were removed in synthesis, so high-fanout nets are buffered here against the placed wires.
 estimate_parasitics -placement
 repair_design
-# Buffering moves are left out, since on this netlist they stop with RSZ-2008 (wire step options empty).
 if {$::env(PLACE_REPAIR_TIMING)} {
-  repair_timing -setup -sequence "unbuffer,sizeup,swap" -max_passes 3
+  repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 3
 }
-
-# Repair can leave a new buffer outside the core, which global routing then refuses (GRT-0028), so every cell is
-# legalized here.
-detailed_placement
 
 # Repair buffers come without supply connections.
 global_connect
