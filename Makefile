@@ -59,6 +59,10 @@ $(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/1_synth.sig flow/cell_table.py
 
 synth: $(SYNTH_DIR)/1_synth.v
 
+# Synthesis writes the unit statistics beside the netlist.
+$(SYNTH_STAT): $(SYNTH_DIR)/1_synth.v
+	@test -f $@
+
 $(SWEEP_DIR)/engines%/1_synth.v: $(RTL_FILES) flow/synth.tcl $(ABC_SCRIPT)
 	$(call run,$(@D)/synth.log,ENGINES=$* SYNTH_OUT=$@ yosys -c flow/synth.tcl)
 
@@ -136,9 +140,9 @@ CHECK_FLOORPLAN = $(OPENROAD_PYTHON) scripts/check_floorplan.py --config flow/co
   --synth-stat $(SYNTH_STAT) $(if $(REFERENCE_ODB),--reference $(REFERENCE_ODB))
 FAULT_DIR := $(BUILD_DIR)/fault
 
-ifneq ($(REFERENCE_ODB),)
+ifneq ($(VARIANT),base)
 $(REFERENCE_ODB): FORCE
-	$(MAKE) VARIANT=base $@
+	$(MAKE) VARIANT=base REFERENCE_ODB= BUILD_DIR=$(patsubst %/,%,$(dir $@)) $@
 endif
 
 check-floorplan: $(PLACE_ODB) $(REFERENCE_ODB)

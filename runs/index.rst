@@ -14,6 +14,8 @@ P1    timing-driven global placement              failed, RSZ-2008  ..         .
 P2    plain global placement, no repair           global placement  -138.94    -1,230,166  0.19      13,834    ..   ..
 P3    plus repair_design after placement         global placement  -18.78     -23,727     -0.39     20,634    ..   1,718,779 um2
                                                                                                                     (scan, est.)
+P4    plus repair_timing, sizing and buffering   failed, GRT-0028  -4.40      -4,066      -0.39     ..        ..   ..
+P5    fenced channels, legalized repair           failed, DPL-0036  ..         ..          ..        ..        ..   ..
 ====  ==========================================  ================  =========  ==========  ========  ========  ===  ============
 
 The hold figures are before any hold repair. DRC is not run before routing.

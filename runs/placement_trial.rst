@@ -4,7 +4,7 @@ Trial placement of the base revision
 We placed the one-engine netlist of the first synthesis (88,850 cells before scan) on the designed floorplan with the
 project flow (``make ci-flow-base``): floorplan and pins, power grid, scan replacement, global placement, scan
 stitching, then a timing report at the slow corner with estimated wires and ideal clocks, and a global-route
-congestion estimate. All runs are at 6 threads from commit e085fd4 or its working tree, as noted.
+congestion estimate. Runs P1 to P5 are at 6 threads on the working tree between commits e085fd4 and 25ee26d; P6 is the CI run at 4 threads.
 
 Floorplan
 ---------
@@ -77,11 +77,28 @@ coherency, which the unit-level trial timing showed already within 0.1 ns of the
 Global-route estimate: 47.4% usage and 20,634 overflow, spread thinly (at most 6 in one cell), most of it on Metal4
 (8,224) and Metal5 (5,097), where only the pixel inputs and the top layers cross the macro block.
 
+**P4, timing repair at placement.** ``repair_timing -setup`` (three passes, all moves) after ``repair_design`` took
+WNS from -18.74 to -4.40 ns and TNS to -4,066 ns in about four minutes, with 947 buffers and 1,736 cells sized up, and
+stopped short (RSZ-0062). One of its buffers was left outside the core, so the report's global route refused the
+database::
+
+    [ERROR GRT-0028] Found 7 pins outside die area.
+
+**P5, legalized repair on fenced channels.** With ``detailed_placement`` after the repair, the channels fenced to the
+cells of single SRAM nets, and a smaller placement step (``-max_phi_coef 1.03``, since the fenced channels diverged with
+GPL-0307 at the default), the buffering moves of ``repair_timing`` stopped with RSZ-2008 again, and without them the
+legalizer could not place the repair buffers::
+
+    [ERROR DPL-0036] Detailed placement failed.
+
+We returned the stage to the configuration of P3, which passes every check of the CI flow, and keep timing repair as
+an option (``PLACE_REPAIR_TIMING``, off). The CI run of that configuration is P6.
+
 What follows
 ------------
 
-* Timing repair at placement (``repair_timing`` after ``repair_design``) is the next run; its result is in the run
-  table when it finished.
+* P4 shows that sizing alone recovers most of the slack that weak buffer trees lose; a legal repair needs the
+  repair buffers kept out of the macro halos and channels before legalization.
 * The RTL changes that the paths ask for: a register after the engine's select decode, the boxcar's row masking and
   column sum split over two cycles, one more stage in the calibration and coherency multiply-adds, and a buffered
   scan-enable tree. None of these is made here.
