@@ -19,6 +19,26 @@ if {$::env(PLACE_REPAIR_TIMING)} {
 # Repair buffers come without supply connections.
 global_connect
 
+# CORE BOUNDARY
+# repair_design can put a buffer partly outside the core, which global routing refuses (GRT-0028), so each such
+# cell is moved just inside.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set clamped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $height)}]
+  if {$x != [$box xMin] || $y != [$box yMin]} {
+    $inst setLocation $x $y
+    incr clamped
+  }
+}
+puts "moved $clamped cells inside the core"
+
 # KEEP-OUTS
 # Global placement leaves a few cells across a halo, mostly the tie cells of SRAM inputs, which pull towards the
 # macro's pins. Each is moved straight out over the nearest halo edge, as legalization would move it.
