@@ -16,6 +16,7 @@ P3    plus repair_design after placement         global placement  -18.78     -2
                                                                                                                     (scan, est.)
 P4    plus repair_timing, sizing and buffering   failed, GRT-0028  -4.40      -4,066      -0.39     ..        ..   ..
 P5    fenced channels, legalized repair           failed, DPL-0036  ..         ..          ..        ..        ..   ..
+P6    P3 at 4 threads, buffers kept in the core   global placement  -14.94     -23,917     -0.44     23,654    ..   ..
 ====  ==========================================  ================  =========  ==========  ========  ========  ===  ============
 
 The hold figures are before any hold repair. DRC is not run before routing.
