@@ -33,7 +33,6 @@ export CORE_MARGIN_Y := 3.78
 export MACRO_HALO := 10
 export MIN_CHANNEL := 20
 export CHANNEL_DENSITY := 40
-export CHANNEL_UNITS := u_line_buffer
 export MOUTH_DEPTH := 100
 export TRACK_PITCH_X := 0.48
 export TRACK_PITCH_Y := 0.42
@@ -58,9 +57,9 @@ export CHAIN_BAND := 40
 
 # PLACEMENT
 export PLACE_DENSITY := 0.60
-export GPL_TIMING_DRIVEN := 0
 export PLACE_TIMING_DRIVEN ?= 0
 export PLACE_REPAIR_TIMING ?= 0
+export PLACE_MAX_PHI_COEF := 1.03
 export CELL_PAD := 0
 export ROUTING_ADJUSTMENT := Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export CONGESTION_ITERATIONS := 10

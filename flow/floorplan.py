@@ -39,21 +39,7 @@ def to_dbu(value):
 design.evalTclString("repair_tie_fanout sg13g2_tielo/L_LO")
 design.evalTclString("repair_tie_fanout sg13g2_tiehi/L_HI")
 
-# CELL AREA AFTER SCAN
-scan_map = common.scan_map(env["SCAN_FLOP_MAP"])
-masters = {master.getName(): master for lib in database.getLibs() for master in lib.getMasters()}
 macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()), key=lambda inst: inst.getName())
-cell_area = 0.0
-flops = 0
-for inst in block.getInsts():
-    master = inst.getMaster()
-    if master.isBlock():
-        continue
-    if master.getName() in scan_map:
-        master = masters[scan_map[master.getName()]]
-        flops += 1
-    cell_area += master.getWidth() * master.getHeight() / dbu / dbu
-
 wide = [inst for inst in macros if inst.getMaster().getName().startswith("RM_IHPSG13_1P_512x64")]
 narrow_macros = [inst for inst in macros if inst.getMaster().getName().startswith("RM_IHPSG13_1P_512x32")]
 if len(wide) != 13 or len(narrow_macros) != 1:
@@ -122,6 +108,20 @@ def floorplan(width, height):
     return channels, channel, free
 
 
+# CELL AREA AFTER SCAN
+scan_map = common.scan_map(env["SCAN_FLOP_MAP"])
+masters = {master.getName(): master for lib in database.getLibs() for master in lib.getMasters()}
+cell_area = 0.0
+flops = 0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock():
+        continue
+    if master.getName() in scan_map:
+        master = masters[scan_map[master.getName()]]
+        flops += 1
+    cell_area += master.getWidth() * master.getHeight() / dbu / dbu
+
 # CORE SIZE
 # The core must give the scan-inserted cell area the target utilization of the rows that macros and halos leave.
 # The outline's height follows the aspect ratio on whole rows, and the width is then trimmed to the target in whole
@@ -180,17 +180,28 @@ for _, low, east, high in channel_boxes:
 
 # CHANNEL FENCE
 # The SRAMs block both vertical signal layers (Metal2 and Metal4), so a net between two channels has to leave
-# through the logic region. Only the units that serve the macros may sit in the channels, and they stay there.
+# through the logic region. The channels hold only the cells that touch exactly one SRAM (capture registers, write
+# data and mask drivers, ties), and nothing else may enter them. Cells that touch several SRAMs, such as the
+# address drivers and the read-data multiplexers, are placed in the logic region.
 region = odb.dbRegion.create(block, "channels")
 region.setRegionType("EXCLUSIVE")
 for box in channel_boxes:
     odb.dbBox.create(region, *[to_dbu(value) for value in box])
-group = odb.dbGroup.create(region, "channel_units")
-prefixes = tuple(unit + "." for unit in common.words(env["CHANNEL_UNITS"]))
+group = odb.dbGroup.create(region, "sram_neighbours")
+macro_ids = {inst.getId() for inst in macros}
+neighbours = {}
+for inst in macros:
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        for other in net.getITerms():
+            if other.getInst().getId() not in macro_ids:
+                neighbours.setdefault(other.getInst().getId(), (other.getInst(), set()))[1].add(inst.getId())
 fenced = 0
-for inst in block.getInsts():
-    if not inst.getMaster().isBlock() and inst.getName().replace("\\", "").startswith(prefixes):
-        group.addInst(inst)
+for cell, touched in neighbours.values():
+    if len(touched) == 1:
+        group.addInst(cell)
         fenced += 1
 
 # TRACKS AND LAYERS

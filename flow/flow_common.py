@@ -1,5 +1,6 @@
 """Helpers shared by the OpenDB scripts of the flow."""
 
+import json
 import re
 import sys
 
@@ -162,7 +163,6 @@ def is_first_stage(inst, domain):
 
 def synchronizer_paths(stat_json, module="sync_2ff"):
     """Instance paths of every synchronizer, from the synthesis report."""
-    import json
     with open(stat_json) as handle:
         names = json.load(handle)["modules"]
     paths = []

@@ -6,7 +6,9 @@ set_layers
 
 # Timing-driven placement stops with RSZ-2008 inside its virtual repair on the one-engine netlist, so it is an option.
 set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
-global_placement {*}$timing_driven -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
+# The fenced channels diverged (GPL-0307) at the default step limit, so the step is held a little smaller.
+global_placement {*}$timing_driven -density $::env(PLACE_DENSITY) -max_phi_coef $::env(PLACE_MAX_PHI_COEF) \
+  -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
 # ELECTRICAL REPAIR
 # ABC's buffers were removed in synthesis, so high-fanout nets are buffered here against the placed wires.
@@ -16,28 +18,44 @@ if {$::env(PLACE_REPAIR_TIMING)} {
   repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 3
 }
 
-# Repair buffers come without supply connections.
-global_connect
-
-# CORE BOUNDARY
-# repair_design can put a buffer partly outside the core, which global routing refuses (GRT-0028), so each such
-# cell is moved just inside.
+# CHANNEL BUFFERS
+# Repair buffers on wires across the macro block can only stand in the channels, which are fenced. Every cell
+# that is over a macro, its halo or a channel joins the channels' group, so that legalization may put it there.
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set clamped 0
+set group [$block findGroup sram_neighbours]
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set areas {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { continue }
+  if {![[$inst getMaster] isBlock]} { continue }
   set box [$inst getBBox]
-  set width [expr {[$box xMax] - [$box xMin]}]
-  set height [expr {[$box yMax] - [$box yMin]}]
-  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - $width)}]
-  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $height)}]
-  if {$x != [$box xMin] || $y != [$box yMin]} {
-    $inst setLocation $x $y
-    incr clamped
+  lappend areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+foreach box [[$block findRegion channels] getBoundaries] {
+  lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set joined 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} { continue }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach area $areas {
+    lassign $area left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      $group addInst $inst
+      incr joined
+      break
+    }
   }
 }
-puts "moved $clamped cells inside the core"
+puts "$joined cells joined the channel group"
+
+# Legalization puts every repair buffer on a row inside the core.
+detailed_placement
+
+# Repair buffers come without supply connections.
+global_connect
 
 # KEEP-OUTS
 # Global placement leaves a few cells across a halo, mostly the tie cells of SRAM inputs, which pull towards the

@@ -1,6 +1,7 @@
 """Holds a placed klodzko database and the flow settings to the floorplan and scan targets."""
 
 import argparse
+import json
 import re
 import sys
 
@@ -139,9 +140,19 @@ def main():
            f"({SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]})")
 
     # OUTLINE
+    # The narrow outline is the base outline less its east strip, so only the base holds the aspect ratio.
     aspect = die.dx() / die.dy()
-    report("outline", abs(aspect / ASPECT_RATIO - 1) <= ASPECT_TOLERANCE,
-           f"{die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um, aspect {aspect:.3f}")
+    size = f"{die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um, aspect {aspect:.3f}"
+    if arguments.variant == "base":
+        report("outline", abs(aspect / ASPECT_RATIO - 1) <= ASPECT_TOLERANCE, size)
+    elif arguments.reference:
+        reference = odb.dbDatabase.create()
+        odb.read_db(reference, arguments.reference)
+        base_die = reference.getChip().getBlock().getDieArea()
+        report("outline", base_die.dy() == die.dy() and die.dx() < base_die.dx(),
+               f"{size}, the base outline less {(base_die.dx() - die.dx()) / dbu:.2f} um at the east edge")
+    else:
+        report("outline", False, f"{size}; the narrow outline needs --reference to be judged")
 
     # UTILIZATION
     rows_area = sum(row.getSiteCount() * row.getSite().getWidth() * row.getSite().getHeight()
@@ -282,9 +293,9 @@ def main():
     # PINS AGAINST THE BASE OUTLINE
     # The narrow outline keeps every south and west pin exactly, and every east pin at its y on the new edge.
     if arguments.reference:
-        reference = Design(Tech())
-        reference.readDb(arguments.reference)
-        base = reference.getBlock()
+        reference = odb.dbDatabase.create()
+        odb.read_db(reference, arguments.reference)
+        base = reference.getChip().getBlock()
         moved = []
         for bterm in block.getBTerms():
             other = base.findBTerm(bterm.getName())
@@ -316,7 +327,6 @@ def main():
             elif source.getInst().getName() in flops and clock_domain(source.getInst()) != clock_domain(inst):
                 first_stages.add(inst.getName())
     if arguments.synth_stat:
-        import json
         paths = []
         for module in json.load(open(arguments.synth_stat))["modules"]:
             kind, _, path = module.lstrip("\\").partition("$")
