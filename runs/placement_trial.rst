@@ -100,7 +100,16 @@ step. P6 passed every check of the CI flow and the early sign-off run::
     routing_usage_pct 48.61 routing_overflow 23654
     mode shift setup_wns_ns 16.730 setup_tns_ns 0.000 hold_wns_ns -0.443
 
-The layout picture in the README is from P6.
+**P7, channels fenced to single-SRAM cells.** The floorplan trial record gives why fencing the whole line buffer
+overflowed (the SRAMs block both vertical signal layers, so its read-data multiplexers could not cross them) and the
+replacement: only cells that touch one SRAM are fenced, repair buffers left over macros, halos or channels join the
+channel group, and ``detailed_placement`` legalizes every cell. The CI run of that flow (commit 46de812, 4 threads)::
+
+    mode func setup_wns_ns -16.011 setup_tns_ns -23684.290 hold_wns_ns -0.426 setup_failing_endpoints 11958
+    routing_usage_pct 34.77 routing_overflow 0
+
+Setup is 1 ns worse than P6 on the same logic paths, and the global-route estimate has no overflow. The layout picture
+in the README is from P7.
 
 What follows
 ------------

@@ -13,20 +13,20 @@ the product formatter) from one netlist.
 
 ## Targets and results
 
-Figures from commit d2e7085 (runs named in the last column; runs/index.rst has the table of runs).
+Figures from commit 46de812 (runs named in the last column; runs/index.rst has the table of runs).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 8.33 ns at slow 1.08 V 125 C, 5% OCV, 250 ps setup uncertainty | setup WNS -14.94 ns, TNS -23,917 ns at global placement, before timing repair (missed) | P6 |
-| Hold | 50 ps uncertainty, slow and fast | -0.44 ns at placement, before hold repair, slow corner only | P6 |
+| Core clock | 8.33 ns at slow 1.08 V 125 C, 5% OCV, 250 ps setup uncertainty | setup WNS -16.01 ns, TNS -23,684 ns at global placement, before timing repair (missed) | P7 |
+| Hold | 50 ps uncertainty, slow and fast | -0.43 ns at placement, before hold repair, slow corner only | P7 |
 | Engine rate (locked goal) | at most 64 cycles a pixel for each engine | 63 cycles a pixel with 1 engine | bench workload |
 | Pixel rate | 3.75 Mpixel/s estimated with two engines | 1.90 Mpixel/s (one engine by the cell-count rule) | bench workload, S1 |
 | Cells before scan | estimate 32,000; size bar 96,000 | 88,850 | S1 |
-| Starting utilization | 50% | 49.995% | P6 |
-| Outline | 1.4:1 | die 2835.36 x 2014.74 um | P6 |
-| `narrow` strip | utilization 56% | 183.84 um computed; not yet placed | P6 |
-| Scan | eight chains, balanced within one flop | 7 x 1,474 to 1,475 core flops, 79 register-port flops | P6 |
-| Routing at placement | no overflow | 23,654 overflow in the global-route estimate | P6 |
+| Starting utilization | 50% | 49.995% | P7 |
+| Outline | 1.4:1 | die 2835.36 x 2014.74 um | P7 |
+| `narrow` strip | utilization 56% | 183.84 um; placed once in the floorplan trial (F5), 642 overflow there | P7, F5 |
+| Scan | eight chains, balanced within one flop | 7 x 1,474 to 1,475 core flops, 79 register-port flops | P7 |
+| Routing at placement | no overflow | 0 overflow in the global-route estimate (34.8% usage) | P7 |
 | Testbench | every run passes | 8 of 8 | CI function run |
 | Mutants | 26 of 30 and 14 of 20 | passed, 6 survivors listed | CI function run |
 | Constraints (early check) | lock, sdc, constrained, exceptions | pass on the placed database | CI early run |
@@ -40,7 +40,7 @@ flow through global placement with its floorplan and scan check.
 
 Open (each in `signoff/pending` with its figure):
 
-* Timing. Placed setup WNS is -14.94 ns against a target of about -0.42 ns. The paths are weak repair buffer trees in
+* Timing. Placed setup WNS is -16.01 ns against a target of about -0.42 ns. The paths are weak repair buffer trees in
   front of the rotation engine's CORDIC passes, and single-cycle sums in the boxcar, calibration and coherency
   (runs/placement_trial.rst). Sizing at placement reached -4.40 ns (P4) but left an illegal buffer.
 * Size and rate. The block is 88,850 cells before scan against the estimate of 32,000, the rotation engine alone
