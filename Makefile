@@ -39,7 +39,7 @@ define run
 	@$(2) > $(1) 2>&1 || { tail -40 $(1); echo "failed, see $(1)"; exit 1; }
 endef
 
-.PHONY: help synth synth-sweep floorplan pdn scan place reports flow check-floorplan check-floorplan-fault \
+.PHONY: help synth synth-sweep floorplan pdn scan place cts route final gds views reports flow check-floorplan check-floorplan-fault \
   ci-flow ci-flow-base clean-flow FORCE
 
 help:
@@ -105,7 +105,7 @@ scan: $(SCAN_ODB)
 
 # GLOBAL PLACEMENT AND SCAN CHAINS
 $(BUILD_DIR)/5_1_gpl.sig: $(SCAN_ODB) flow/place.tcl flow/common.tcl flow/rc.tcl $(FUNC_SDC) FORCE
-	$(call signature,PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_REPAIR_TIMING PLACE_MAX_PHI_COEF CELL_PAD SIGNAL_LAYERS \
+	$(call signature,PLACE_DENSITY PORT_BUFFER PLACE_TIMING_DRIVEN PLACE_REPAIR_TIMING PLACE_REPAIR_SEQUENCE REPAIR_SETUP_PASSES PLACE_MAX_PHI_COEF CELL_PAD SIGNAL_LAYERS \
 	  ROUTING_ADJUSTMENT)
 
 $(GPL_ODB): $(BUILD_DIR)/5_1_gpl.sig
@@ -118,6 +118,50 @@ $(PLACE_ODB): $(BUILD_DIR)/5_place.sig
 	$(call run,$(LOG_DIR)/5_2_stitch.log,$(OPENROAD_PYTHON) flow/scan_stitch.py)
 
 place: $(PLACE_ODB)
+
+# CLOCK TREE AND TIMING REPAIR
+export CTS_ODB := $(BUILD_DIR)/6_cts.odb
+
+$(BUILD_DIR)/6_cts.sig: $(PLACE_ODB) flow/cts.tcl flow/common.tcl flow/rc.tcl $(FUNC_SDC) FORCE
+	$(call signature,CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_OPTIONS \
+	  REPAIR_SETUP_SEQUENCE REPAIR_SETUP_PASSES CTS_REPAIR_SETUP SETUP_MARGIN HOLD_MARGIN SIGNAL_LAYERS)
+
+$(CTS_ODB): $(BUILD_DIR)/6_cts.sig
+	$(call run,$(LOG_DIR)/6_cts.log,CORNERS="slow fast" $(OPENROAD) flow/cts.tcl)
+
+cts: $(CTS_ODB)
+
+# ROUTING
+export ROUTE_ODB := $(BUILD_DIR)/7_route.odb
+
+$(BUILD_DIR)/7_route.sig: $(CTS_ODB) flow/route.tcl flow/common.tcl flow/rc.tcl $(FUNC_SDC) FORCE
+	$(call signature,SIGNAL_LAYERS ROUTING_ADJUSTMENT CONGESTION_ITERATIONS ANTENNA_MARGIN ROUTE_REPAIR_TIMING \
+	  REPAIR_SETUP_SEQUENCE SETUP_MARGIN HOLD_MARGIN FILL_CELLS DROUTE_END_ITER)
+
+$(ROUTE_ODB): $(BUILD_DIR)/7_route.sig
+	$(call run,$(LOG_DIR)/7_route.log,CORNERS="slow fast" $(OPENROAD) flow/route.tcl)
+
+route: $(ROUTE_ODB)
+
+# FINAL DATABASE, EXTRACTION AND GDS
+export FINAL_ODB := $(BUILD_DIR)/6_final.odb
+
+$(BUILD_DIR)/6_final.sig: $(ROUTE_ODB) flow/final.tcl flow/common.tcl flow/rc.tcl $(FUNC_SDC) FORCE
+	$(call signature,RCX_RULES IMAGE_WIDTH)
+
+$(FINAL_ODB): $(BUILD_DIR)/6_final.sig
+	@mkdir -p -m 700 $(BUILD_DIR)/qt
+	$(call run,$(LOG_DIR)/8_final.log,QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(BUILD_DIR)/qt $(OPENROAD) flow/final.tcl)
+
+$(BUILD_DIR)/6_final.gds: $(FINAL_ODB) flow/stream.py
+	$(call run,$(LOG_DIR)/8_stream.log,$(PYTHON_EXE) flow/stream.py)
+
+$(BUILD_DIR)/6_final.%.lib: $(FINAL_ODB) flow/views.tcl
+	$(call run,$(LOG_DIR)/8_views_$*.log,CORNERS=$* $(OPENROAD) flow/views.tcl)
+
+final: $(FINAL_ODB)
+gds: $(BUILD_DIR)/6_final.gds
+views: gds $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/6_final.$(corner).lib)
 
 # REPORTS
 # The picture needs Qt without a display, and Qt wants a runtime folder of its own.
@@ -190,6 +234,19 @@ signoff-early: $(PLACE_ODB)
 ci: model-test signoff-function
 	$(MAKE) VARIANT=base ci-flow-base
 	$(MAKE) VARIANT=base signoff-early
+
+# SIGN-OFF
+# The whole run from a clean checkout: every stage to GDS and the views, the sign-off command, then the project's
+# own checks. A failure of the command does not stop the own checks, and make still fails at the end.
+.PHONY: signoff signoff-run
+signoff-run: gds views
+	signoff run signoff/klodzko.toml -D variant=$(VARIANT) --out build/signoff/$(VARIANT) -j $(SIGNOFF_CORES)
+
+signoff:
+	@status=0; \
+	$(MAKE) VARIANT=$(VARIANT) signoff-run || status=1; \
+	$(MAKE) VARIANT=$(VARIANT) own-checks || status=1; \
+	exit $$status
 
 # CLEAN
 clean-flow:

@@ -11,8 +11,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# scan_mode is 0 throughout operation, so the reset synchronizers are in the path.
+# scan_mode and scan_en are 0 throughout operation, so the reset synchronizers are in the path and every flop takes
+# its functional input. The scan enable changes only at the shift clock, and the shift mode times it.
 set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

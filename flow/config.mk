@@ -14,6 +14,14 @@ export STD_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export MACRO_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
 export SLOW_STD_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SLOW_MACRO_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+export SLOW_LIBS := $(SLOW_STD_LIB) $(SLOW_MACRO_LIBS)
+export FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+export TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+export GDS_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
+export KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+export KLAYOUT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 # SYNTHESIS
 export ABC_PERIOD_PS := 8000
@@ -57,13 +65,38 @@ export CHAIN_BAND := 40
 
 # PLACEMENT
 export PLACE_DENSITY := 0.60
+export PORT_BUFFER := sg13g2_buf_4
 export PLACE_TIMING_DRIVEN ?= 0
-export PLACE_REPAIR_TIMING ?= 0
+export PLACE_REPAIR_TIMING ?= 1
+export PLACE_REPAIR_SEQUENCE ?= unbuffer,sizeup,swap,buffer
 export PLACE_MAX_PHI_COEF := 1.03
 export CELL_PAD := 0
 export ROUTING_ADJUSTMENT := Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export CONGESTION_ITERATIONS := 10
 export IMAGE_WIDTH := 900
+
+# CLOCK TREE AND TIMING REPAIR
+export CTS_ROOT_BUFFER := sg13g2_buf_16
+export CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE := 8
+export CTS_CLUSTER_DIAMETER := 60
+export CTS_BUFFER_DISTANCE := 250
+export CTS_OPTIONS := -balance_levels
+export REPAIR_SETUP_SEQUENCE ?= unbuffer,sizeup,swap
+export REPAIR_SETUP_PASSES ?= 3
+export CTS_REPAIR_SETUP ?= 1
+export SETUP_MARGIN := 0.05
+export HOLD_MARGIN := 0.05
+
+# ROUTING AND FILL
+export ANTENNA_MARGIN := 10
+export ROUTE_REPAIR_TIMING ?= 1
+export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export DROUTE_END_ITER := 64
+
+# VIEWS
+export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export VIEW_CORNERS := slow typ fast
 
 # CONSTRAINTS
 export FUNC_SDC := constraints/klodzko_func.sdc

@@ -1,8 +1,15 @@
 source [file dirname [info script]]/common.tcl
 read_db $::env(SCAN_ODB)
-read_constraints $::env(FUNC_SDC)
+read_flow_constraints
 source [file dirname [info script]]/rc.tcl
 set_layers
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own beside its pin. buffer_ports leaves out the clocks, whose tree
+# begins with a buffer, and inputs under case analysis. The scan ports are connected only when the chains are
+# stitched, so they get theirs with the clock tree.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+buffer_free_ports
 
 # Timing-driven placement stops with RSZ-2008 inside its virtual repair on the one-engine netlist, so it is an option.
 set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
@@ -14,42 +21,15 @@ global_placement {*}$timing_driven -density $::env(PLACE_DENSITY) -max_phi_coef 
 # ABC's buffers were removed in synthesis, so high-fanout nets are buffered here against the placed wires.
 estimate_parasitics -placement
 repair_design
+# The repair buffer trees come out of repair_design with the smallest buffer, so sizing recovers most of what they
+# lose, and rebuffering some more.
 if {$::env(PLACE_REPAIR_TIMING)} {
-  repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 3
+  repair_timing -setup -sequence $::env(PLACE_REPAIR_SEQUENCE) -max_passes $::env(REPAIR_SETUP_PASSES)
 }
 
 # CHANNEL BUFFERS
-# Repair buffers on wires across the macro block can only stand in the channels, which are fenced. Every cell
-# that is over a macro, its halo or a channel joins the channels' group, so that legalization may put it there.
-set block [ord::get_db_block]
-set group [$block findGroup sram_neighbours]
-set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
-set areas {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} { continue }
-  set box [$inst getBBox]
-  lappend areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-}
-foreach box [[$block findRegion channels] getBoundaries] {
-  lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set joined 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} { continue }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach area $areas {
-    lassign $area left bottom right top
-    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-      $group addInst $inst
-      incr joined
-      break
-    }
-  }
-}
-puts "$joined cells joined the channel group"
+# Repair buffers on wires across the macro block can only stand in the channels, which are fenced.
+join_channel_group
 
 # Legalization puts every repair buffer on a row inside the core.
 detailed_placement

@@ -41,13 +41,31 @@ for inst in flops:
             first_stages.add(inst.getName())
 
 
+def band_key(x, y):
+    row = int(y // band)
+    return (row, x if row % 2 == 0 else -x)
+
+
 def serpentine(insts):
     """Orders cells along horizontal bands, alternating direction, so that each link is short."""
-    def key(inst):
-        x, y = inst.getLocation()
-        row = int(y // band)
-        return (row, x if row % 2 == 0 else -x)
-    return sorted(insts, key=key)
+    return sorted(insts, key=lambda inst: band_key(*inst.getLocation()))
+
+
+# Flops behind one clock gate share a branch of the clock tree, so a chain that stays on a branch has little
+# skew between neighbours and needs few hold buffers. Branches are taken in the order of their centres.
+def by_branch(insts):
+    branches = {}
+    for inst in insts:
+        net = inst.findITerm("CLK").getNet()
+        branches.setdefault(net.getName() if net is not None else "", []).append(inst)
+
+    def centre(members):
+        xs = [inst.getLocation()[0] for inst in members]
+        ys = [inst.getLocation()[1] for inst in members]
+        return band_key(sum(xs) / len(xs), sum(ys) / len(ys))
+
+    ordered = sorted(branches.values(), key=centre)
+    return [inst for members in ordered for inst in serpentine(members)]
 
 
 def split(insts, count):
@@ -61,7 +79,7 @@ def split(insts, count):
     return parts
 
 
-chains = split(serpentine(domains.get("core_clk", [])), core_chains) + [serpentine(domains.get("reg_clk", []))]
+chains = split(by_branch(domains.get("core_clk", [])), core_chains) + [by_branch(domains.get("reg_clk", []))]
 if any(not chain for chain in chains):
     sys.exit("scan: a chain would be empty")
 for chain in chains:

@@ -1,0 +1,74 @@
+source [file dirname [info script]]/common.tcl
+read_db $::env(PLACE_ODB)
+read_flow_constraints
+source [file dirname [info script]]/rc.tcl
+set_layers
+
+# SCAN PORT BUFFERS
+buffer_free_ports
+join_channel_group
+detailed_placement
+
+# ROOT CLOCK GATES
+# The unit gates of clock_reset stop whole units at idle, so they sit in a row just inside the core above the
+# core_clk pin, and the tree below each of them is built from there.
+set block [ord::get_db_block]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [ord::microns_to_dbu 20]}]
+set y [expr {[$core yMin] + 2 * $row_height}]
+set root_gates [lsort [get_cells u_clock_reset.*u_cell]]
+if {[llength $root_gates] < 3} { error "found [llength $root_gates] root clock gates, expected one for each unit" }
+set root_insts [lmap gate $root_gates {sta::sta_to_db_inst $gate}]
+foreach inst $root_insts {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set x [expr {$x + [[$inst getMaster] getWidth] + [ord::microns_to_dbu 2]}]
+}
+detailed_placement
+foreach inst $root_insts { $inst setPlacementStatus FIRM }
+puts "placed [llength $root_gates] root clock gates beside core_clk"
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters have at most eight sinks.
+set_wire_rc -clock -layer Metal4
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) {*}$::env(CTS_OPTIONS)
+set_propagated_clock [all_clocks]
+source [file dirname [info script]]/rc.tcl
+estimate_parasitics -placement
+repair_clock_nets
+join_channel_group
+detailed_placement
+foreach inst $root_insts { $inst setPlacementStatus PLACED }
+
+# The port budgets follow the built tree, so the constraints are read again before timing repair.
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+# TIMING REPAIR
+# Setup at the slow corner first, then hold at both with a small margin, and setup again in case hold buffers
+# took slack from a path.
+repair_design
+if {$::env(CTS_REPAIR_SETUP)} {
+  repair_timing -setup -sequence $::env(REPAIR_SETUP_SEQUENCE) -max_passes $::env(REPAIR_SETUP_PASSES) \
+    -setup_margin $::env(SETUP_MARGIN)
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+join_channel_group
+detailed_placement
+check_placement
+global_connect
+check_supply_pins
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $::env(CTS_ODB)
