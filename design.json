@@ -7,6 +7,7 @@
     "rtl/sram_512x64.sv",
     "rtl/sram_512x32.sv",
     "rtl/pixel_input.sv",
+    "rtl/carry_save_products.sv",
     "rtl/calibration.sv",
     "rtl/coherency.sv",
     "rtl/line_buffer.sv",
@@ -15,6 +16,7 @@
     "rtl/engine_adder.sv",
     "rtl/engine_sum.sv",
     "rtl/engine_scale.sv",
+    "rtl/engine_shift.sv",
     "rtl/engine_cordic.sv",
     "rtl/rotation_engine.sv",
     "rtl/param_divider.sv",

@@ -5,15 +5,19 @@ The top-level testbench (``klodzko_tb`` in ``tb/klodzko_tb.sv``) drives ``klodzk
 every product word against the reference model. It was written from the interface note, the microarchitecture note and
 the model, without reference to the RTL. Each run reads its case files with ``$readmemh``, offers the pixels, drives the
 register port as a host would and compares every transfer on the product link, in order, with the expected word and
-flags. A product that is not expected, or one that is missing when the pipeline goes quiet, fails the run.
+flags. A product that is not expected, or one that is missing when the pipeline goes quiet, fails the run. Where a
+scene holds windows whose decomposition is known exactly, their products are also compared with a floating-point
+decomposition, since a model that shares a flaw of the RTL would agree with it.
 
 Running
 -------
 
-``tb/run.sh`` builds the bench with Verilator (``--binary --timing``) and runs every case from the project root, four
-at a time, with ``+period_ns=8.33`` added last. It reads the RTL list from ``design.json`` and adds the SRAM models of
-the PDK and a model of the clock-gate cell taken from its Liberty function, because Verilator drops the delays that the
-cell's own Verilog relies on. ``RTL_FILES`` overrides the RTL list. Logs go to ``build/tb/sim``.
+``tb/run.sh`` builds the bench with Verilator (``--binary --timing``) and runs every case from the project root, three
+at a time, with ``+period_ns=8.33`` added last. It builds as the sign-off bench does, with Verilator's own optimization
+at its default, so that its times compare with the 40 s limit. It reads the RTL list from ``design.json`` and adds the
+SRAM models of the PDK and a model of the clock-gate cell taken from its Liberty function, because Verilator drops the
+delays that the cell's own Verilog relies on. ``RTL_FILES`` overrides the RTL list, ``ONLY`` (test names) picks runs
+and ``SIM_DIR`` moves the build from ``build/tb/sim``.
 
 ``core_clk`` takes its period from ``+period_ns`` and ``reg_clk`` runs at 40 ns with a random phase. Inputs change 1 ns
 (core) or 2 ns (register port) after their clock rises. A run ends with ``BENCH PASS`` or ``BENCH FAIL``. It also
@@ -23,24 +27,54 @@ acknowledge, or when a time limit derived from the case size is reached.
 Case files
 ----------
 
-``tests/cases/generate.py`` builds the scenes and calls ``scene_products`` of the model once per scene, with the
-configuration that the scene will copy at its first pixel. It applies the framing rules of the interface note itself,
-so orphans give no product and misplaced flags do not split scenes. Rerun it after any change to the model. Every run
-reads four files named after its ``+test``:
+``tests/cases/generate.py`` builds the scenes and calls ``scene_products`` of the model once per scene, with the set
+that the scene selects under the configuration rules of the interface note. It applies the framing rules itself, so
+orphans give no product and misplaced flags do not split scenes. Rerun it after any change to the model. Every run
+reads five files named after its ``+test``:
 
-=================  ==================================================================================
-File               Contents, one hexadecimal word a line
-=================  ==================================================================================
-``_pixels.hex``    ``{pix_last, pix_first, pix_data[127:0]}`` in the order offered
-``_products.hex``  ``{prod_last, prod_first, prod_data[63:0]}`` in the order expected
-``_configs.hex``   configuration sets of 24 words each, registers 0x10 to 0x27 in order
-``_plan.hex``      the segment count, then for each segment its pixel count, product count, the set
-                   loaded and committed before it (``FFFFFFFF`` to keep the active set) and options
-=================  ==================================================================================
+===================  ==================================================================================
+File                 Contents, one hexadecimal word a line after a comment line
+===================  ==================================================================================
+``_pixels.hex``      ``{pix_last, pix_first, pix_data[127:0]}`` in the order offered
+``_products.hex``    ``{prod_last, prod_first, prod_data[63:0]}`` in the order expected
+``_configs.hex``     configuration sets of 24 words each, registers 0x10 to 0x27 in order
+``_plan.hex``        the segment count, then for each segment its pixel count, product count, the set
+                     loaded and committed before it (``FFFFFFFF`` to keep the set in use) and options
+``_reference.hex``   the count of reference runs, then eight words for each (see below)
+===================  ==================================================================================
 
-The options are bit 0 (wait for the tail to drain after the segment), bit 1 (the set before this one is committed
-during the previous segment's fill, then this one is written without a commit) and bit 2 (this set is written after a
-second commit that was held off during the previous segment).
+The options are bit 0 (wait for the tail to drain after the segment), bit 1 (the segment's set is loaded and
+committed while the segment before it is sent, once staging has opened) and bit 2 (the segment is offered while the
+tail of the scene before it drains alone, 190 products into that tail).
+
+Floating-point reference
+------------------------
+
+A reference run is a row of identical windows. The generator forms their coherency matrix in double precision from the
+pixel words and the coefficient set, with no floor and no saturation, and takes entropy, anisotropy, mean alpha, span
+and class from ``numpy.linalg.eigh``. The bench compares every product of the run with these values:
+
+============  ==========================================================================================
+Field         Accepted
+============  ==========================================================================================
+entropy       within 8 codes of the reference
+anisotropy    within 8 codes, and not checked for a window of rank one, where it is 0/0
+alpha         within 8 codes
+span          within 1/2048 of the reference plus 4 codes, for the floor of every calibrated part and term
+class         equal, without the anisotropy bit for a window of rank one
+============  ==========================================================================================
+
+The model note gives the chain within 2 codes of exact arithmetic at this signal level, so 8 codes leaves margin for
+rounding and none for a lost bit. The generator refuses a run whose entropy, alpha or anisotropy lies within 16 codes of
+a class threshold. The first scene of the workload carries two runs of 94 windows in its line 3, on blocks of 100
+columns that span all seven lines:
+
+* A 45-degree dipole alone. The pixels are solved through the scene's coefficients so that the calibrated channels are
+  ``HH = HV = VH = VV = 28622 + 28622j`` to within a count, which puts ``T11``, ``T33`` and ``Re T13`` of every pixel
+  near 50,000. The reference is entropy 0, alpha 2048 and zone 1.
+* The dipole in three of seven pixels, with surface, dihedral and volume pixels, repeating along the diagonals so that
+  every window holds each kind the same number of times. The reference is entropy 1242, anisotropy 1080, alpha 2006 and
+  class 1.
 
 Runs
 ----
@@ -49,13 +83,13 @@ Runs
 Run                             What it checks
 ==============================  ======================================================================================
 ``+test=workload``              Scenes of 7 and 1 lines back to back with no back-pressure, so that one line of
-                                windows is clear of every edge. Prints ``FIGURE engines`` from ``IDENT`` and
+                                windows is clear of every edge, with the two reference runs. The second scene's set,
+                                with a new matrix, is loaded and committed during the first, and the first scene's
+                                last pixels must keep the old one. Prints ``FIGURE engines`` from ``IDENT`` and
                                 ``FIGURE cycles_per_pixel``, the mean product interval in core cycles from the second
-                                line of products to the last line, and fails when it exceeds 64 / ``ENGINES``. A
-                                second commit written behind the first scene's pending copy must be held off until
-                                that scene's first product has been offered, and the set written after it must reach
-                                the second scene. Then a 10 us idle window (RUN set, configuration loaded, no valid
-                                input) between ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``.
+                                line of products to the last line, and fails when it exceeds 64 / ``ENGINES``. Then a
+                                10 us idle window (``RUN`` set, configuration loaded, no valid input) between
+                                ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``.
 ``+test=stalls +seed=1``        Random ``prod_ready`` with stalls of up to 540 cycles, gaps on ``pix_valid`` with
                                 random data and flags while it is low, ``RUN`` cleared and set again in mid-scene, and
                                 ``STATUS.BUSY`` read in mid-scene. The set has the largest coefficients, and the
@@ -63,21 +97,31 @@ Run                             What it checks
                                 calibration and coherency saturate and the span nears its largest value.
 ``+test=framing``               Orphans before any scene and between scenes, ``pix_first`` inside a scene (also at
                                 column 0 of its second line), ``pix_last`` away from column 511, a pixel with both
-                                flags opening a scene, scenes of 1, 2 and 3 lines back to back, and a pause after the
-                                last ``pix_last`` so that the tail drains alone. ``STATUS`` and ``status_error`` are
-                                checked after each group and cleared by writing 1.
-``+test=commit``                A commit during the first scene's fill (4 lines) is held off until that scene's first
-                                product has been offered, the next scene uses the new set, and staging writes made
-                                after the commit reach it. ``COMMIT`` is read at each step.
+                                flags opening a scene, and scenes of 1 and 3 lines back to back. The 3-line scene's
+                                tail then drains alone until orphans and a 1-line scene with a new set are offered 190
+                                products into it, and that scene's own tail drains alone. ``STATUS`` and
+                                ``status_error`` are checked after each group and cleared by writing 1.
+``+test=commit``                Before ``RUN``, a set is committed, a correction is refused with ``STAGING_LOCKED`` and
+                                a second commit is acknowledged at once. Half of the next set is written while the
+                                copy is armed (refused) and half after the first scene (1 line) has taken it
+                                (performed), and staging is read back. During that scene the next set is committed
+                                twice, replaced after a ``DISARM``, and committed again. The second scene (1 line)
+                                brings that set, so its first pixel waits in the input buffer while the first scene
+                                drains. During the wait ``COMMIT`` reads ``SELECTED``, staging writes are refused,
+                                ``ARM`` arms a further copy and ``DISARM`` ends it without touching the selected one.
+                                Two commits and a ``STATUS`` read between scenes with ``RUN`` set close the run.
 ``+test=registers``             Reset value of every mapped address and 0 from every unmapped one, both patterns in
                                 every stored bit with writes to neighbouring unmapped addresses between, write 1 to
-                                clear, read-only ``IDENT`` and ``BUSY``, ``ADDRESS_ERROR``, and ``pix_ready`` rising
-                                with ``RUN``.
+                                clear, read-only ``IDENT`` and ``BUSY``, ``ADDRESS_ERROR``, ``pix_ready`` rising with
+                                ``RUN``, and ``COMMIT`` with ``RUN`` clear: two commits, a staging write refused while
+                                armed, ``DISARM`` winning over ``ARM`` and the write then performed.
 ``+test=reset_core``            Core reset at minimum length in every core cycle of a register transfer, from three
-                                cycles before ``reg_req`` rises to after ``reg_ack`` falls, reads and writes in turn,
-                                each followed by an access in the first ``reg_clk`` cycle after the reset ends. Then a
-                                core reset in the second line of a scene that follows another, during a register
-                                read, with the next scene's first pixel offered while the host reloads.
+                                cycles before ``reg_req`` rises to after ``reg_ack`` falls, reads and writes in turn.
+                                Then 24 writes of ``RUN = 1``, each with a core reset starting 0 to 23 core cycles
+                                after the request was taken, which must leave ``RUN`` at 0 and ``pix_ready`` low.
+                                Then a core reset in the second line of a 2-line scene that follows a 1-line one,
+                                during a register read, with the next scene's first pixel offered while the host
+                                reloads.
 ``+test=reset_reg``             Register port reset at minimum length at every quarter of a ``reg_clk`` cycle across a
                                 transfer, with an access in the first cycle after each, while a scene runs whose
                                 sixteen coefficients are all non-zero. Products must not be disturbed.
@@ -87,6 +131,37 @@ Run                             What it checks
 
 Every run powers up with both resets asserted from time 0 at their minimum lengths (16 ``core_clk`` and 4
 ``reg_clk`` cycles).
+
+Directed tests for the design review
+------------------------------------
+
+These tests were added for the findings of the design review from R12 on, and for a scene offered while a tail drains
+alone. Each was first run on the RTL and model of commit b6e7c39, before any of the fixes, and again on the fixed
+design.
+
+=========================  ==============  ===========================================================  ================
+Finding                    Run             Before the fixes                                             After
+=========================  ==============  ===========================================================  ================
+Off-diagonal scale (R12)   ``workload``    Dipole windows gave entropy 1713, anisotropy 4095, class 9   pass
+                                           against 0, any, 1. Mixture windows gave 2333, 3033, 2006,
+                                           class 12 against 1242, 1080, 2006, class 1. The model
+                                           agreed with the RTL.
+Second commit (R13)        ``registers``,  The second commit had no ``reg_ack`` within 1 us. With the   pass
+                           ``commit``      limit raised to 5 ms, a second commit between scenes held
+                                           the port until the watchdog fired.
+Scene during a lone drain  ``framing``     Pass. The late scene's first pixel was taken at once, and    pass
+                                           every product of both scenes matched the model.
+Staging after a commit     ``commit``,     Staging writes made while the copy was armed were            pass
+(R15)                      ``registers``   performed, and no error was recorded.
+Matrix at a scene change   ``workload``    Pass, in a variant of the commit run with scenes of 4 and 1  pass
+(R16)                                      lines and the limit raised to 5 ms so that the held commit
+                                           could complete. Every product matched the model.
+Core reset after a write   ``reset_core``  ``pix_ready`` rose after a core reset that came between the  pass
+(R17)                                      performed write of ``RUN = 1`` and its acknowledge.
+=========================  ==============  ===========================================================  ================
+
+On the fixed design the dipole windows give entropy 0, anisotropy 0, alpha 2048 and class 1, and the mixture windows
+1241, 1079, 2006 and class 1.
 
 Checks in every run
 -------------------
@@ -99,6 +174,8 @@ The monitors start once both resets have acted and apply these rules at every ed
 * ``prod_valid`` and the product word stay unchanged until taken, and the product outputs hold while ``prod_valid``
   is low.
 * No product is offered while no pixel taken into a scene is still in flight.
+* Every register access is acknowledged within 1 us of ``reg_req`` rising, and ``reg_ack`` falls within 1 us of
+  ``reg_req`` falling, since no access waits for the pipeline.
 * ``reg_ack`` is 0 from the third ``reg_clk`` edge of a register port reset, rises only while ``reg_req`` is high and
   falls only after ``reg_req`` has fallen. ``reg_rdata`` holds while ``reg_ack`` is high after a read, unless a core
   reset came between.
@@ -107,57 +184,94 @@ The monitors start once both resets have acted and apply these rules at every ed
 * ``status_busy`` is high after 64 cycles with a pixel in flight and low 8 cycles after the last product has left,
   once no pixel has been taken for 64 cycles. Orphans may raise it briefly.
 * ``status_error`` is low 8 cycles after every recorded error has been cleared, and at each quiet point it matches the
-  bench's own record of ``STATUS`` bits 9 to 12, which ``STATUS`` must equal exactly.
+  bench's own record of ``STATUS`` bits 9 to 13, which ``STATUS`` must equal exactly.
 
 Outcomes accepted at a reset
 ----------------------------
 
-The interface note leaves some outcomes free when a reset meets a register transfer. We accept exactly these:
+The interface note fixes what a core reset does to an access at its edges and leaves the rest free. We accept
+exactly these, reading back and reading ``STATUS`` three core cycles after the reset has ended:
 
 =====================  ===================================================================================
 Case                   Accepted
 =====================  ===================================================================================
-Core reset, write      The new value when ``reg_req`` was still high two core cycles after ``core_rst_n``
-                       rose. The reset value when the access was acknowledged before the reset and
-                       ``reg_req`` fell two core cycles before its end. Otherwise either.
-Core reset, read       The old value when acknowledged before the reset, the reset value when requested
-                       during it, otherwise either. The access must always be acknowledged, never while
-                       the core is in reset when it was requested there.
+Core reset             An access acknowledged before the reset ended leaves the reset value after a write
+                       and gives the old value on a read, with ``ACCESS_DROPPED`` free. Any other whose
+                       ``reg_req`` was high at a ``reg_clk`` edge more than two core cycles before the reset
+                       ended is dropped, so a write leaves the reset value, a read gives 0 and
+                       ``ACCESS_DROPPED`` is set. One whose ``reg_req`` rose more than two core cycles after
+                       the reset ended is performed, with ``ACCESS_DROPPED`` clear. Any access in between is
+                       dropped or performed, with the flag to match.
 Register port reset    The old or the new value, and the new value when the write was acknowledged
                        before the reset. A read never changes the register.
 Both resets            The reset value or the new value, the reset value when acknowledged before the
-                       reset.
+                       reset. A read gives the old value, the reset value or 0. ``ACCESS_DROPPED`` is free.
 =====================  ===================================================================================
 
+The access must always be acknowledged, and never while the core is in reset when it was requested there.
 Mid-traffic resets cut the interrupted scenes short. Their products that left before the reset are checked as a prefix
 of the expected list, and the run continues with the next scene's products.
 
 Results
 -------
 
-Measured with ``tb/run.sh`` on the RTL with one engine (the default), eight runs at a time. Times are Verilator's
-processor seconds.
+Measured by ``signoff run --only bench`` on the fixed RTL with one engine (the default), three runs at a time. Times
+are Verilator's processor seconds, 38.2 s in all.
 
 ==============================  ======  ==================================================================
 Run                             s       Result
 ==============================  ======  ==================================================================
-``workload``                    8.8     pass, 1 engine, 63.0 cycles per pixel
-``stalls``                      2.7     pass
-``framing``                     7.0     pass
-``commit``                      5.9     pass
-``registers``                   0.4     pass
-``reset_core``                  2.1     pass
-``reset_reg``                   1.5     pass
-``reset_both``                  1.9     pass, from a random start
+``workload``                    11.6    pass, 1 engine, 63.0 cycles per pixel
+``stalls``                      4.2     pass
+``framing``                     7.8     pass
+``commit``                      4.6     pass
+``registers``                   0.6     pass
+``reset_core``                  3.5     pass
+``reset_reg``                   2.5     pass
+``reset_both``                  3.4     pass, from a random start
 ==============================  ======  ==================================================================
+
+The same runs took 45.1 s on a busier machine. They simulate 8.6 ms together, less than the 9.4 ms before these tests
+were added, but the fixed RTL takes about twice the processor time per simulated cycle (2.2 s against 4.5 s for the
+unchanged ``stalls`` run), so the total is close to the limit.
 
 The design's own assertions are switched off until both resets have reached its registers (three edges of each
 clock), since from a random start they would judge a state that no reset has yet cleared.
 
-Mutants (``signoff run --only mutants``) pass, with six survivors that no run yet catches: the core reset's term and
-the front-end enable of the root clock gates, which only save power, a clock-gate input inverted, the boxcar's
-line-border condition, and the missing reset of ``line_buffer.read_cycle`` and ``calibration.early_valid``. Each needs
-a better test.
+Mutants
+-------
+
+``signoff run --only mutants`` catches 27 of 30 mutants drawn over all modules and 17 of 20 in control logic, after
+two that were proved equivalent had been replaced, so both bars are met. The same six mutants survive as before these
+tests were added. We built this bench against the tool's mutant netlist and ran each survivor through every run that
+passes on it, and through a further scene cut by a core reset at every third cycle of a pixel's 63 (every cycle for
+the two lost resets). The three that touch the reset were also run from six more random start states. All six
+survived. None of them changes a product word, a flag or the order of any port event that we could find, so we
+answer them with the reasons below rather than with a test.
+
+=======================================  ===================================================================
+Mutant                                   Why the ports cannot tell it apart
+=======================================  ===================================================================
+``core_in_reset`` stuck at 0 in the      The gate then stays shut during a core reset. The registers that
+enable of the line-buffer clock gate     hold control state take the reset asynchronously, and those left
+                                         unclocked are datapath registers that are loaded before use.
+Front-end gate enable stuck at 1         Calibration and coherency are clocked while idle. The gate only
+                                         saves power.
+Line-buffer clock gate with its ``CLK``  The line buffer and boxcar run on the falling edge. Paths inside them
+inverted                                 keep their cycle counts, and the paths in and out lose half a cycle
+                                         each, so products leave one cycle earlier. The interface note fixes
+                                         no latency. Static timing sees the half-cycle paths.
+Boxcar line-border condition inverted    The flag is reloaded on every cycle except an emitting slot instead
+                                         of on the emitting slot only. Between slots the line buffer holds the
+                                         slot's tag, and the row mask is the same for a whole line, so the flag
+                                         can differ only in the cycle of a line's first slot, which gives no
+                                         window.
+``line_buffer.read_cycle`` without       Its clock runs during a core reset, as the interface note requires,
+reset                                    and its input is cleared by the reset, so it is 0 long before the
+                                         reset ends.
+``calibration.early_valid`` without      As for ``read_cycle``.
+reset
+=======================================  ===================================================================
 
 Not covered
 -----------
@@ -168,4 +282,9 @@ Not covered
 * Only the default ``ENGINES`` is simulated, since the bench does not override parameters.
 * The time at which a framing error reaches ``status_error`` is not checked, only its value at quiet points, because a
   pixel may wait in the skid buffer for as long as the pipeline is stopped.
+* Product latency is not checked, since the interface note gives only a lower bound.
+* The floating-point reference covers two kinds of window at one signal level, and leaves the anisotropy of a
+  window of rank one unchecked.
+* A staging write or commit that arrives while a scene's first pixel is being taken may act before or after the
+  selection. The bench makes none there, so either order is left unchecked.
 * Outcomes that depend on which clock edge wins near a reset edge are accepted either way, as listed above.

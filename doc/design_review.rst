@@ -81,3 +81,58 @@ field map, the two-cycle SRAM read, the routing layers and scan in shift sound.
      - medium
      - ``RUN`` bit cleared by core reset holds ``pix_ready`` low; sticky ``CONFIG_LOST``.
      - ``reset_core`` run with pixels offered before the reload.
+   * - R12
+     - Off-diagonal terms were kept at the diagonal scale in signed 16 bits, so they clamped at 32767 while the diagonal
+       ran to 65535. A 45-degree dipole at ``T11 = T33 = 50,000`` read ``Re T13 = 32767``, eigenvalues 82,768, 17,234
+       and 0 instead of 100,000, 0 and 0, and entropy 0.42 instead of 0 (class 9 instead of 1). A model with the same
+       16-bit terms agreed with the RTL.
+     - high
+     - Off-diagonal terms at half the diagonal scale, rounded half up; the engine doubles them on entry and normalizes
+       with a shift from -1. The line-buffer word stays 864 bits. Rounding also lowers the chain's error on weak scenes
+       below that of the old floor.
+     - Model tests of the dipole pixel, scene and engine entry; ``workload`` run with a dipole block against floating
+       point; engine bench edge cases that need 23 bits on entry.
+   * - R13
+     - A commit was held off while a copy or promotion was pending. A second commit before ``RUN`` is set then waits
+       for a pixel that cannot be taken until ``RUN`` is written, so the port locks up; between scenes every access,
+       status reads included, waits for the next scene.
+     - high
+     - Every commit is acknowledged at once and a repeated one leaves the copy armed. Instead, a scene that brings a
+       new set waits in the input buffer until the first product of every earlier scene has been classified. This also
+       keeps a short earlier scene without a copy of its own from taking the pending thresholds.
+     - ``registers`` run with two commits before ``RUN``; ``commit`` run with commits between short scenes, against
+       the model.
+   * - R14
+     - A scene whose first pixel arrives while the tail drains alone, 200 slots into a phantom line, belongs at column 0
+       while the line buffer address and the running window are at column 200. Following either the new scene or the
+       tail would corrupt the other.
+     - medium
+     - None needed. A phantom line once started runs to column 511 while the new scene waits in the skid buffer, and
+       the new scene's first line starts at the next line boundary. The remaining tail rows are emitted during its
+       lines and clipped by their own row masks. The rule is now stated in the specification.
+     - ``framing`` run with a scene offered about 200 slots into a drain alone, against the model.
+   * - R15
+     - Staging writes after a commit still reached the armed copy. A scene whose first pixel arrived while set B was
+       half written used half of B and half of the committed set A, and nothing reported it.
+     - high
+     - Staging is locked from the commit until the scene's first pixel starts calibration. A write in that time is
+       acknowledged, changes nothing and sets ``STAGING_LOCKED``, which drives ``status_error``. ``DISARM``
+       (``COMMIT`` bit 1) ends an armed copy so that the host can replace it.
+     - ``commit`` run with staging writes while armed and while selected, a disarm and reload; ``registers`` run for
+       the new ``COMMIT`` and ``STATUS`` bits.
+   * - R16
+     - Copying the matrix when the first pixel of the next scene is accepted would give most of the previous scene's
+       last pixel, still in calibration, the new coefficients.
+     - high
+     - Already handled for the matrix, since the active bank changes with the slot of the scene's first pixel, at least
+       16 cycles after the previous slot and after its last coefficient read. The set is now selected when that pixel
+       is accepted, and staging stays locked until the copy, so the rule seen at the ports is exact.
+     - ``commit`` run with scenes back to back and a new matrix, against the model.
+   * - R17
+     - A core reset between a performed write and its acknowledge left the request high, so the write was performed
+       again after the reset. ``RUN`` could return to 1 with reset coefficients, and a repeated ``STATUS`` write could
+       clear ``CONFIG_LOST``.
+     - medium
+     - The request synchronizer is not cleared by the core reset. A request still high when the reset ends is
+       acknowledged without being performed, a read returns 0, and ``ACCESS_DROPPED`` is set.
+     - ``reset_core`` run with a core reset in every cycle of a transfer.

@@ -22,7 +22,8 @@ Port                Dir   Bits   Use
 ``start``           in    1      a new pixel enters context ``start_context`` in this cycle
 ``start_context``   in    1      0 is A, 1 is B
 ``start_sums``      in    198    nine 22-bit window sums, term t at [22t+21:22t], order T11, T22, T33
-                                 (unsigned), Re T12, Im T12, Re T13, Im T13, Re T23, Im T23 (two's complement)
+                                 (unsigned), Re T12, Im T12, Re T13, Im T13, Re T23, Im T23 (two's complement,
+                                 at half the diagonal scale)
 ``start_tag``       in    28     returned unchanged on ``done_tag``
 ``done``            out   1      one-cycle strobe, exactly 127 cycles after the start cycle
 ``done_lambda``     out   75     ``lambda_i`` at [25i+24:25i], 25-bit two's complement, the diagonal terms T11, T22,
@@ -74,11 +75,14 @@ Arithmetic
 Normalization
 ~~~~~~~~~~~~~
 
-At the start every term is shifted left by the same ``n``, the largest shift that keeps all nine terms inside their
-22-bit formats. For a diagonal term the headroom is 22 minus its bit length, for an off-diagonal term 21 minus the bit
-length of the term XOR its sign, and ``n`` is the smallest headroom, at most 21. The eigen decomposition is scale
-invariant, so the rotations see every pixel at full scale and the error relative to the pixel's own trace no longer
-depends on its brightness. ``n`` is stored with the context and undone on output.
+The off-diagonal sums arrive at half the diagonal scale, as the coherency terms are formed, and are doubled first,
+which needs 23 bits. Every term is then shifted left by the same ``n``, the largest shift that keeps all nine terms
+inside their 22-bit formats. For a diagonal term the headroom is 22 minus its bit length, for a doubled off-diagonal
+term 21 minus the bit length of the term XOR its sign, and ``n`` is the smallest headroom, from -1 to 21. Only a doubled
+off-diagonal sum of 2^21 or more in magnitude gives -1, and since a doubled sum is even, that right shift by one loses
+nothing of it, while the diagonal terms keep their low bit as a fraction bit of the T word. The eigen decomposition is
+scale invariant, so the rotations see every pixel at full scale and the error relative to the pixel's own trace no
+longer depends on its brightness. ``n + 1`` is stored with the context and undone on output.
 
 Words
 ~~~~~
@@ -90,8 +94,9 @@ T       30         sum x 2^(n+4), two's complement
 V       22         Q2.20, the first row of ``V`` starts as (1, 0, 0)
 ======  =========  ==============================================================
 
-Every shift is arithmetic, so every truncation is a floor. The 26 integer bits of a T word cover any Hermitian input
-in the port format, including inputs that are not positive semi-definite. The eigenvalues then lie in
+Every shift is arithmetic, so every truncation is a floor. After normalization every term lies inside the 22-bit
+formats in units of ``2^-n`` sums, so the 26 integer bits of a T word cover any Hermitian input in that form, including
+inputs that are not positive semi-definite. The eigenvalues then lie in
 [-5.93e6, 10.12e6] units, ``|T_pq|`` stays below half their spread (8.04e6), and the largest intermediate is the angle
 pass x lane at 8.04e6 x 2.712 x 1.356 = 29.6e6 units, below 2^25. The model checks every word against its width.
 
@@ -209,13 +214,13 @@ Bit-exact model, 4000 matrices a set:
 ==========================  =======  =========  ======  ======  =======
 Set                         λ max    beyond/tr  v max   v rms   Norm
 ==========================  =======  =========  ======  ======  =======
-windows of 49 looks         1.79     3.2e-7     7.7     2.39    7.1e-5
-known eigenvalues           1.59     3.5e-7     7.9     2.37    6.5e-5
-repeated eigenvalues        1.17     2.3e-7     ..      ..      6.7e-5
-close eigenvalues           1.16     3.0e-7     5.7     2.35    6.7e-5
+windows of 49 looks         2.36     3.6e-7     7.8     2.38    6.5e-5
+known eigenvalues           1.61     3.5e-7     8.0     2.37    7.3e-5
+repeated eigenvalues        1.10     2.2e-7     ..      ..      6.3e-5
+close eigenvalues           1.12     3.0e-7     5.5     2.33    7.0e-5
 zero off-diagonals          1.00     2.3e-7     4.5     3.59    5.5e-5
-full scale, rank one        1.71     2.0e-7     5.9     2.43    6.7e-5
-small sums                  0.50     6.0e-8     7.6     2.37    6.5e-5
+full scale, rank one        3.64     3.0e-7     6.4     2.43    6.8e-5
+small sums                  0.50     2.2e-8     6.6     2.38    6.5e-5
 ==========================  =======  =========  ======  ======  =======
 
 Floating point with CORDIC angles, 200 matrices a set, worst case over all sets:
@@ -223,12 +228,12 @@ Floating point with CORDIC angles, 200 matrices a set, worst case over all sets:
 ===================================  =======  =========  ======
 Variant                              λ max    beyond/tr  v max
 ===================================  =======  =========  ======
-exact angles, residuals kept         0.50     0          1.3
-16 + 16 steps, residuals zeroed      92.6     9.2e-6     8.6
-12 + 12 steps, residuals kept        1.20     8.1e-8     20.9
-8 + 16 steps, residuals kept         0.97     1.3e-7     21.7
-10 + 14 steps, residuals kept        0.54     4.5e-9     6.0
-16 + 16 steps, residuals kept        0.50     0          2.0
+exact angles, residuals kept         0.50     0          1.4
+16 + 16 steps, residuals zeroed      83.7     7.2e-6     13.8
+12 + 12 steps, residuals kept        1.63     9.6e-8     20.2
+8 + 16 steps, residuals kept         1.02     1.5e-7     21.8
+10 + 14 steps, residuals kept        0.57     5.9e-9     5.5
+16 + 16 steps, residuals kept        0.50     0          2.2
 ===================================  =======  =========  ======
 
 Word widths in the bit-exact model, worst case over all sets:
@@ -236,22 +241,25 @@ Word widths in the bit-exact model, worst case over all sets:
 ==========  ==========  =====  =======  =========  ======
 T fraction  V fraction  Guard  λ max    beyond/tr  v max
 ==========  ==========  =====  =======  =========  ======
-2           16          2      6.16     1.3e-6     17.8
-4           18          4      1.66     2.8e-7     6.3
-4           20          4      1.66     2.8e-7     5.4
-6           20          4      0.81     6.0e-8     5.4
+2           16          2      12.88    1.4e-6     17.8
+4           18          4      3.64     2.7e-7     7.0
+4           20          4      3.64     2.7e-7     5.6
+6           20          4      0.94     6.3e-8     5.7
 ==========  ==========  =====  =======  =========  ======
 
 From these tables we take the following.
 
 * Keeping the residual is worth far more than extra steps. The planned 16 + 16 steps with the residual forced to zero
-  leave up to 93 LSB on the eigenvalues, since every zeroed residual is an error that no later rotation sees.
+  leave up to 84 LSB on the eigenvalues, since every zeroed residual is an error that no later rotation sees.
 * The angle pass sets the eigenvector error, because its residual mixes two columns of ``V`` by the angle resolution.
   The phase pass only changes column phases, and its residual scales with the shrinking ``|T_pq|``. Fourteen angle
   steps and ten phase steps give the same ``V`` error as the plan's 16 + 16 and an eigenvalue error at the output
   rounding. Twelve and twelve, or eight and sixteen, double the ``V`` error.
 * Four fraction bits on T and twenty on V are the narrowest words that stay close to the floating-point limit.
-  Two more bits on T only halve an error that is already below two LSB.
+  Two more bits on T only lower an error that is already below four LSB at traces near 10^7.
+* The sets are given with the off-diagonal sums at half scale, as the engine takes them. The largest eigenvalue error,
+  3.6 LSB, comes from full-scale windows whose doubled off-diagonal sums need ``n = -1``, so that their words carry one
+  fraction bit less. Relative to the trace it is the same 3e-7 as elsewhere.
 
 ``python3 model/precision_study.py --count 4000`` reproduces the tables in about ten seconds.
 
@@ -267,18 +275,55 @@ in the 12 compute cycles, split 10 + 14. The run record "Engine-alone synthesis 
 that decided this.
 
 The same record shows that logic optimization folds prefix adders back into carry chains whenever its own delay
-estimate looks safe, so ``engine_adder`` keeps its prefix levels with a ``keep`` attribute. The vectoring sums and the
-last step of each cycle use a Sklansky tree, the rest Brent-Kung.
+estimate looks safe, so ``engine_adder`` keeps the merge nodes of its prefix tree with a ``keep`` attribute. Positions
+that a level only passes on are plain wires, because a kept copy of a wire becomes a buffer in the written netlist (a
+kept level array put about 22,000 such buffers into the engine). The vectoring sums and the last step of each cycle use
+a Sklansky tree, the rest Brent-Kung.
+
+In the block the loop first failed by 14.3 ns at placement, mostly on fan-out. One token register drove the shift
+selection of every word of a pass (555 loads), the direction bit of each step drove about 300, and the sign bits of the
+pass and gain words drove every high bit they extend. The engine now keeps the loop within about 7 ns:
+
+* Every shifter of every step has its own register copy of the one-hot iteration (``phase_iteration``,
+  ``angle_iteration``), and ``engine_shift`` gates a word's sign once for each choice before spreading it.
+* The first step of a cycle takes its direction from ten register copies (``phase_clockwise``, ``angle_clockwise``),
+  with a second set for a pass that starts, so the choice between them is made early in the cycle.
+* The angle pass takes its first inputs from the phase pass inside the shifters, with a select copy for each word
+  (``angle_first``), instead of through a multiplexer ahead of them.
+* The read of the write-back word uses a one-hot order and context registered a cycle ahead, one copy for each word
+  read, and each lane of the phase pass has its own copy of the continue bit.
+* ``engine_scale`` inverts the sign bit of each term and adds one constant row instead of sign-extending every term.
+* Each output term has its own copy of ``n + 3``, registered with the ninth write.
+
+These copies are separate registers with a ``keep`` attribute, since synthesis merges identical flip-flops. The
+arithmetic is unchanged and the engine bench passes bit for bit. Synthesized alone with the flow's script (hierarchy
+kept, clock gates, ``flow/abc_delay.script``) and timed at the slow corner without wires:
+
+==============================  ===========  ===========
+Figure                          Before       After
+==============================  ===========  ===========
+Cells                           45,513       45,072
+Flip-flops                      1,622        2,028
+Largest flip-flop fan-out       555          75
+Worst slack, no buffering       -17.78 ns    -4.10 ns
+Worst slack, buffered by gain   -0.39 ns     +0.59 ns
+==============================  ===========  ===========
+
+The unbuffered figure now comes from combinational nets, the start normalization (a shift amount that reaches every
+bit of nine words) and the second step's direction, which placement buffers. The worst buffered path is the vectoring
+lane through both steps of a cycle: shift selection, carry-save stage, Sklansky adder and the direction select, twice,
+about 6.5 ns of logic and 0.7 ns of buffers. It cannot be shortened further without changing the arithmetic, because
+each step needs the exact sign of the previous step's ``y``.
 
 Verification
 ------------
 
-``tests/engine/run.sh`` regenerates ``tests/engine/vectors.hex`` from the model with ``gen_vectors.py``, then runs the
+``tests/engine/run.sh`` regenerates ``tests/cases/engine_vectors.hex`` from the model with ``gen_vectors.py``, then runs the
 testbench under Verilator on all of it and under Icarus on its first 24 frames. The vectors carry 510 pixels over 400
 frames. Frames 0 to 9 hold single pixels with idle gaps, frames 10 to 69 keep both contexts busy back to back, and later
 frames use each slot with probability 0.6. They include both review cases at three scales (diagonal 2 with ``T12 = 1``,
 and the tridiagonal matrix with diagonal 2 and ``T12 = T23 = 1``, whose eigenvalues are 3.414, 2 and 0.586), edge
-cases at the limits of the format, and matrices from every set of the precision study. The testbench stops the engine
+cases at the limits of the format, among them a full-scale 45-degree dipole whose doubled off-diagonal needs 23 bits, and matrices from every set of the precision study. The testbench stops the engine
 clock through a latch-based gate whenever ``active`` is low, and freezes the engine and the frame counter for random
 spells of 1 to 16 cycles. It checks ``done`` in every cycle, the tag, eigenvalues and ``V`` of every result, and
 ``active`` in every cycle. Moving one start two cycles off its slot makes the slot assertion fire at the first read.

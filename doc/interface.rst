@@ -147,17 +147,19 @@ Register port
 -------------
 
 An access is a four-phase handshake on ``reg_clk``. The host sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and
-raises ``reg_req`` in the same or a later cycle, and holds all three stable while ``reg_req`` is high. The block performs
-the access in the core domain and raises ``reg_ack``; for a read, ``reg_rdata`` is valid from the cycle ``reg_ack`` rises
-until it falls. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The host raises ``reg_req`` again
-only after it has seen ``reg_ack`` low. ``reg_ack`` falls only after ``reg_req`` has fallen.
+raises ``reg_req`` in the same or a later cycle, and holds all three stable while ``reg_req`` is high. The block takes
+the access at the first ``reg_clk`` edge at which ``reg_req`` is high, performs it in the core domain and raises
+``reg_ack``. For a read, ``reg_rdata`` is valid from the cycle ``reg_ack`` rises until it falls. The host then lowers
+``reg_req``, and the block lowers ``reg_ack``. The host raises ``reg_req`` again only after it has seen ``reg_ack`` low.
+``reg_ack`` falls only after ``reg_req`` has fallen.
 
-An access takes about three ``reg_clk`` cycles and eight ``core_clk`` cycles each way. A write to ``COMMIT`` while a copy
-or a threshold promotion is pending is held off: ``reg_ack`` stays low until both are done, which needs the pipeline to
-move (see Configuration).
+An access takes about three ``reg_clk`` cycles and eight ``core_clk`` cycles each way. Every access, writes to
+``COMMIT`` included, is performed and acknowledged in that time whatever the pixel and product traffic. No access
+waits for the pipeline.
 
-An access to an address that is not in the map sets ``ADDRESS_ERROR``; a read of it returns 0, and a write changes
-nothing. A write to a read-only register is ignored and is not an error.
+An access to an address that is not in the map sets ``ADDRESS_ERROR``. A read of it returns 0, and a write changes
+nothing. A write to a read-only register is ignored and is not an error. A write to a staging register while staging is
+locked is acknowledged, changes nothing and sets ``STAGING_LOCKED`` (see Configuration).
 
 Registers
 ---------
@@ -169,12 +171,8 @@ Address    Name                   Type  Reset           Contents
 =========  =====================  ====  ==============  ===================================================================
 0x00       ``IDENT``              RO    see text        [31:16] 0x4B50, [15:8] revision 0x01, [3:0] ``ENGINES``
 0x01       ``CONTROL``            RW    0               [0] ``RUN``: 1 lets ``pix_ready`` rise
-0x02       ``COMMIT``             RW    0               Write [0] = 1 to arm a copy of both staging banks; reads [0] copy
-                                                        pending, [1] threshold promotion pending
-0x03       ``STATUS``             mix   0x100           [0] ``BUSY`` (RO), [8] ``CONFIG_LOST``, [9] ``ORPHAN``,
-                                                        [10] ``FIRST_MISPLACED``, [11] ``LAST_MISPLACED``,
-                                                        [12] ``ADDRESS_ERROR``; bits 8 to 12 are sticky and cleared by
-                                                        writing 1 (write 1 to clear)
+0x02       ``COMMIT``             mix   0               Copy control, bits in the table below
+0x03       ``STATUS``             mix   0x100           Activity and sticky errors, bits in the table below
 0x10-0x1F  ``COEF_r_c``           RW    identity        Staging calibration coefficient, row r = (address - 0x10) / 4,
                                                         column c = (address - 0x10) mod 4; [31:16] real, [15:0] imaginary,
                                                         two's complement with 13 fraction bits; reset 0x2000_0000 when
@@ -191,21 +189,83 @@ Address    Name                   Type  Reset           Contents
 
 ``IDENT`` reads 0x4B50_0100 plus the engine count, for example 0x4B50_0102 with two engines.
 Coefficient row r gives output channel r and column c multiplies input channel c, with channels numbered HH = 0,
-HV = 1, VH = 2, VV = 3. ``status_error`` is the OR of ``STATUS`` bits 9 to 12. ``status_busy`` and ``BUSY`` are high
-while any pixel taken into a scene has not yet left as a product.
+HV = 1, VH = 2, VV = 3.
+
+``COMMIT`` has separate meanings for writes and reads. Writing 0 to a bit does nothing.
+
+===  =============================================  ================================================================
+Bit  Write 1                                        Read
+===  =============================================  ================================================================
+0    ``ARM``: arm a copy of both staging banks      A copy is armed
+1    ``DISARM``: end an armed copy; wins over       A threshold promotion is pending
+     bit 0 when both are written
+2    ignored                                        A scene has selected the copy and its first pixel has not yet
+                                                    started calibration
+===  =============================================  ================================================================
+
+Bits 8 to 14 of ``STATUS`` are sticky. Each is set by its event and cleared by writing 1 to it, and writing 0 leaves
+it unchanged.
+
+===  ===================  ====  ===================================================================  ================
+Bit  Name                 Type  Set when                                                             Drives
+                                                                                                     status_error
+===  ===================  ====  ===================================================================  ================
+0    ``BUSY``             RO    a pixel taken into a scene has not yet left as a product (level)     no
+8    ``CONFIG_LOST``      W1C   a core reset acts (1 after every core reset)                         no
+9    ``ORPHAN``           W1C   a pixel is discarded as an orphan                                    yes
+10   ``FIRST_MISPLACED``  W1C   ``pix_first`` is ignored inside an open scene                        yes
+11   ``LAST_MISPLACED``   W1C   ``pix_last`` is ignored away from column 511                         yes
+12   ``ADDRESS_ERROR``    W1C   an access is made to an address outside the map                      yes
+13   ``STAGING_LOCKED``   W1C   a staging write is refused because staging is locked                 yes
+14   ``ACCESS_DROPPED``   W1C   an access is acknowledged without being performed after a core       no
+                                reset (see Resets)
+===  ===================  ====  ===================================================================  ================
+
+``status_error`` is the OR of ``STATUS`` bits 9 to 13. ``status_busy`` and ``BUSY`` are high while any pixel taken into
+a scene has not yet left as a product.
 
 Configuration
 -------------
 
-The host writes coefficients and thresholds into the staging bank, then writes ``COMMIT``. That arms a copy. When the
-first pixel of the next scene (one whose ``pix_first`` starts a scene) enters calibration, staging coefficients are
-copied into the active calibration bank, so that pixel and the rest of its scene use them. At the same moment the staging
-thresholds are copied into a pending threshold bank. When that scene's first product reaches classification, the pending
-thresholds become active, so that product and every later one use them, while the previous scene's remaining products
-keep the old set. A commit is held off while a copy or a promotion is pending. Writes to staging registers are never held
-off and take effect at the next copy.
+The host writes coefficients and thresholds into the staging bank and then writes 1 to ``ARM``. The write is
+acknowledged at once and arms a copy. The next scene whose first pixel is taken while the copy is armed selects it. The
+armed state then ends, and the staged set applies to that whole scene, its coefficients to every pixel and its
+thresholds to every product. Every earlier scene keeps its own set to its last product. A scene whose first pixel is
+taken while no copy is armed uses the same set as the scene before it, and after a core reset that is the reset set.
+Only a pixel that opens a scene selects a copy, so an orphan or a ``pix_first`` inside an open scene does not.
 
-Every bank, active, pending and staging, takes its reset value at a core reset.
+Inside the block the coefficients reach the active calibration bank when the selected scene's first pixel starts its
+first complex product. Every pixel of the previous scene, whether still in calibration or waiting in the input buffer,
+therefore finishes with the old coefficients. The thresholds go to a pending bank and become active when the scene's
+first product is classified.
+
+Staging is locked from the commit until the selected scene's first pixel starts calibration, that is while ``COMMIT``
+reads 1 in bit 0 or bit 2. While it is locked:
+
+* A write to a staging register (0x10 to 0x27) is acknowledged, changes nothing and sets ``STAGING_LOCKED``. Reads of
+  staging are served as usual.
+* A further commit leaves the copy armed and is not an error.
+* A commit made after a scene has selected the copy arms a new copy for a later scene. Because staging is still locked,
+  that copy carries the same set again unless the host disarms it.
+* Writing 1 to ``DISARM`` ends the armed copy, and staging unlocks unless a scene has selected a copy that has not yet
+  reached calibration. It has no effect on a selected copy, and none when nothing is armed.
+
+To replace a set that is armed, the host disarms, writes the new values and commits again. A copy stays armed for as
+long as no scene starts, for example while ``RUN`` is 0.
+
+A commit, a disarm or a staging write that has been acknowledged before a scene's first pixel is taken acts before that
+scene's selection. One whose ``reg_req`` rises after that pixel has been taken acts after it. In between either order
+may be seen, but a scene always receives one whole set.
+
+A scene that selects a copy starts calibration only once the first product of every earlier scene has been
+classified. The pending bank holds one set and is promoted by the next first product to be classified, so this keeps
+the new thresholds away from earlier scenes. After a scene of four or more lines the condition is met long before the
+next scene's first pixel is due, and nothing waits. After scenes of one to three lines, the first pixel of a scene with
+a new set waits at the head of the input buffer, for up to three lines of internal slots, while the earlier tails drain
+on their own. ``pix_ready`` falls once the buffer is full. The register port never waits for this.
+
+Every bank, active, pending and staging, takes its reset value at a core reset, and an armed or selected copy is
+ended.
 
 Resets
 ------
@@ -224,9 +284,21 @@ Reset              Minimum length                  Reason
 
 A core reset alone clears every pixel and product in flight, closes any open scene, returns every configuration bank
 to its reset value, clears ``RUN`` and sets ``CONFIG_LOST``. ``pix_ready`` and ``prod_valid`` are low from at most two
-``core_clk`` edges after ``core_rst_n`` falls until ``RUN`` is set again. A register access whose ``reg_req`` is high
-while the core is in reset waits, with ``reg_ack`` low, and is performed after the core reset ends. An access already
-performed before the core reset, whose ``reg_req`` is still high when it ends, is performed a second time.
+``core_clk`` edges after ``core_rst_n`` falls until ``RUN`` is set again.
+
+A register access whose ``reg_req`` is still high when the core reset ends is not performed after it. It is
+acknowledged as usual, a read returning 0, and ``ACCESS_DROPPED`` is set, so the host repeats the access. This holds
+for an access that arrived during the reset and for one that was performed before the reset but not yet acknowledged,
+whose effect the reset has undone. An access that arrives during the reset is acknowledged only after the reset
+ends. At the edges of the reset:
+
+* An access whose ``reg_req`` is high at a ``reg_clk`` edge more than two ``core_clk`` cycles before ``core_rst_n``
+  rises, and that has not been acknowledged by then, is always dropped.
+* An access whose ``reg_req`` first rises more than two ``core_clk`` cycles after ``core_rst_n`` rises is always
+  performed.
+* An access in between is either performed or dropped.
+* An access that was acknowledged before the reset and whose ``reg_req`` is still high when it ends may set
+  ``ACCESS_DROPPED`` as well. Nothing else changes.
 
 A register port reset alone clears ``reg_ack`` within two ``reg_clk`` edges and abandons the access in flight. That
 access is either performed once or not at all; which one is free, and the host must read back to find out. After the

@@ -10,16 +10,16 @@ Clocks and gating
 Everything runs on ``core_clk`` except the ``reg_clk`` half of ``register_port``. Root clock gates (``clock_gate``, an
 sg13g2_slgcp_1 whose test enable is ``scan_en``) sit in ``clock_reset`` beside the root and give:
 
-===============  ==========================================  ============================================
-Gated clock      Units                                       Enable
-===============  ==========================================  ============================================
-``clk_front``    ``calibration``, ``coherency``              ``slot_valid`` or either unit active
-``clk_buffer``   ``line_buffer`` (14 SRAM clock pins),        ``coh_valid`` or either unit active
-                 ``boxcar``
-``clk_engine[k]`` ``rotation_engine`` k                       (its start or its ``active``) and not frozen
-``clk_param``    ``parameter_unit``                          (``result_valid`` or its ``active``) and not
-                                                             frozen
-===============  ==========================================  ============================================
+=================  ==========================================  ============================================
+Gated clock        Units                                       Enable
+=================  ==========================================  ============================================
+``clk_front``      ``calibration``, ``coherency``              ``slot_valid`` or either unit active
+``clk_buffer``     ``line_buffer`` (14 SRAM clock pins),        ``coh_valid`` or either unit active
+                   ``boxcar``
+``clk_engine[k]``  ``rotation_engine`` k                       (its start or its ``active``) and not frozen
+``clk_param``      ``parameter_unit``                          (``result_valid`` or its ``active``) and not
+                                                               frozen
+=================  ==========================================  ============================================
 
 ``pixel_input``, ``engine_dispatch``, ``product_output``, ``config_regs`` and the core half of ``register_port`` stay on
 the free clock. Each gated unit exports ``active``, the OR of its own pipeline valid registers, so its gate closes once
@@ -85,7 +85,8 @@ Framing is judged when a pixel is taken, so an orphan never enters the skid buff
 Front-end arithmetic
 --------------------
 
-All shifts are arithmetic (floor). ``sat16`` limits to [-32768, 32767] and ``satu16`` to [0, 65535].
+All shifts are arithmetic (floor), and only the off-diagonal coherency terms add half a step first.
+``sat16`` limits to [-32768, 32767] and ``satu16`` to [0, 65535].
 
 Calibration, with input channels ``x_j`` and active coefficients ``C_rc`` (both complex, 16-bit parts, coefficients
 with 13 fraction bits), forms for each output channel ``r``::
@@ -94,18 +95,27 @@ with 13 fraction bits), forms for each output channel ``r``::
     acc_im = sum over c of (C_rc.re * x_c.im + C_rc.im * x_c.re)
     y_r = (sat16(acc_re >> 13), sat16(acc_im >> 13))
 
-Sixteen complex products on one pipelined complex multiply-accumulate (four 16x16 multipliers), 16 cycles a slot. The
-accumulators are exact (36 bits are enough).
+Sixteen complex products on one pipelined complex multiply-accumulate, 16 cycles a slot. The accumulators are exact
+(35 bits). Each product takes two cycles. The first reduces the partial products of both real products of a part to
+one carry-save pair, with the subtracted product formed as ``C_rc.im * ~x_c.im + C_rc.im``, and the second adds the
+pair into the accumulator.
 
 Coherency forms the Pauli vector with HV and VH averaged, as exact 17-bit complex sums, ``a1 = y_HH + y_VV``,
-``a2 = y_HH - y_VV`` and ``a3 = y_HV + y_VH``, then the nine terms of ``T = a a^H / 2`` at a scale of ``2^-16``::
+``a2 = y_HH - y_VV`` and ``a3 = y_HV + y_VH``, then the nine terms of ``T = a a^H / 2``, the diagonal at a scale of
+``2^-16`` and the off-diagonal at half that, ``2^-17``::
 
     T11 = satu16((a1.re^2 + a1.im^2) >> 17)        (T22 from a2, T33 from a3)
-    T12 = a1 * conj(a2):  Re T12 = sat16((a1.re*a2.re + a1.im*a2.im) >> 17)
-                          Im T12 = sat16((a1.im*a2.re - a1.re*a2.im) >> 17)
+    T12 = a1 * conj(a2):  Re T12 = sat16((a1.re*a2.re + a1.im*a2.im + 2^17) >> 18)
+                          Im T12 = sat16((a1.im*a2.re - a1.re*a2.im + 2^17) >> 18)
     T13 = a1 * conj(a3),  T23 = a2 * conj(a3), alike
 
-Eighteen real products on two 17x17 multipliers. The term order everywhere is T11, T22, T33, Re T12, Im T12, Re T13,
+Since ``|T_pq| <= sqrt(T_pp T_qq)``, an off-diagonal term can be as large as the diagonal terms. At half scale it fits
+its signed 16 bits wherever the diagonal terms fit theirs, so a coherent scatterer such as a 45-degree dipole
+(``T11 = T33 = |T13|``) keeps its true off-diagonal value up to the diagonal clamp. The window sums keep the two scales,
+and the rotation engine doubles the off-diagonal sums on entry.
+
+Eighteen real products, two for each term. One cycle reduces both products of a term to a carry-save pair (the
+subtracted one again as ``a * ~b + a``), and the next adds the pair, shifts and limits it. The term order everywhere is T11, T22, T33, Re T12, Im T12, Re T13,
 Im T13, Re T23, Im T23 (terms 0 to 8), term ``t`` at bits ``[16t+15:16t]`` of ``coh_terms``. A term is at its clamp
 value when a diagonal term is 65535 or an off-diagonal term is 32767 or -32768.
 
@@ -120,17 +130,22 @@ at most two macros.
 For each slot the line buffer reads the column in every macro, captures the data exactly two cycles after the read with
 no access to that macro in between (a two-cycle path: the read access takes 6.45 ns of the 8.33 ns period at the slow
 corner), then, for a real pixel, writes the nine current terms into slot ``write_slot`` with the bit mask. An assertion
-in ``line_buffer`` checks that every capture follows a read by exactly two cycles with the macro idle between. It hands
-the boxcar seven rows: row 0 the current terms and row ``i`` (1 to 6) the stored line ``g - i``, from slot
-``(write_slot - i) mod 6``.
+in ``line_buffer`` checks that every capture follows a read by exactly two cycles with the macro idle between.
+
+The boxcar only adds rows, so the line buffer hands it the captured word in slot order and never reorders it. Slot
+``s`` holds line ``g - i`` with ``i = (write_slot - s) mod 6``, and ``i = 6`` for the slot that the current pixel
+overwrites. When a slot enters, the row mask is rotated into that order, and on capture every field of a slot whose
+line is outside the window row's scene is cleared, as is the current line when its own mask bit is clear. ``lb_tag``
+equals the slot tag except bits 19:14, which hold the mask of slots 5 to 0. Each term has its own register copies of
+the write select and of both masks, so that no select drives more than one term's fields.
 
 BIST inputs are tied inactive and ``A_DLY`` is tied to 1 inside the wrappers.
 
 Boxcar
 ------
 
-The boxcar masks the rows by ``row_mask``, forms the seven-row column sums of all nine terms and keeps the last seven
-columns' sums. When the slot's line emits, it gives the window for centre ``x = c - 3`` (when ``c >= 3``) and at
+The boxcar forms the seven-row column sums of all nine terms from the fields that the line buffer has already masked,
+one carry-save tree and one prefix adder a term in one cycle, and keeps the last seven columns' sums. When the slot's line emits, it gives the window for centre ``x = c - 3`` (when ``c >= 3``) and at
 ``c = 511`` the three further centres, one window a cycle, each the sum of the column sums for columns ``x - 3`` to
 ``x + 3`` that lie within 0 to 511. Window sums are exact: 22 bits, unsigned for the diagonal and two's complement for
 the rest. Window flags: ``border`` (some row mask bit clear, or ``x < 3``, or ``x > 508``), ``saturation`` (some term of
@@ -140,7 +155,9 @@ an in-window pixel at its clamp value), ``first`` (``row_first`` and ``x = 0``),
 Dispatch and engines
 --------------------
 
-``engine_dispatch`` holds windows in an eight-entry FIFO. A frame counter runs from 0 to 125. Engine ``k`` (of ``E``)
+``engine_dispatch`` holds windows in an eight-entry FIFO, a ring of seven behind a head entry that drives the engines'
+start inputs. The head is loaded in seven slices, each from its own copies of the queue state, so that no load select
+reaches more than 29 bits. A frame counter runs from 0 to 125. Engine ``k`` (of ``E``)
 has start frame ``a_k = floor(63 k / E)`` for context A and ``a_k + 63`` for context B, so the starts of all contexts are
 at least 15 cycles apart. At each start frame, when the FIFO is not empty, its head enters that context. Starts are
 therefore in FIFO order and, since every engine has the same fixed latency, results return in the same order and at the
@@ -150,6 +167,47 @@ the tag ``{trace[23:0], last, first, saturation, border}``.
 
 Each context turns over in 126 cycles, so an engine takes a pixel every 63 cycles, and the block one every ``63 / E``
 cycles on average.
+
+Datapath timing
+---------------
+
+Every register-to-register path of the datapath is planned for about 6 ns of logic at the slow corner, which leaves
+the rest of the 8.33 ns period to wires, buffers and the 5% derate. Three rules keep it there:
+
+* A product or a sum of more than three operands ends the cycle as a carry-save pair, and the adder that resolves it
+  is in the next cycle. Adders are ``engine_adder`` prefix trees, whose merge nodes are kept so that logic optimization
+  cannot fold them back into carry chains.
+* No register that selects or steers a word drives more than about 32 loads where the path is long. Copies are
+  separate registers with a ``keep`` attribute, because synthesis merges identical flip-flops.
+* A select is decoded into a register the cycle before it is used, rather than decoded from control state in the
+  cycle of use.
+
+The front-end units keep their latencies (calibration 20 cycles from ``slot_valid`` to ``cal_valid``, coherency 12
+cycles to ``coh_valid``, 4 cycles from ``coh_valid`` to ``lb_valid``, 2 cycles to the first window), because the
+products only moved from single registers into carry-save pairs. The rotation engine note gives the engine's
+structure.
+
+Each unit was synthesized alone with the flow's script (hierarchy kept, clock gates, ``flow/abc_delay.script``) and
+timed with OpenSTA at the slow corner (1.08 V, 125 C, 5% derate, 250 ps setup uncertainty) with no wires, both as
+synthesized and after OpenROAD ``repair_design -buffer_gain 4.0``. The line buffer's SRAM read is timed as the two-cycle
+path that the constraints give it. Slack is in ns, cells are from the block synthesis.
+
+===================  ===============  ====================  =================  ===============  ======================
+Unit                 Cells            Largest flop fan-out  Slack, unbuffered  Slack, buffered  Slack at placement, P7
+===================  ===============  ====================  =================  ===============  ======================
+``calibration``      8,431 / 8,844    126 / 87              -0.92 / +2.36      -0.61 / +3.34    -6.0
+``coherency``        5,197 / 5,385    28 / 45               -0.97 / +3.14      -0.81 / +3.53    -5.5
+``line_buffer``      4,527 / 2,355    1,008 / 17            -30.21 / +6.52     +0.88 / +6.52    ..
+``boxcar``           9,859 / 11,223   277 / 30              -1.83 / +3.65      +1.69 / +4.08    -8.7
+``engine_dispatch``  3,492 / 3,529    204 / 36              +2.97 / +3.37      +2.86 / +2.94    -3.55
+``rotation_engine``  45,637 / 45,014  555 / 75              -17.78 / -4.10     -0.39 / +0.59    -14.3
+===================  ===============  ====================  =================  ===============  ======================
+
+Each pair is before and after, and the placement column is the worst endpoint of the unit in run P7 before these
+changes. The largest remaining unbuffered losses are combinational nets with hundreds of loads
+inside the engine, which placement buffers. The block synthesis gives 88,120 cells, against 88,850 before, with 11,217
+flip-flops instead of 10,405. The written netlist shrinks from 110,845 to 87,866 instances, since the kept prefix
+levels no longer leave about 22,000 buffers behind. Placement was not rerun.
 
 Back-pressure
 -------------
@@ -166,6 +224,38 @@ It takes each engine result with its tag, sorts the eigenvalues with their ``V``
 interface note gives it, and reports a scene's first product to ``config_regs`` as it is classified, so that the pending
 thresholds become active for that product and every later one.
 
+Configuration and register port
+-------------------------------
+
+``register_port`` holds the access words on ``reg_clk`` and passes the request level to the core through ``sync_2ff``.
+``config_regs`` decodes the held address into registers one cycle after the synchronized request rises, performs the
+access in the next cycle and raises ``cfg_done``, which returns through a second ``sync_2ff`` and raises ``reg_ack``.
+Neither synchronizer is cleared by the reset of its own domain. ``config_regs`` leaves a core reset with
+``request_stale`` set, and the flag clears the first time the synchronized request is low. A request that was already
+high when the reset ended is therefore acknowledged without being performed, with read data 0 and ``ACCESS_DROPPED``
+set.
+
+A commit sets ``copy_armed``. ``pixel_input`` stores ``copy_armed`` with every pixel it takes into the skid buffer, and
+when that pixel opens a scene it gives ``copy_taken`` one cycle later. ``config_regs`` then clears ``copy_armed`` and
+sets ``copy_selected``, so a commit or disarm performed in that same cycle applies to a later scene. Staging writes are
+refused while either flag is set.
+
+The copy is made on ``scene_copy``, which comes with the slot of every scene's first pixel, when ``copy_selected`` is
+set. Calibration reads the coefficients of a slot in the 16 cycles after its ``slot_valid``, and slots are at least 16
+cycles apart. The active bank changes on the edge after ``scene_copy``, so every read of the new pixel sees the new set
+and no read of the previous pixel does. At the same edge the staging thresholds enter the pending bank and
+``pending_valid`` is set.
+
+The parameter unit raises ``promote`` with a scene's first product while ``pending_valid`` is set, and the pending
+bank becomes active on its rising edge. That product must belong to the scene that made the copy. ``config_regs``
+counts the scenes whose first pixel has entered calibration and whose first product has not yet been classified
+(``scene_copy`` counts up, a rising edge of ``param_valid`` with ``param_first`` counts down), and gives
+``first_pending`` while the count is not zero. While ``first_pending`` is high, ``pixel_input`` treats a head pixel
+that opens a scene and carries ``copy_armed`` as absent. The scene waits, phantom lines drain the earlier tails, and
+the copy is made only when no earlier first product is left to take the new thresholds. A scene's first product is
+classified during the third line after the scene's first line, so at most four scenes are counted at once and the count
+has 3 bits.
+
 Unit boundaries
 ---------------
 
@@ -173,8 +263,9 @@ Port lists of the units, as instantiated by ``klodzko``. Clocks and resets are o
 ``rst_n``.
 
 ``pixel_input``: ``pix_valid``, ``pix_ready``, ``pix_data[127:0]``, ``pix_first``, ``pix_last``, ``run``,
-``credit_return``, ``slot_valid``, ``slot_data[127:0]``, ``slot_tag[22:0]``, ``scene_copy`` (strobe with the slot of a
-scene's first pixel), ``pixel_taken``, ``error_orphan``, ``error_first``, ``error_last``.
+``copy_armed``, ``first_pending``, ``credit_return``, ``slot_valid``, ``slot_data[127:0]``, ``slot_tag[22:0]``,
+``copy_taken`` (strobe one cycle after a scene's first pixel is taken while a copy is armed), ``scene_copy`` (strobe
+with the slot of a scene's first pixel), ``pixel_taken``, ``error_orphan``, ``error_first``, ``error_last``.
 
 ``calibration``: ``slot_valid``, ``slot_data``, ``slot_tag``, ``coef[511:0]`` (active bank, entry ``4r + c`` at
 ``[32(4r+c)+31:32(4r+c)]`` as in the register), ``cal_valid``, ``cal_data[127:0]`` (pixel word layout),
@@ -183,8 +274,9 @@ scene's first pixel), ``pixel_taken``, ``error_orphan``, ``error_first``, ``erro
 ``coherency``: ``cal_valid``, ``cal_data``, ``cal_tag``, ``coh_valid``, ``coh_terms[143:0]``, ``coh_tag[22:0]``,
 ``active``.
 
-``line_buffer``: ``coh_valid``, ``coh_terms``, ``coh_tag``, ``lb_valid``, ``lb_rows[1007:0]`` (row ``i`` term ``t``
-at ``[16(9i+t)+15:16(9i+t)]``), ``lb_tag[22:0]``, ``active``.
+``line_buffer``: ``coh_valid``, ``coh_terms``, ``coh_tag``, ``lb_valid``, ``lb_rows[1007:0]`` (the current line's
+term ``t`` at ``[16t+15:16t]``, then field ``f`` of the captured word at ``[16f+159:16f+144]``, all cleared outside the
+window row's scene), ``lb_tag[22:0]`` (row mask in slot order), ``active``.
 
 ``boxcar``: ``lb_valid``, ``lb_rows``, ``lb_tag``, ``window_valid``, ``window_sums[197:0]`` (term ``t`` at
 ``[22t+21:22t]``), ``window_flags[3:0]`` ({last, first, saturation, border}), ``active``.
@@ -203,13 +295,13 @@ at ``[16(9i+t)+15:16(9i+t)]``), ``lb_tag[22:0]``, ``active``.
 ``product_output``: ``param_valid``, ``param_word``, ``param_first``, ``param_last``, ``prod_valid``, ``prod_ready``,
 ``prod_data``, ``prod_first``, ``prod_last``, ``freeze``, ``product_sent``.
 
-``register_port`` (both clocks): ``reg_clk``, ``reg_rst_n`` side ports, the core side ``cfg_req`` (synchronized level),
-``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]`` (held words, qualified by ``cfg_req``), ``cfg_done`` (level from
-the core), ``cfg_rdata[31:0]`` (held in the core domain).
+``register_port`` (both clocks, with ``reg_rst_n`` as its only reset): ``reg_clk``, ``reg_rst_n`` side ports, the core
+side ``cfg_req`` (synchronized level), ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]`` (held words, qualified by
+``cfg_req``), ``cfg_done`` (level from the core), ``cfg_rdata[31:0]`` (held in the core domain).
 
-``config_regs``: the core side of the register port, ``scene_copy``, ``promote``, ``pixel_taken``, ``product_sent``,
-the error strobes, ``run``, ``coef``, ``thresholds``, ``pending_thresholds``, ``pending_valid``, ``status_busy``,
-``status_error``.
+``config_regs``: the core side of the register port, ``copy_taken``, ``scene_copy``, ``promote``, ``param_valid``,
+``param_first``, ``pixel_taken``, ``product_sent``, the error strobes, ``run``, ``copy_armed``, ``first_pending``,
+``coef``, ``thresholds``, ``pending_thresholds``, ``pending_valid``, ``status_busy``, ``status_error``.
 
 ``clock_reset``: raw clocks and resets, ``scan_mode``, ``scan_en``, the gate enables; gated clocks and synchronized
 resets.

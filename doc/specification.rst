@@ -29,8 +29,8 @@ Units
 -----
 
 =========================  =================================================================  =========  =========
-Unit                       Work per pixel                                                     Planned  Measured
-                                                                                              cells  cells
+Unit                       Work per pixel                                                     Planned    Measured
+                                                                                              cells      cells
 =========================  =================================================================  =========  =========
 ``pixel_input``            skid buffer, scene framing, line history, slots and credits        500        999
 ``calibration``            4x4 complex matrix times the 4-channel vector, 16 cycles           4,500      8,431
@@ -42,7 +42,7 @@ Unit                       Work per pixel                                       
 ``parameter_unit``         sort, entropy, anisotropy, alpha, span, class                      3,500      8,144
 ``product_output``         two-entry buffer, freeze                                           300        212
 ``register_port``          ``reg_clk`` front end, handshake crossing                          300        92
-``config_regs``            staging, active and pending banks, control, status                 2,000      2,224
+``config_regs``            staging, active and pending banks, hand-over, control, status      2,000      2,224
 ``clock_reset``            root clock gates, reset synchronizers                              100        20
 =========================  =================================================================  =========  =========
 
@@ -52,6 +52,39 @@ with one engine and 134,668 with two (measured column, one engine, run S1), so `
 pixel every 63 cycles, 1.90 Mpixel/s, half the rate that two engines would give. The rotation engine runs two CORDIC
 steps a cycle instead of the planned four, since one step takes about 2.7 ns at the slow corner, and its note gives
 the structure that this costs.
+
+Coherency terms
+---------------
+
+Each pixel's coherency matrix ``T = a a^H / 2`` is kept as nine 16-bit terms. The three diagonal terms are unsigned at a
+scale of ``2^-16`` (floor, limited to 65535). The six off-diagonal terms are two's complement at half that scale,
+``2^-17`` (rounded half up, limited to -32768 and 32767). An off-diagonal term can be as large as the diagonal terms
+(``|T_pq| <= sqrt(T_pp T_qq)``), so at one scale a strong coherent scatterer would clamp it while the diagonal is still
+in range. A 45-degree dipole (``HH = HV = VH = VV``) at ``T11 = 50,000`` would then read entropy 0.42 instead of 0. At
+half scale an off-diagonal term reaches its clamp only beside a diagonal term of 65534 or more. The window sums keep
+both scales, in 22 bits each, and the rotation engine doubles the off-diagonal sums on entry, which can need one bit more
+there. Span and the trace sum are formed from the diagonal alone and are not affected. The line-buffer word stays 864
+bits.
+
+Scenes and the tail
+-------------------
+
+Every product of a window row leaves during the line three lines later, so the last three rows of a scene are emitted
+while the next scene's first lines enter. When no pixel waits after a scene's last line, ``pixel_input`` starts a
+phantom line of 512 zero slots that the line buffer does not store, and up to three such lines drain the tail. The
+rules at a scene boundary are these:
+
+* A phantom line that has started always runs to its column 511. A pixel that arrives meanwhile, including the first
+  pixel of the next scene, waits in the skid buffer, and ``pix_ready`` falls once both entries are full.
+* The next scene's first line starts at the first line boundary after its first pixel has arrived, at column 0. The
+  rows of the earlier tail that are still due are emitted during the new scene's lines, and the row masks clip them to
+  their own scene, so the new scene's pixels never enter them.
+* When a pixel waits at a line boundary, a real line starts and no phantom line is begun. When the tail is empty, no
+  phantom line is begun either.
+
+A scene that arrives 200 slots into a phantom line therefore waits for the other 312 slots of that line. The line
+buffer's address and the running window sum follow the phantom line's columns throughout, so neither the tail's
+products nor the new scene's columns are disturbed.
 
 Clocking
 --------
@@ -64,7 +97,8 @@ dispatcher, configuration and status stay clocked at idle. Every gate is an sg13
 ``scan_en``, so shift reaches every register.
 
 The two clocks meet only in ``register_port``. The request level and the done level cross through two-flop
-synchronizers. Address, write data and read data cross as words held stable while the qualifying level is high, so
+synchronizers, which the reset of the receiving domain does not clear, so each shows the true level of the other side
+across a reset. Address, write data and read data cross as words held stable while the qualifying level is high, so
 they need no synchronizer of their own. Their paths are bounded by a maximum delay of one ``core_clk`` period in the
 constraints.
 

@@ -5,6 +5,7 @@ import numpy as np
 # FORMATS
 
 SUM_BITS = 22
+OFF_DIAGONAL_GAIN = 2           # off-diagonal sums arrive at half the diagonal scale and are doubled on entry
 LAMBDA_BITS = 25
 V_OUT_BITS = 18
 V_OUT_FRACTION = 16
@@ -164,10 +165,12 @@ def bit_length(value):
     return int(value).bit_length()
 
 
-def normalize_shift(sums):
+def normalize_shift(entry):
+    """The largest shift n, from -1 up, that keeps every entry term inside SUM_BITS; only a doubled off-diagonal term
+    can need -1."""
     shift = SUM_BITS - 1
     for t in range(9):
-        term = sums[t]
+        term = entry[t]
         if t < 3:
             headroom = SUM_BITS - bit_length(term)
         else:
@@ -245,9 +248,15 @@ def rotate_pair(state, pair):
 
 # WHOLE PIXEL
 
+def entry_terms(sums):
+    """Window sums in the port format to the terms of the matrix that they stand for."""
+    return [term if t < 3 else term * OFF_DIAGONAL_GAIN for t, term in enumerate(sums)]
+
+
 def initial_state(sums):
-    shift = normalize_shift(sums)
-    scaled = [(term << shift) << FRACTION_BITS for term in sums]
+    entry = entry_terms(sums)
+    shift = normalize_shift(entry)
+    scaled = [term << (shift + FRACTION_BITS) for term in entry]
     diagonal = scaled[0:3]
     upper = {
         (0, 1): (scaled[3], scaled[4]),
@@ -339,7 +348,7 @@ def pack_v(v_row):
 # FLOATING REFERENCE
 
 def hermitian(sums):
-    t11, t22, t33, r12, i12, r13, i13, r23, i23 = [float(term) for term in sums]
+    t11, t22, t33, r12, i12, r13, i13, r23, i23 = [float(term) for term in entry_terms(sums)]
     t12 = complex(r12, i12)
     t13 = complex(r13, i13)
     t23 = complex(r23, i23)

@@ -8,7 +8,8 @@ CHANNELS = ("HH", "HV", "VH", "VV")
 TERMS = ("T11", "T22", "T33", "Re T12", "Im T12", "Re T13", "Im T13", "Re T23", "Im T23")
 
 COEFFICIENT_FRACTION_BITS = 13
-COHERENCY_SHIFT = 17
+COHERENCY_SHIFT = 17            # diagonal terms; off-diagonal terms are kept at half that scale
+OFF_DIAGONAL_SHIFT = COHERENCY_SHIFT + 1
 DIAGONAL_CLAMP = 65535
 OFF_DIAGONAL_CLAMPS = (-32768, 32767)
 
@@ -63,13 +64,15 @@ def calibrate(channels, coef):
 # COHERENCY
 
 def _cross(a_re, a_im, b_re, b_im):
-    real = sat16((a_re * b_re + a_im * b_im) >> COHERENCY_SHIFT)
-    imaginary = sat16((a_im * b_re - a_re * b_im) >> COHERENCY_SHIFT)
+    # Rounded half up, so that the coarser off-diagonal step adds no bias
+    half = 1 << (OFF_DIAGONAL_SHIFT - 1)
+    real = sat16((a_re * b_re + a_im * b_im + half) >> OFF_DIAGONAL_SHIFT)
+    imaginary = sat16((a_im * b_re - a_re * b_im + half) >> OFF_DIAGONAL_SHIFT)
     return real, imaginary
 
 
 def coherency(calibrated):
-    """Nine coherency terms (N, 9) in term order and a per-pixel clamp flag (N,)."""
+    """Nine coherency terms (N, 9) in term order, off-diagonal terms at half scale, and a per-pixel clamp flag (N,)."""
     hh, hv, vh, vv = (calibrated[:, k, :] for k in range(4))
     a1 = hh + vv
     a2 = hh - vv

@@ -74,8 +74,9 @@ def reference_windows(pixels, coef):
 
 
 def sums_to_matrices(sums):
-    """Integer window sums (N, 9) in term order to (N, 3, 3) Hermitian matrices."""
-    sums = np.asarray(sums, dtype=float)
+    """Integer window sums (N, 9) in term order, off-diagonal terms at half scale, to (N, 3, 3) Hermitian matrices."""
+    sums = np.array(sums, dtype=float)
+    sums[:, 3:] *= engine.OFF_DIAGONAL_GAIN
     matrices = np.zeros((len(sums), 3, 3), dtype=complex)
     for t in range(3):
         matrices[:, t, t] = sums[:, t]

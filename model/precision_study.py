@@ -14,12 +14,14 @@ TERM_MAX = 65535
 # Every set returns integer window sums, one row of nine terms per matrix.
 
 def to_sums(matrices):
+    """Window sums in the engine's port format, off-diagonal terms at half scale."""
     rows = []
     for a in matrices:
+        half = a / engine.OFF_DIAGONAL_GAIN
         rows.append([
             a[0, 0].real, a[1, 1].real, a[2, 2].real,
-            a[0, 1].real, a[0, 1].imag, a[0, 2].real, a[0, 2].imag,
-            a[1, 2].real, a[1, 2].imag,
+            half[0, 1].real, half[0, 1].imag, half[0, 2].real, half[0, 2].imag,
+            half[1, 2].real, half[1, 2].imag,
         ])
     sums = np.rint(np.array(rows)).astype(np.int64)
     sums[:, :3] = np.clip(sums[:, :3], 0, FULL_DIAGONAL)

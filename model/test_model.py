@@ -102,15 +102,18 @@ def test_calibration_saturates():
 # COHERENCY
 
 def test_coherency_hand_worked_matrix():
-    # a1 = 1024 (1 + j), a2 = 1024 (1 - j), a3 = 1024
+    # a1 = 1024 (1 + j), a2 = 1024 (1 - j), a3 = 1024; off-diagonal terms at half scale
     terms, clamped = terms_of([(1024, 0), (512, 0), (512, 0), (0, 1024)])
-    assert terms == [16, 16, 8, 0, 16, 8, 8, 8, -8]
+    assert terms == [16, 16, 8, 0, 8, 4, 4, 4, -4]
     assert not clamped
 
 
-def test_coherency_floors_negative_products():
-    terms, clamped = terms_of([ZERO, ZERO, ZERO, (1, 0)])
-    assert terms == [0, 0, 0, -1, 0, 0, 0, 0, 0]
+def test_coherency_floors_diagonal_and_rounds_off_diagonal():
+    # a1 a2 = 16382^2 - 16386^2 = -2^17 is exactly half a step, 21844^2 - 21847^2 = -2^17 - 1 just below
+    terms, _ = terms_of([(16382, 0), ZERO, ZERO, (-16386, 0)])
+    assert terms == [0, 8192, 0, 0, 0, 0, 0, 0, 0]
+    terms, clamped = terms_of([(21844, 0), ZERO, ZERO, (-21847, 0)])
+    assert terms == [0, 14563, 0, -1, 0, 0, 0, 0, 0]
     assert not clamped
 
 
@@ -127,16 +130,23 @@ def test_clamp_value_reached_without_overflow_counts():
     assert clamped
 
 
-def test_negative_off_diagonal_clamp_alone_counts():
-    # Re T13 = floor(-32767.5), every other term inside its range
-    terms, clamped = terms_of([(-32768, -1), (32767, 32767), (32767, 32767), (-32768, 0)])
-    assert terms == [32768, 0, 65532, 0, -1, -32768, 32766, -1, -1]
+def test_off_diagonal_clamp_alone_counts():
+    # a1 = (-65536, -65534), a3 = (-65534, -65536): Re T13 = 65534 x 65536 x 2 / 2^18 = 32767 with T11 = T33 = 65534
+    terms, clamped = terms_of([(-32768, -32768), (-32767, -32768), (-32767, -32768), (-32768, -32766)])
+    assert terms == [65534, 0, 65534, 0, 0, 32767, -1, 1, 0]
     assert clamped
+
+
+def test_dipole_off_diagonal_keeps_diagonal_scale():
+    # HH = HV = VH = VV: T11 = T33 = 2 Re T13 at half scale, within one step, and no term near its clamp
+    terms, clamped = terms_of([(28622, 28622)] * 4)
+    assert terms == [50001, 0, 50001, 0, 0, 25001, 0, 0, 0]
+    assert not clamped
 
 
 def test_term_one_below_clamp_is_not_flagged():
     terms, clamped = terms_of([(-32768, -32768), ZERO, ZERO, (-32768, -32766)])
-    assert terms[:5] == [65534, 0, 0, 0, -1]
+    assert terms[:5] == [65534, 0, 0, 0, 0]
     assert not clamped
 
 
@@ -230,7 +240,7 @@ def test_zero_scene_gives_zero_span_words():
 
 
 def test_uniform_scene_products():
-    # a1 = a2 = 4096: T11 = T22 = Re T12 = 128, one eigenvector at 45 degrees
+    # a1 = a2 = 4096: T11 = T22 = 128 and Re T12 = 64 at half scale, one eigenvector at 45 degrees
     products = klodzko.scene_products(uniform_scene(8, [(4096, 0), ZERO, ZERO, ZERO]),
                                       RESET_COEFFICIENTS, RESET_THRESHOLDS)
     fields = [product_fields(word) for word, _, _ in products]
@@ -264,6 +274,22 @@ def test_full_scale_pixels():
     assert interior["saturation"] == 1
 
 
+def test_dipole_scene_products():
+    # A 45-degree dipole at T11 = 50001 is rank one: entropy 0 and alpha 45 degrees, with no term at its clamp
+    products = klodzko.scene_products(uniform_scene(7, [(28622, 28622)] * 4), RESET_COEFFICIENTS, RESET_THRESHOLDS)
+    interior = product_fields(products[index(3, 200)][0])
+    assert interior["entropy"] <= FIELD_TOLERANCE
+    assert abs(interior["alpha"] - 2048) <= FIELD_TOLERANCE
+    assert interior["class"] & 7 == 1
+    assert interior["saturation"] == 0
+
+
+def test_engine_entry_beyond_the_sum_format():
+    # Doubled, the off-diagonal sum needs 23 bits, so the engine shifts right by one on entry
+    lambdas, _ = engine.decompose([49 * 65534, 0, 49 * 65534, 0, 0, 49 * 32767, 0, 0, 0])
+    assert sorted(lambdas) == pytest.approx([0, 0, 2 * 49 * 65534], abs=2)
+
+
 def test_batch_engine_matches_single_windows():
     sums = frontend.front_end(klodzko.random_scene(7, 4000, seed=7), RESET_COEFFICIENTS).sums[::97]
     lambdas, v_rows = engine.decompose_batch(sums)
@@ -273,8 +299,17 @@ def test_batch_engine_matches_single_windows():
         assert [list(pair) for pair in single_v_row] == v_rows[index].tolist()
 
 
-def decompose_fields(matrix_terms, scale):
+def port_sums(matrix_terms, scale):
+    """Window sums of a matrix, with the off-diagonal terms at half scale as the engine takes them."""
     sums = [scale * term for term in matrix_terms]
+    for t in range(3, 9):
+        assert sums[t] % engine.OFF_DIAGONAL_GAIN == 0
+        sums[t] //= engine.OFF_DIAGONAL_GAIN
+    return sums
+
+
+def decompose_fields(matrix_terms, scale):
+    sums = port_sums(matrix_terms, scale)
     lambdas, v_row = engine.decompose(sums)
     trace = sum(sums[:3])
     word = parameters.product_word(lambdas, v_row, klodzko.window_tag(trace, 0, 0, 0, 0), RESET_THRESHOLDS)
@@ -282,7 +317,7 @@ def decompose_fields(matrix_terms, scale):
 
 
 def fields_against_reference(matrix_terms, fields):
-    reference = klodzko.reference_parameters(klodzko.sums_to_matrices([matrix_terms]))
+    reference = klodzko.reference_parameters(klodzko.sums_to_matrices([port_sums(matrix_terms, 2)]))
     for name in ("entropy", "anisotropy", "alpha"):
         assert abs(fields[name] - min(reference[name][0] * 4096, 4095)) <= FIELD_TOLERANCE, name
 
@@ -290,7 +325,7 @@ def fields_against_reference(matrix_terms, fields):
 TRIDIAGONAL = [2, 2, 2, 1, 0, 0, 0, 1, 0]
 
 
-@pytest.mark.parametrize("scale", [49, 49 * 1000])
+@pytest.mark.parametrize("scale", [98, 49 * 1000])
 def test_tridiagonal_review_case(scale):
     # T11 = T22 = T33 = 2, T12 = T23 = 1 has eigenvalues 2 + sqrt 2, 2, 2 - sqrt 2
     lambdas, _ = decompose_fields(TRIDIAGONAL, scale)
@@ -337,12 +372,16 @@ def test_reference_on_diagonal_matrix():
 
 
 def test_reference_windows_match_exact_sums():
+    # each pixel floors its diagonal terms by less than 1 and rounds its doubled off-diagonal terms to within 1
     pixels = klodzko.random_scene(7, 4000, seed=5)
     exact = klodzko.sums_to_matrices(frontend.front_end(pixels, RESET_COEFFICIENTS).sums)
     reference = klodzko.reference_windows(pixels, RESET_COEFFICIENTS)
     error = reference - exact
-    assert 0 <= error.real.min() and error.real.max() < 49
-    assert -49 < error.imag.min() and error.imag.max() < 49
+    diagonal = np.diagonal(error, axis1=1, axis2=2).real
+    upper = error[:, [0, 0, 1], [1, 2, 2]]
+    assert 0 <= diagonal.min() and diagonal.max() < 49
+    assert -49 <= upper.real.min() and upper.real.max() < 49
+    assert -49 <= upper.imag.min() and upper.imag.max() < 49
 
 
 def test_zone_boundaries():

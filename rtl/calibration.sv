@@ -39,12 +39,14 @@ module calibration (
   logic signed [15:0] early_imag;
   logic               early_valid;
   logic [3:0]         early_index;
+  logic [15:0]        early_select;    // one-hot 4 r + c
 
   always_ff @(posedge clk) begin
     if (sample_valid) begin
       early_real <= slot_data[112 - 32 * sample_index[1:0] +: 16];
       early_imag <= slot_data[96 - 32 * sample_index[1:0] +: 16];
       early_index <= sample_index;
+      early_select <= 16'd1 << sample_index;
     end
     if (sample_valid && sample_index == 4'd15) begin
       cal_tag <= slot_tag;
@@ -59,34 +61,76 @@ module calibration (
   logic signed [15:0] coef_imag;
   logic signed [15:0] sample_real;
   logic signed [15:0] sample_imag;
+  logic [15:0]        sample_imag_inverted;
   logic               operand_valid;
   logic [3:0]         operand_index;
+  logic [15:0]        coef_real_next;
+  logic [15:0]        coef_imag_next;
+
+  always_comb begin
+    coef_real_next = '0;
+    coef_imag_next = '0;
+    for (int entry = 0; entry < 16; entry++) begin
+      coef_real_next = coef_real_next | (coef[32 * entry + 16 +: 16] & {16{early_select[entry]}});
+      coef_imag_next = coef_imag_next | (coef[32 * entry +: 16] & {16{early_select[entry]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (early_valid) begin
-      coef_real <= coef[32 * early_index + 16 +: 16];
-      coef_imag <= coef[32 * early_index +: 16];
+      coef_real <= coef_real_next;
+      coef_imag <= coef_imag_next;
       sample_real <= early_real;
       sample_imag <= early_imag;
+      sample_imag_inverted <= ~early_imag;
       operand_index <= early_index;
     end
   end
 
   // MULTIPLY
 
-  logic signed [31:0] product_rr;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_ri;
-  logic signed [31:0] product_ir;
-  logic               product_valid;
-  logic [3:0]         product_index;
+  // Each cycle reduces the partial products of one complex product to a carry-save pair per
+  // part, and the next cycle adds the pair into the accumulator. The subtracted product uses
+  // -(a b) = a ~b + a, so both parts are plain sums of rows.
+  localparam int SUM_WIDTH = 35;
+
+  logic [SUM_WIDTH-1:0] coef_imag_wide;
+  logic [SUM_WIDTH-1:0] real_save_sum;
+  logic [SUM_WIDTH-1:0] real_save_carry;
+  logic [SUM_WIDTH-1:0] imag_save_sum;
+  logic [SUM_WIDTH-1:0] imag_save_carry;
+
+  assign coef_imag_wide = SUM_WIDTH'(coef_imag);
+
+  carry_save_products #(.WIDTH(16), .COUNT(2), .SUM_WIDTH(SUM_WIDTH)) real_products (
+    .multiplicand ({coef_real, coef_imag}),
+    .multiplier   ({sample_real, sample_imag_inverted}),
+    .addend       (coef_imag_wide),
+    .save_sum     (real_save_sum),
+    .save_carry   (real_save_carry)
+  );
+
+  carry_save_products #(.WIDTH(16), .COUNT(2), .SUM_WIDTH(SUM_WIDTH)) imag_products (
+    .multiplicand ({coef_real, coef_imag}),
+    .multiplier   ({sample_imag, sample_real}),
+    .addend       ('0),
+    .save_sum     (imag_save_sum),
+    .save_carry   (imag_save_carry)
+  );
+
+  logic [SUM_WIDTH-1:0] product_real_sum;
+  logic [SUM_WIDTH-1:0] product_real_carry;
+  logic [SUM_WIDTH-1:0] product_imag_sum;
+  logic [SUM_WIDTH-1:0] product_imag_carry;
+  logic                 product_valid;
+  logic [3:0]           product_index;
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
-      product_rr <= coef_real * sample_real;
-      product_ii <= coef_imag * sample_imag;
-      product_ri <= coef_real * sample_imag;
-      product_ir <= coef_imag * sample_real;
+      product_real_sum <= real_save_sum;
+      product_real_carry <= real_save_carry;
+      product_imag_sum <= imag_save_sum;
+      product_imag_carry <= imag_save_carry;
       product_index <= operand_index;
     end
   end
@@ -97,6 +141,8 @@ module calibration (
   logic signed [34:0] sum_imag;
   logic signed [34:0] base_real;
   logic signed [34:0] base_imag;
+  logic signed [34:0] sum_real_next;
+  logic signed [34:0] sum_imag_next;
   logic               sum_done;        // sum holds a whole output channel
   logic [1:0]         sum_channel;
   logic               product_first;
@@ -105,12 +151,26 @@ module calibration (
   assign base_real = product_first ? 35'sd0 : sum_real;
   assign base_imag = product_first ? 35'sd0 : sum_imag;
 
-  // The real part adds the complement of product_ii and a carry, so that synthesis builds
-  // one three-input adder instead of an adder followed by a subtractor.
+  engine_sum #(.WIDTH(SUM_WIDTH), .TERMS(3)) real_accumulator (
+    .terms     ({base_real, product_real_sum, product_real_carry}),
+    .carry_in  (1'b0),
+    .sum       (sum_real_next),
+    .save_sum  (),
+    .save_carry()
+  );
+
+  engine_sum #(.WIDTH(SUM_WIDTH), .TERMS(3)) imag_accumulator (
+    .terms     ({base_imag, product_imag_sum, product_imag_carry}),
+    .carry_in  (1'b0),
+    .sum       (sum_imag_next),
+    .save_sum  (),
+    .save_carry()
+  );
+
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      sum_real <= base_real + 35'(product_rr) + ~35'(product_ii) + 35'sd1;
-      sum_imag <= base_imag + 35'(product_ri) + 35'(product_ir);
+      sum_real <= sum_real_next;
+      sum_imag <= sum_imag_next;
       sum_channel <= product_index[3:2];
     end
   end
@@ -151,7 +211,7 @@ module calibration (
   // cal_data and cal_tag are whole only in the cycle of cal_valid.
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < 4; channel++) begin
-      if (sum_done && sum_channel == channel) begin
+      if (sum_done && sum_channel == 2'(channel)) begin
         cal_data[112 - 32 * channel +: 16] <= saturate(sum_real[34:13]);
         cal_data[96 - 32 * channel +: 16] <= saturate(sum_imag[34:13]);
       end

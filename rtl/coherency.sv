@@ -94,18 +94,27 @@ module coherency (
   logic signed [16:0] first_right;
   logic signed [16:0] second_left;
   logic signed [16:0] second_right;
+  logic [17:0]        second_addend;      // correction and rounding, never negative
   logic               operand_valid;
-  logic               operand_subtract;
   logic               operand_diagonal;
   logic               operand_last;
 
+  // The imaginary part subtracts its second product as second_left * ~second_right +
+  // second_left, so that the multiply stage only ever adds rows. Off-diagonal terms are
+  // rounded half up, which adds 2^17; with the correction this is {~sign, value}.
   always_ff @(posedge clk) begin
     if (select_valid) begin
       first_left <= imaginary ? pauli_imag[left] : pauli_real[left];
       first_right <= pauli_real[right];
       second_left <= imaginary ? pauli_real[left] : pauli_imag[left];
-      second_right <= pauli_imag[right];
-      operand_subtract <= imaginary;
+      second_right <= imaginary ? ~pauli_imag[right] : pauli_imag[right];
+      if (select_index < 4'd3) begin
+        second_addend <= 18'd0;
+      end else if (imaginary) begin
+        second_addend <= {~pauli_real[left][16], pauli_real[left][16:0]};
+      end else begin
+        second_addend <= 18'h20000;
+      end
       operand_diagonal <= select_index < 4'd3;
       operand_last <= select_last;
     end
@@ -113,18 +122,32 @@ module coherency (
 
   // MULTIPLY
 
-  logic signed [33:0] product_first;
-  logic signed [33:0] product_second;
-  logic               product_valid;
-  logic               product_subtract;
-  logic               product_diagonal;
-  logic               product_last;
+  localparam int SUM_WIDTH = 35;
+
+  logic [SUM_WIDTH-1:0] correction_wide;
+  logic [SUM_WIDTH-1:0] save_sum;
+  logic [SUM_WIDTH-1:0] save_carry;
+
+  assign correction_wide = SUM_WIDTH'(second_addend);
+
+  carry_save_products #(.WIDTH(17), .COUNT(2), .SUM_WIDTH(SUM_WIDTH)) products (
+    .multiplicand ({first_left, second_left}),
+    .multiplier   ({first_right, second_right}),
+    .addend       (correction_wide),
+    .save_sum     (save_sum),
+    .save_carry   (save_carry)
+  );
+
+  logic [SUM_WIDTH-1:0] product_sum;
+  logic [SUM_WIDTH-1:0] product_carry;
+  logic                 product_valid;
+  logic                 product_diagonal;
+  logic                 product_last;
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
-      product_first <= first_left * first_right;
-      product_second <= second_left * second_right;
-      product_subtract <= operand_subtract;
+      product_sum <= save_sum;
+      product_carry <= save_carry;
       product_diagonal <= operand_diagonal;
       product_last <= operand_last;
     end
@@ -136,8 +159,16 @@ module coherency (
   logic signed [17:0] scaled;
   logic [15:0]        term;
 
-  assign sum = product_subtract ? 35'(product_first) - 35'(product_second) : 35'(product_first) + 35'(product_second);
-  assign scaled = 18'(sum >>> 17);
+  engine_adder #(.WIDTH(SUM_WIDTH)) product_adder (
+    .a        (product_sum),
+    .b        (product_carry),
+    .carry_in (1'b0),
+    .sum      (sum)
+  );
+
+  // Off-diagonal terms are kept at half the diagonal scale, so that a term as large as the diagonal ones still fits
+  // its signed 16 bits.
+  assign scaled = product_diagonal ? 18'(sum >>> 17) : 18'(sum >>> 18);
 
   always_comb begin
     if (product_diagonal && scaled > 18'sd65535) begin

@@ -10,14 +10,19 @@ module config_regs #(
   input  logic [31:0]  cfg_wdata,
   output logic         cfg_done,
   output logic [31:0]  cfg_rdata,
+  input  logic         copy_taken,
   input  logic         scene_copy,
   input  logic         promote,
+  input  logic         param_valid,
+  input  logic         param_first,
   input  logic         pixel_taken,
   input  logic         product_sent,
   input  logic         error_orphan,
   input  logic         error_first,
   input  logic         error_last,
   output logic         run,
+  output logic         copy_armed,
+  output logic         first_pending,
   output logic [511:0] coef,
   output logic [95:0]  thresholds,
   output logic [95:0]  pending_thresholds,
@@ -62,24 +67,31 @@ module config_regs #(
   end
 
   // ACCESS
-  logic copy_pending;
-  logic commit_held;
+  logic request_stale;
+  logic ready;
   logic perform;
+  logic drop;
   logic register_write;
 
-  assign commit_held = access_write && commit_select && (copy_pending || pending_valid);
-  assign perform = cfg_req && request_settled && !cfg_done && !commit_held;
+  assign ready = cfg_req && request_settled && !cfg_done;
+  assign perform = ready && !request_stale;
+  assign drop = ready && request_stale;
   assign register_write = perform && access_write;
 
+  // The request synchronizer has no core reset, so a request that is still high
+  // when the reset ends is seen at once. It is acknowledged without being performed,
+  // because repeating a write that the reset has undone would act on reset values.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_settled <= 1'b0;
+      request_stale <= 1'b1;
       cfg_done <= 1'b0;
     end else begin
       request_settled <= cfg_req;
       if (!cfg_req) begin
+        request_stale <= 1'b0;
         cfg_done <= 1'b0;
-      end else if (perform) begin
+      end else if (ready) begin
         cfg_done <= 1'b1;
       end
     end
@@ -88,7 +100,8 @@ module config_regs #(
   // READ
   logic [511:0] staging_coef;
   logic [95:0]  staging_thresholds;
-  logic [4:0]   sticky;  // STATUS bits 12 to 8
+  logic [6:0]   sticky;  // STATUS bits 14 to 8
+  logic         copy_selected;
   logic [31:0]  read_value;
 
   always_comb begin
@@ -102,9 +115,9 @@ module config_regs #(
     end else if (control_select) begin
       read_value[0] = run;
     end else if (commit_select) begin
-      read_value[1:0] = {pending_valid, copy_pending};
+      read_value[2:0] = {copy_selected, pending_valid, copy_armed};
     end else if (status_select) begin
-      read_value[12:8] = sticky;
+      read_value[14:8] = sticky;
       read_value[0] = status_busy;
     end
   end
@@ -114,26 +127,41 @@ module config_regs #(
   always_ff @(posedge clk) begin
     if (perform) begin
       cfg_rdata <= read_value;
+    end else if (drop) begin
+      cfg_rdata <= 32'd0;
     end
   end
 
-  // CONTROL AND STAGING
+  // CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
+    end else if (register_write && control_select) begin
+      run <= cfg_wdata[0];
+    end
+  end
+
+  // STAGING
+  // Staging is locked from the commit until the selected scene's first pixel
+  // starts calibration, so the copy always carries the set that was committed.
+  logic staging_locked;
+  logic staging_refused;
+
+  assign staging_locked = copy_armed || copy_selected;
+  assign staging_refused = register_write && (coef_select || threshold_select) && staging_locked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       staging_coef <= COEF_RESET;
       staging_thresholds <= THRESHOLD_RESET;
-    end else if (register_write) begin
-      if (control_select) begin
-        run <= cfg_wdata[0];
-      end
+    end else if (register_write && !staging_locked) begin
       for (int entry = 0; entry < 16; entry++) begin
-        if (coef_select && coef_index == entry) begin
+        if (coef_select && coef_index == 4'(entry)) begin
           staging_coef[32*entry +: 32] <= cfg_wdata;
         end
       end
       for (int entry = 0; entry < 8; entry++) begin
-        if (threshold_select && threshold_index == entry) begin
+        if (threshold_select && threshold_index == 3'(entry)) begin
           staging_thresholds[12*entry +: 12] <= cfg_wdata[11:0];
         end
       end
@@ -141,13 +169,17 @@ module config_regs #(
   end
 
   // COPY AND PROMOTION
+  // pixel_input samples copy_armed as it takes a scene's first pixel and reports
+  // the selection a cycle later. A commit or disarm in that cycle acts after it.
   logic commit;
+  logic disarm;
   logic copy;
   logic promote_last;
   logic promotion;
 
   assign commit = register_write && commit_select && cfg_wdata[0];
-  assign copy = scene_copy && copy_pending;
+  assign disarm = register_write && commit_select && cfg_wdata[1];
+  assign copy = scene_copy && copy_selected;
 
   // Only the rising edge of promote counts. The parameter unit stops with its
   // clock during freeze and can hold promote high for many cycles.
@@ -155,7 +187,8 @@ module config_regs #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      copy_pending <= 1'b0;
+      copy_armed <= 1'b0;
+      copy_selected <= 1'b0;
       pending_valid <= 1'b0;
       promote_last <= 1'b0;
       coef <= COEF_RESET;
@@ -163,11 +196,17 @@ module config_regs #(
       thresholds <= THRESHOLD_RESET;
     end else begin
       promote_last <= promote;
-      if (commit) begin
-        copy_pending <= 1'b1;
+      if (copy_taken) begin
+        copy_armed <= 1'b0;
+        copy_selected <= 1'b1;
+      end
+      if (disarm) begin
+        copy_armed <= 1'b0;
+      end else if (commit) begin
+        copy_armed <= 1'b1;
       end
       if (copy) begin
-        copy_pending <= 1'b0;
+        copy_selected <= 1'b0;
         pending_valid <= 1'b1;
         coef <= staging_coef;
         pending_thresholds <= staging_thresholds;
@@ -179,15 +218,41 @@ module config_regs #(
     end
   end
 
+  // SCENES AWAITING CLASSIFICATION
+  // Scenes whose first pixel has entered calibration and whose first product is
+  // not yet classified. pixel_input holds a scene that selected a copy while any
+  // are left, so the pending bank always belongs to the next first product.
+  logic       first_product;
+  logic       first_product_last;
+  logic       first_classified;
+  logic [2:0] scenes_waiting;
+  logic [2:0] scenes_waiting_next;
+
+  assign first_product = param_valid && param_first;
+  assign first_classified = first_product && !first_product_last;
+  assign scenes_waiting_next = scenes_waiting + {2'd0, scene_copy} - {2'd0, first_classified};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_product_last <= 1'b0;
+      scenes_waiting <= 3'd0;
+      first_pending <= 1'b0;
+    end else begin
+      first_product_last <= first_product;
+      scenes_waiting <= scenes_waiting_next;
+      first_pending <= scenes_waiting_next != 3'd0;
+    end
+  end
+
   // STATUS
-  logic [4:0]  status_clear;
-  logic [4:0]  status_set;
-  logic [4:0]  sticky_next;
+  logic [6:0]  status_clear;
+  logic [6:0]  status_set;
+  logic [6:0]  sticky_next;
   logic [10:0] in_flight;  // three lines and the back end stay below 2048
   logic [10:0] in_flight_next;
 
-  assign status_clear = (register_write && status_select) ? cfg_wdata[12:8] : 5'd0;
-  assign status_set = {perform && !mapped, error_last, error_first, error_orphan, 1'b0};
+  assign status_clear = (register_write && status_select) ? cfg_wdata[14:8] : 7'd0;
+  assign status_set = {drop, staging_refused, perform && !mapped, error_last, error_first, error_orphan, 1'b0};
   assign sticky_next = (sticky & ~status_clear) | status_set;
 
   always_comb begin
@@ -201,16 +266,23 @@ module config_regs #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sticky <= 5'b00001;
+      sticky <= 7'b0000001;
       status_error <= 1'b0;
       in_flight <= 11'd0;
       status_busy <= 1'b0;
     end else begin
       sticky <= sticky_next;
-      status_error <= |sticky_next[4:1];
+      status_error <= |sticky_next[5:1];
       in_flight <= in_flight_next;
       status_busy <= in_flight_next != 11'd0;
     end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    assert (!(copy && pending_valid));
+    assert (!(scene_copy && scenes_waiting == 3'd7));
+    assert (!(first_classified && scenes_waiting == 3'd0));
   end
 
 endmodule

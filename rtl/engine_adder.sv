@@ -35,10 +35,11 @@ module engine_adder #(
     return -1;
   endfunction
 
-  // The levels are kept so that logic optimization cannot fold the tree back
-  // into a carry chain, which it does whenever its own delay estimate looks safe.
-  (* keep *) logic [WIDTH-1:0] generate_bits [LEVELS+1];
-  (* keep *) logic [WIDTH-1:0] propagate_bits [LEVELS+1];
+  // The merge nodes are kept so that logic optimization cannot fold the tree back into a carry chain, which it
+  // does whenever its own delay estimate looks safe. Positions that a level passes on stay plain wires, since a kept
+  // copy of a wire becomes a buffer in the netlist.
+  logic [WIDTH-1:0] generate_bits [LEVELS+1];
+  logic [WIDTH-1:0] propagate_bits [LEVELS+1];
   logic [WIDTH-1:0] half_sum;
   logic [WIDTH-1:0] carries;
 
@@ -51,8 +52,12 @@ module engine_adder #(
     for (genvar position = 0; position < WIDTH; position++) begin : bit_position
       localparam int FROM = source(level, position);
       if (FROM >= 0) begin : merge
-        assign generate_bits[level+1][position] = generate_bits[level][position] | (propagate_bits[level][position] & generate_bits[level][FROM]);
-        assign propagate_bits[level+1][position] = propagate_bits[level][position] & propagate_bits[level][FROM];
+        (* keep *) logic generate_node;
+        (* keep *) logic propagate_node;
+        assign generate_node = generate_bits[level][position] | (propagate_bits[level][position] & generate_bits[level][FROM]);
+        assign propagate_node = propagate_bits[level][position] & propagate_bits[level][FROM];
+        assign generate_bits[level+1][position] = generate_node;
+        assign propagate_bits[level+1][position] = propagate_node;
       end else begin : pass
         assign generate_bits[level+1][position] = generate_bits[level][position];
         assign propagate_bits[level+1][position] = propagate_bits[level][position];

@@ -41,8 +41,9 @@ module engine_dispatch #(
   logic         head_from_ring;
   logic         head_from_input;
   logic         ring_push;
-  logic [201:0] ring_head;
+  logic [2:0]   ring_count_next;
   logic [201:0] head;
+  logic [ENGINES-1:0] start_due;
 
   assign pop = |start && !freeze;
   assign ring_empty = ring_count == 3'd0;
@@ -56,13 +57,6 @@ module engine_dispatch #(
       if (ring_push && ring_write[slot]) begin
         ring[slot] <= {window_flags, window_sums};
       end
-    end
-  end
-
-  always_comb begin
-    ring_head = '0;
-    for (int slot = 0; slot < 7; slot++) begin
-      ring_head = ring_head | ({202{ring_read[slot]}} & ring[slot]);
     end
   end
 
@@ -80,25 +74,79 @@ module engine_dispatch #(
       if (head_from_ring) begin
         ring_read <= {ring_read[5:0], ring_read[6]};
       end
-      if (ring_push && !head_from_ring) begin
-        ring_count <= ring_count + 3'd1;
-      end else if (head_from_ring && !ring_push) begin
-        ring_count <= ring_count - 3'd1;
+      ring_count <= ring_count_next;
+    end
+  end
+
+  assign ring_count_next = ring_count + 3'(ring_push && !head_from_ring) - 3'(head_from_ring && !ring_push);
+
+  // HEAD ENTRY
+  // Each slice of the head entry decides its own load from copies of the queue state, so that no select drives more
+  // than one slice. Synthesis would merge identical copies, hence the keep.
+  localparam int SLICES = 7;
+  localparam int SLICE_BITS = 29;
+
+  logic [SLICES-1:0]      start_copy;           // some start is raised
+  logic [SLICES-1:0]      head_valid_copy;
+  logic [SLICES-1:0]      ring_empty_copy;
+  logic [SLICES-1:0][6:0] ring_read_copy;
+  logic [SLICES*SLICE_BITS-1:0] entry_in;
+  logic [SLICES*SLICE_BITS-1:0] entry_head;
+
+  assign entry_in = (SLICES*SLICE_BITS)'({window_flags, window_sums});
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : head_slice
+    localparam int LOW = SLICE_BITS * slice;
+    logic                  slice_free;
+    logic                  slice_from_ring;
+    logic                  slice_from_input;
+    logic [SLICE_BITS-1:0] slice_ring;
+
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_copy[slice] <= 1'b0;
+        head_valid_copy[slice] <= 1'b0;
+        ring_empty_copy[slice] <= 1'b1;
+        ring_read_copy[slice] <= 7'd1;
+      end else begin
+        if (!freeze) begin
+          start_copy[slice] <= head_valid && |start_due;
+        end
+        head_valid_copy[slice] <= !head_free || !ring_empty || window_valid;
+        ring_empty_copy[slice] <= ring_count_next == 3'd0;
+        if (head_from_ring) begin
+          ring_read_copy[slice] <= {ring_read[5:0], ring_read[6]};
+        end
+      end
+    end
+
+    assign slice_free = !head_valid_copy[slice] || (start_copy[slice] && !freeze);
+    assign slice_from_ring = slice_free && !ring_empty_copy[slice];
+    assign slice_from_input = slice_free && ring_empty_copy[slice] && window_valid;
+
+    always_comb begin
+      slice_ring = '0;
+      for (int entry = 0; entry < 7; entry++) begin
+        slice_ring = slice_ring | ({SLICE_BITS{ring_read_copy[slice][entry]}} & SLICE_BITS'(ring[entry] >> LOW));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (slice_from_ring) begin
+        entry_head[LOW +: SLICE_BITS] <= slice_ring;
+      end else if (slice_from_input) begin
+        entry_head[LOW +: SLICE_BITS] <= entry_in[LOW +: SLICE_BITS];
       end
     end
   end
 
-  // HEAD ENTRY
+  assign head = entry_head[201:0];
+
   // The trace is summed from the head registers a cycle after they load, so
   // a new head is first offered to a start in the following cycle.
   logic [23:0] trace;
 
   always_ff @(posedge clk) begin
-    if (head_from_ring) begin
-      head <= ring_head;
-    end else if (head_from_input) begin
-      head <= {window_flags, window_sums};
-    end
     trace <= 24'(head[21:0]) + 24'(head[43:22]) + 24'(head[65:44]);
   end
 
@@ -107,7 +155,6 @@ module engine_dispatch #(
 
   // START SCHEDULE
   logic [6:0]         next_frame;
-  logic [ENGINES-1:0] start_due;
 
   assign next_frame = (frame == 7'd125) ? 7'd0 : frame + 7'd1;
 

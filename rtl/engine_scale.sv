@@ -5,7 +5,8 @@ module engine_scale #(
   parameter int WIDTH_OUT = 30,
   parameter int GUARD = 4,
   parameter int SHIFT_OUT = 4,
-  parameter int SUM_WIDTH = WIDTH_IN + GUARD + 3
+  parameter int SUM_WIDTH = WIDTH_IN + GUARD + 3,
+  parameter int RESOLVE = 1      // 0 gives the carry-save form only
 ) (
   input  logic [WIDTH_IN-1:0] value,
   output logic [WIDTH_OUT-1:0] result,
@@ -168,7 +169,24 @@ module engine_scale #(
 
   localparam int DIGITS = digit_count();
   localparam int TERMS = DIGITS + 1;
-  localparam logic [SUM_WIDTH-1:0] ONES = SUM_WIDTH'(negative_count());
+  localparam int WIDE = WIDTH_IN + GUARD;
+
+  // Sign bit position of digit k's term, whose field runs from there down to bit 0.
+  function automatic int sign_position(int k);
+    return WIDE - 1 - digit_shift(k);
+  endfunction
+
+  // The +1 of every subtracted term, less the weight of every term's sign bit.
+  function automatic logic [SUM_WIDTH-1:0] correction();
+    logic [SUM_WIDTH-1:0] total;
+    total = SUM_WIDTH'(negative_count());
+    for (int k = 0; k < digit_count(); k++) begin
+      total = total - (SUM_WIDTH'(1) << sign_position(k));
+    end
+    return total;
+  endfunction
+
+  localparam logic [SUM_WIDTH-1:0] CORRECTION = correction();
 
   logic signed [SUM_WIDTH-1:0] widened;
   logic [TERMS-1:0][SUM_WIDTH-1:0] terms;
@@ -177,21 +195,26 @@ module engine_scale #(
   assign widened = SUM_WIDTH'($signed(value)) <<< GUARD;
 
   // TERMS
-  // A subtracted term enters inverted, and its +1 is collected in one constant.
+  // A subtracted term enters inverted. Each term keeps only its own field with the sign bit inverted, and the
+  // constant row restores the sign extensions and the +1 of the subtracted terms, so that the sign of the value
+  // drives one gate a term instead of every high bit.
   for (genvar k = 0; k < DIGITS; k++) begin : digit
     localparam int SHIFT = digit_shift(k);
+    localparam int SIGN = sign_position(k);
     logic [SUM_WIDTH-1:0] shifted;
+    logic [SUM_WIDTH-1:0] signed_term;
     if (SHIFT >= 0) begin : right
       assign shifted = widened >>> SHIFT;
     end else begin : left
       assign shifted = widened <<< (-SHIFT);
     end
-    assign terms[k] = digit_negative(k) ? ~shifted : shifted;
+    assign signed_term = digit_negative(k) ? ~shifted : shifted;
+    assign terms[k] = (signed_term & ((SUM_WIDTH'(1) << (SIGN + 1)) - 1)) ^ (SUM_WIDTH'(1) << SIGN);
   end
 
-  assign terms[DIGITS] = ONES;
+  assign terms[DIGITS] = CORRECTION;
 
-  engine_sum #(.WIDTH(SUM_WIDTH), .TERMS(TERMS)) tree (
+  engine_sum #(.WIDTH(SUM_WIDTH), .TERMS(TERMS), .RESOLVE(RESOLVE)) tree (
     .terms(terms),
     .carry_in(1'b0),
     .sum(sum),

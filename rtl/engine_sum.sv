@@ -1,7 +1,8 @@
 // Multi-operand sum through a carry-save tree and one prefix adder.
 module engine_sum #(
   parameter int WIDTH = 32,
-  parameter int TERMS = 3
+  parameter int TERMS = 3,
+  parameter int RESOLVE = 1      // 0 leaves the total in carry-save form only
 ) (
   input  logic [TERMS-1:0][WIDTH-1:0] terms,
   input  logic carry_in,
@@ -76,11 +77,15 @@ module engine_sum #(
   assign save_carry = level[LAYERS][1];
 
   // FINAL ADDER
-  engine_adder #(.WIDTH(WIDTH)) adder (
-    .a(level[LAYERS][0]),
-    .b(level[LAYERS][1]),
-    .carry_in(carry_in),
-    .sum(sum)
-  );
+  if (RESOLVE != 0) begin : resolve
+    engine_adder #(.WIDTH(WIDTH)) adder (
+      .a(level[LAYERS][0]),
+      .b(level[LAYERS][1]),
+      .carry_in(carry_in),
+      .sum(sum)
+    );
+  end else begin : unresolved
+    assign sum = '0;
+  end
 
 endmodule

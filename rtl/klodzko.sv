@@ -44,10 +44,13 @@ module klodzko #(
 
   // PIXEL INPUT
   logic         run;
+  logic         copy_armed;
+  logic         first_pending;
   logic         credit_return;
   logic         slot_valid;
   logic [127:0] slot_data;
   logic [22:0]  slot_tag;
+  logic         copy_taken;
   logic         scene_copy;
   logic         pixel_taken;
   logic         error_orphan;
@@ -63,10 +66,13 @@ module klodzko #(
     .pix_first     (pix_first),
     .pix_last      (pix_last),
     .run           (run),
+    .copy_armed    (copy_armed),
+    .first_pending (first_pending),
     .credit_return (credit_return),
     .slot_valid    (slot_valid),
     .slot_data     (slot_data),
     .slot_tag      (slot_tag),
+    .copy_taken    (copy_taken),
     .scene_copy    (scene_copy),
     .pixel_taken   (pixel_taken),
     .error_orphan  (error_orphan),
@@ -269,7 +275,6 @@ module klodzko #(
 
   register_port u_register_port (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
     .reg_clk   (reg_clk),
     .reg_rst_n (reg_rst_sync_n),
     .reg_req   (reg_req),
@@ -297,14 +302,19 @@ module klodzko #(
     .cfg_wdata          (cfg_wdata),
     .cfg_done           (cfg_done),
     .cfg_rdata          (cfg_rdata),
+    .copy_taken         (copy_taken),
     .scene_copy         (scene_copy),
     .promote            (promote),
+    .param_valid        (param_valid),
+    .param_first        (param_first),
     .pixel_taken        (pixel_taken),
     .product_sent       (product_sent),
     .error_orphan       (error_orphan),
     .error_first        (error_first),
     .error_last         (error_last),
     .run                (run),
+    .copy_armed         (copy_armed),
+    .first_pending      (first_pending),
     .coef               (coef),
     .thresholds         (thresholds),
     .pending_thresholds (pending_thresholds),

@@ -12,19 +12,45 @@ module line_buffer (
 );
 
   // SLOT
-  logic [143:0]    terms;
-  logic [22:0]     tag;
-  logic [5:0]      write_select;
-  logic [6:1][5:0] row_select;   // line slot of each stored row, one-hot
+  // Line slot s holds line g - i with i = (write_slot - s) mod 6, and i = 6 for the slot being overwritten. The row
+  // mask is rotated into that slot order, so that the captured word is masked in place and no row is reordered.
+  logic [143:0] terms;
+  logic [22:0]  tag;
+  logic [5:0]   write_select;
+  logic [5:0]   slot_mask;
+  logic [22:0]  slot_tag;
 
   assign write_select = 6'b000001 << coh_tag[11:9];
+
+  always_comb begin
+    for (int slot = 0; slot < 6; slot++) begin
+      int age;
+      age = (6 + int'(coh_tag[11:9]) - slot) % 6;
+      slot_mask[slot] = coh_tag[13 + (age == 0 ? 6 : age)];
+    end
+  end
+
+  assign slot_tag = {coh_tag[22:20], slot_mask, coh_tag[13:0]};
 
   always_ff @(posedge clk) begin
     if (coh_valid) begin
       terms <= coh_terms;
-      tag <= coh_tag;
-      for (int row = 1; row < 7; row++) begin
-        row_select[row] <= 6'({write_select, write_select} >> row);
+      tag <= slot_tag;
+    end
+  end
+
+  // Each term has its own copies of the write select and the masks, so that no select drives more than 16 bits.
+  // Synthesis would merge identical copies, hence the keep.
+  logic [8:0][5:0] write_copy;
+  logic [8:0][5:0] window_copy;
+  logic [8:0]      current_copy;
+
+  for (genvar term = 0; term < 9; term++) begin : term_select
+    (* keep *) always_ff @(posedge clk) begin
+      if (coh_valid) begin
+        write_copy[term] <= write_select;
+        window_copy[term] <= slot_mask;
+        current_copy[term] <= coh_tag[13];
       end
     end
   end
@@ -63,10 +89,9 @@ module line_buffer (
   logic [863:0] mask_word;
   logic [863:0] read_word;
 
-  // Row 6 is the line held in the slot that this pixel overwrites, so its select is also the write mask.
   for (genvar field = 0; field < 54; field++) begin : gen_field
     assign write_word[16*field +: 16] = terms[16*(field/6) +: 16];
-    assign mask_word[16*field +: 16] = {16{row_select[6][field%6]}};
+    assign mask_word[16*field +: 16] = {16{write_copy[field/6][field%6]}};
   end
 
   // MACROS
@@ -226,33 +251,30 @@ module line_buffer (
 
   // CAPTURE
   // The read access takes most of a cycle, so the macros are read, left idle for one cycle and captured on the
-  // second edge. These registers are the endpoints of the two-cycle path from the macro clocks.
-  logic [8:0][5:0][15:0] read_fields;
-  logic [6:1][8:0][15:0] ordered_rows;
-  logic [6:1][8:0][15:0] stored_rows;
+  // second edge. These registers are the endpoints of the two-cycle path from the macro clocks. Fields of lines
+  // outside the window row's scene are cleared on the way in, and the current line is masked alike, so the boxcar
+  // only adds.
+  logic [863:0] window_mask;
+  logic [863:0] stored_fields;
+  logic [143:0] current_mask;
+  logic [143:0] current_terms;
 
-  assign read_fields = read_word;
+  for (genvar field = 0; field < 54; field++) begin : gen_window_mask
+    assign window_mask[16*field +: 16] = {16{window_copy[field/6][field%6]}};
+  end
 
-  always_comb begin
-    ordered_rows = '0;
-    for (int row = 1; row < 7; row++) begin
-      for (int term = 0; term < 9; term++) begin
-        for (int slot = 0; slot < 6; slot++) begin
-          ordered_rows[row][term] = ordered_rows[row][term] | (read_fields[term][slot] & {16{row_select[row][slot]}});
-        end
-      end
-    end
+  for (genvar term = 0; term < 9; term++) begin : gen_current_mask
+    assign current_mask[16*term +: 16] = {16{current_copy[term]}};
   end
 
   always_ff @(posedge clk) begin
     if (capture_cycle) begin
-      stored_rows <= ordered_rows;
+      stored_fields <= read_word & window_mask;
+      current_terms <= terms & current_mask;
     end
   end
 
-  // Row 0 and the tag are taken straight from the slot registers. They stay valid until the next slot loads them,
-  // which is at least 16 cycles after the last.
-  assign lb_rows = {stored_rows, terms};
+  assign lb_rows = {stored_fields, current_terms};
   assign lb_tag = tag;
 
   // CAPTURE TIMING CHECK

@@ -8,10 +8,13 @@ module pixel_input (
   input  logic         pix_first,
   input  logic         pix_last,
   input  logic         run,
+  input  logic         copy_armed,
+  input  logic         first_pending,
   input  logic         credit_return,
   output logic         slot_valid,
   output logic [127:0] slot_data,
   output logic [22:0]  slot_tag,
+  output logic         copy_taken,
   output logic         scene_copy,
   output logic         pixel_taken,
   output logic         error_orphan,
@@ -24,6 +27,7 @@ module pixel_input (
   logic [127:0] entry_data [2];
   logic [1:0]   entry_opens;           // pixel starts a scene
   logic [1:0]   entry_closes;          // pixel ends its scene
+  logic [1:0]   entry_selects;         // scene takes the armed copy
   logic         write_pointer;
   logic         read_pointer;
   logic [1:0]   count;
@@ -49,6 +53,7 @@ module pixel_input (
       entry_data[write_pointer] <= pix_data;
       entry_opens[write_pointer] <= !scene_open_in;
       entry_closes[write_pointer] <= scene_open_in & pix_last & last_column_in;
+      entry_selects[write_pointer] <= copy_armed;
     end
   end
 
@@ -77,6 +82,7 @@ module pixel_input (
       scene_open_in <= 1'b0;
       column_in <= 9'd0;
       pixel_taken <= 1'b0;
+      copy_taken <= 1'b0;
       error_orphan <= 1'b0;
       error_first <= 1'b0;
       error_last <= 1'b0;
@@ -86,6 +92,7 @@ module pixel_input (
         column_in <= column_in + 9'd1;
       end
       pixel_taken <= push;
+      copy_taken <= push & !scene_open_in & copy_armed;
       error_orphan <= take & orphan;
       error_first <= take & scene_open_in & pix_first;
       error_last <= push & pix_last & !last_column_in;
@@ -98,11 +105,19 @@ module pixel_input (
   logic [127:0] head_data;
   logic         head_opens;
   logic         head_closes;
+  logic         head_selects;
+  logic         head_held;
 
-  assign head_valid = count != 2'd0;
   assign head_data = entry_data[read_pointer];
   assign head_opens = entry_opens[read_pointer];
   assign head_closes = entry_closes[read_pointer];
+  assign head_selects = entry_selects[read_pointer];
+
+  // A scene that brings a new set waits here until every earlier scene's first product
+  // has been classified, since the pending threshold bank holds one set. Earlier tails
+  // drain meanwhile, because the held pixel counts as absent.
+  assign head_held = head_opens & head_selects & first_pending;
+  assign head_valid = (count != 2'd0) & !head_held;
 
   // LINE STATE
 

@@ -1,7 +1,6 @@
 // Four-phase register port on reg_clk and its crossing into the core domain.
 module register_port (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        reg_clk,
   input  logic        reg_rst_n,
   input  logic        reg_req,
@@ -48,15 +47,16 @@ module register_port (
   end
 
   // CROSSINGS
+  // Neither synchronizer takes the reset of its own domain. The core sees at once
+  // a request that outlasts a core reset, and after a port reset the done level
+  // still holds off the take condition above.
   sync_2ff u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (cfg_req)
   );
 
-  // No reset here, so that after a port reset the synchronizer still shows
-  // the core's done level and the take condition above holds off.
   sync_2ff u_done_sync (
     .clk   (reg_clk),
     .rst_n (1'b1),

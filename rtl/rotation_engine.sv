@@ -64,37 +64,89 @@ module rotation_engine #(
     end
   end
 
+  // SELECT COPIES
+  // The one-hot iteration, the pass input selects and the read order each reach hundreds of bits, so every shifter
+  // and lane gets register copies of its own. Synthesis would merge identical copies, hence the keep.
+  logic [1:0][11:0][PHASE_ITERATIONS-1:0] phase_iteration;
+  logic [1:0][11:0][ANGLE_ITERATIONS-1:0] angle_iteration;
+  logic [9:0] continuing_copy;           // phase lanes, as on the phase pass
+  logic [14:0][2:0] read_order;          // one-hot pair last written, per word read
+  logic [2:0] held_context;              // for the held rr, vr_re and vr_im
+  logic [2:0] next_order;
+
+  assign next_order = token_pair[13] == 2'd0 ? 3'b001 : (token_pair[13] == 2'd1 ? 3'b010 : 3'b100);
+
+  for (genvar copy = 0; copy < 24; copy++) begin : iteration_copy
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_iteration[copy/12][copy%12] <= '0;
+        angle_iteration[copy/12][copy%12] <= '0;
+      end else begin
+        phase_iteration[copy/12][copy%12] <= {token_valid[PHASE_ITERATIONS-1:1], read_valid};
+        angle_iteration[copy/12][copy%12] <= token_valid[11:5];
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < 10; lane++) begin : continuing_lane
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        continuing_copy[lane] <= 1'b0;
+      end else begin
+        continuing_copy[lane] <= token_valid[13] && (token_rotation[13] != 4'(LAST_ROTATION));
+      end
+    end
+  end
+
+  for (genvar word = 0; word < 15; word++) begin : order_word
+    (* keep *) always_ff @(posedge clk) begin
+      read_order[word] <= next_order;
+    end
+  end
+
+  for (genvar word = 0; word < 3; word++) begin : held_word
+    (* keep *) always_ff @(posedge clk) begin
+      held_context[word] <= token_context[13];
+    end
+  end
+
   // INPUT NORMALIZATION
   // Every term of a new pixel is shifted left by the same amount, the most
   // the largest term allows, and the eigenvalues are shifted back on output.
-  logic [SUM_BITS-1:0] sum_term [9];
-  logic [SUM_BITS-1:0] significant;
-  logic [4:0] normalize_shift;
-  logic [SUM_BITS-1:0] normalized [9];
+  // The off-diagonal sums arrive at half the diagonal scale and are doubled
+  // here into a field one bit wider, so the shift n runs from -1 to 21 and is
+  // kept as n + 1.
+  localparam int ENTRY_BITS = SUM_BITS + 1;
+
+  logic [ENTRY_BITS-1:0] entry_term [9];
+  logic [ENTRY_BITS-1:0] significant;
+  logic [4:0] normalize_shift;            // n + 1
+  logic [ENTRY_BITS-1:0] normalized [9];
   logic [WIDTH-1:0] start_word [9];
 
   always_comb begin
     significant = '0;
     for (int t = 0; t < 9; t++) begin
-      sum_term[t] = start_sums[22*t +: 22];
       if (t < 3) begin
-        significant |= sum_term[t];
+        entry_term[t] = {1'b0, start_sums[22*t +: 22]};
+        significant |= entry_term[t];
       end else begin
-        significant |= {sum_term[t][SUM_BITS-2:0] ^ {(SUM_BITS-1){sum_term[t][SUM_BITS-1]}}, 1'b0};
+        entry_term[t] = {start_sums[22*t +: 22], 1'b0};
+        significant |= {entry_term[t][ENTRY_BITS-2:0] ^ {(ENTRY_BITS-1){entry_term[t][ENTRY_BITS-1]}}, 1'b0};
       end
     end
-    normalize_shift = 5'(SUM_BITS - 1);
-    for (int b = 0; b < SUM_BITS; b++) begin
+    normalize_shift = 5'(ENTRY_BITS - 1);
+    for (int b = 0; b < ENTRY_BITS; b++) begin
       if (significant[b]) begin
-        normalize_shift = 5'(SUM_BITS - 1 - b);
+        normalize_shift = 5'(ENTRY_BITS - 1 - b);
       end
     end
     for (int t = 0; t < 9; t++) begin
-      normalized[t] = sum_term[t] << normalize_shift;
+      normalized[t] = entry_term[t] << normalize_shift;
       if (t < 3) begin
-        start_word[t] = WIDTH'({1'b0, normalized[t]}) << FRACTION;
+        start_word[t] = WIDTH'(normalized[t]) << (FRACTION - 1);
       end else begin
-        start_word[t] = WIDTH'($signed(normalized[t])) << FRACTION;
+        start_word[t] = WIDTH'($signed(normalized[t])) << (FRACTION - 1);
       end
     end
   end
@@ -139,9 +191,22 @@ module rotation_engine #(
   logic [V_WIDTH-1:0] held_vr_re;
   logic [V_WIDTH-1:0] held_vr_im;
 
-  assign held_rr = hold_rr[token_context[14]];
-  assign held_vr_re = hold_vr_re[token_context[14]];
-  assign held_vr_im = hold_vr_im[token_context[14]];
+  assign held_rr = hold_rr[held_context[0]];
+  assign held_vr_re = hold_vr_re[held_context[1]];
+  assign held_vr_im = hold_vr_im[held_context[2]];
+
+  // Word after rotation of pair 0, 1 or 2, in the lane order of the next pair.
+  function automatic logic [WIDTH-1:0] pick(input logic [2:0] order, input logic [WIDTH-1:0] after_first,
+                                            input logic [WIDTH-1:0] after_second, input logic [WIDTH-1:0] after_third);
+    return ({WIDTH{order[0]}} & after_first) | ({WIDTH{order[1]}} & after_second) | ({WIDTH{order[2]}} & after_third);
+  endfunction
+
+  function automatic logic [V_WIDTH-1:0] pick_v(input logic [2:0] order, input logic [V_WIDTH-1:0] after_first,
+                                                input logic [V_WIDTH-1:0] after_second,
+                                                input logic [V_WIDTH-1:0] after_third);
+    return ({V_WIDTH{order[0]}} & after_first) | ({V_WIDTH{order[1]}} & after_second)
+         | ({V_WIDTH{order[2]}} & after_third);
+  endfunction
 
   always_comb begin
     if (start) begin
@@ -161,59 +226,21 @@ module rotation_engine #(
       read_vr_re = '0;
       read_vr_im = '0;
     end else begin
-      case (token_pair[14])
-        2'd0: begin
-          read_pp = write_pp;
-          read_qq = held_rr;
-          read_rr = write_qq;
-          read_pq_re = write_a_re;
-          read_pq_im = write_a_im;
-          read_a_re = write_pq_re;
-          read_a_im = write_pq_im;
-          read_b_re = write_b_re;
-          read_b_im = write_b_im;
-          read_vp_re = write_vp_re;
-          read_vp_im = write_vp_im;
-          read_vq_re = held_vr_re;
-          read_vq_im = held_vr_im;
-          read_vr_re = write_vq_re;
-          read_vr_im = write_vq_im;
-        end
-        2'd1: begin
-          read_pp = held_rr;
-          read_qq = write_qq;
-          read_rr = write_pp;
-          read_pq_re = write_b_re;
-          read_pq_im = write_b_im;
-          read_a_re = write_a_re;
-          read_a_im = write_a_im;
-          read_b_re = write_pq_re;
-          read_b_im = write_pq_im;
-          read_vp_re = held_vr_re;
-          read_vp_im = held_vr_im;
-          read_vq_re = write_vq_re;
-          read_vq_im = write_vq_im;
-          read_vr_re = write_vp_re;
-          read_vr_im = write_vp_im;
-        end
-        default: begin
-          read_pp = held_rr;
-          read_qq = write_pp;
-          read_rr = write_qq;
-          read_pq_re = write_a_re;
-          read_pq_im = write_a_im;
-          read_a_re = write_b_re;
-          read_a_im = write_b_im;
-          read_b_re = write_pq_re;
-          read_b_im = write_pq_im;
-          read_vp_re = held_vr_re;
-          read_vp_im = held_vr_im;
-          read_vq_re = write_vp_re;
-          read_vq_im = write_vp_im;
-          read_vr_re = write_vq_re;
-          read_vr_im = write_vq_im;
-        end
-      endcase
+      read_pp = pick(read_order[0], write_pp, held_rr, held_rr);
+      read_qq = pick(read_order[1], held_rr, write_qq, write_pp);
+      read_rr = pick(read_order[2], write_qq, write_pp, write_qq);
+      read_pq_re = pick(read_order[3], write_a_re, write_b_re, write_a_re);
+      read_pq_im = pick(read_order[4], write_a_im, write_b_im, write_a_im);
+      read_a_re = pick(read_order[5], write_pq_re, write_a_re, write_b_re);
+      read_a_im = pick(read_order[6], write_pq_im, write_a_im, write_b_im);
+      read_b_re = pick(read_order[7], write_b_re, write_pq_re, write_pq_re);
+      read_b_im = pick(read_order[8], write_b_im, write_pq_im, write_pq_im);
+      read_vp_re = pick_v(read_order[9], write_vp_re, held_vr_re, held_vr_re);
+      read_vp_im = pick_v(read_order[10], write_vp_im, held_vr_im, held_vr_im);
+      read_vq_re = pick_v(read_order[11], held_vr_re, write_vq_re, write_vp_re);
+      read_vq_im = pick_v(read_order[12], held_vr_im, write_vq_im, write_vp_im);
+      read_vr_re = pick_v(read_order[13], write_vq_re, write_vp_re, write_vq_re);
+      read_vr_im = pick_v(read_order[14], write_vq_im, write_vp_im, write_vq_im);
     end
   end
 
@@ -251,6 +278,9 @@ module rotation_engine #(
   logic [V_WIDTH-1:0] phase_vq_re;
   logic [V_WIDTH-1:0] phase_vq_im;
   logic [3:0] phase_flip;
+  logic [9:0] phase_clockwise;           // copies of the next cycle's first direction, pass going on
+  logic [9:0] phase_clockwise_entry;     // the same after a read
+  logic [9:0] phase_loaded;              // copies of the read select, a cycle late
   logic [WIDTH-1:0] diagonal_p;
   logic [WIDTH-1:0] diagonal_q;
   logic [WIDTH-1:0] phase_next_x;
@@ -269,10 +299,15 @@ module rotation_engine #(
     .V_WIDTH(V_WIDTH),
     .FIRST_SHIFT(0),
     .STEPS(2),
-    .ITERATIONS(PHASE_ITERATIONS)
+    .ITERATIONS(PHASE_ITERATIONS),
+    .ENTRY(0)
   ) phase_cordic (
-    .iteration(token_valid[PHASE_ITERATIONS:1]),
+    .iteration(phase_iteration),
+    .entry_select(phase_loaded),
+    .clockwise_first(phase_clockwise),
+    .clockwise_entry(phase_clockwise_entry),
     .flip(phase_flip),
+    .entry('0),
     .x_in(phase_x),
     .y_in(phase_y),
     .t0_x_in(phase_a_re),
@@ -295,32 +330,34 @@ module rotation_engine #(
     .v1_y_out(phase_next_vq_im)
   );
 
+  // A lane loads the word read back at the first cycle of a rotation and otherwise its own next value.
+  logic [9:0] phase_read;
+
+  assign phase_read = {10{start}} | continuing_copy;
+
+  for (genvar copy = 0; copy < 10; copy++) begin : phase_direction
+    (* keep *) always_ff @(posedge clk) begin
+      phase_loaded[copy] <= phase_read[copy];
+      phase_clockwise[copy] <= ~phase_next_y[WIDTH-1];
+      phase_clockwise_entry[copy] <= ~read_pq_im[WIDTH-1];
+    end
+  end
+
   always_ff @(posedge clk) begin
+    phase_x <= phase_read[0] ? read_pq_re : phase_next_x;
+    phase_y <= phase_read[1] ? read_pq_im : phase_next_y;
+    phase_a_re <= phase_read[2] ? read_a_re : phase_next_a_re;
+    phase_a_im <= phase_read[3] ? read_a_im : phase_next_a_im;
+    phase_b_re <= phase_read[4] ? read_b_re : phase_next_b_re;
+    phase_b_im <= phase_read[5] ? read_b_im : phase_next_b_im;
+    phase_vp_re <= phase_read[6] ? read_vp_re : phase_next_vp_re;
+    phase_vp_im <= phase_read[7] ? read_vp_im : phase_next_vp_im;
+    phase_vq_re <= phase_read[8] ? read_vq_re : phase_next_vq_re;
+    phase_vq_im <= phase_read[9] ? read_vq_im : phase_next_vq_im;
     if (read_valid) begin
-      phase_x <= read_pq_re;
-      phase_y <= read_pq_im;
-      phase_a_re <= read_a_re;
-      phase_a_im <= read_a_im;
-      phase_b_re <= read_b_re;
-      phase_b_im <= read_b_im;
-      phase_vp_re <= read_vp_re;
-      phase_vp_im <= read_vp_im;
-      phase_vq_re <= read_vq_re;
-      phase_vq_im <= read_vq_im;
       phase_flip <= read_flip;
       diagonal_p <= read_pp;
       diagonal_q <= read_qq;
-    end else begin
-      phase_x <= phase_next_x;
-      phase_y <= phase_next_y;
-      phase_a_re <= phase_next_a_re;
-      phase_a_im <= phase_next_a_im;
-      phase_b_re <= phase_next_b_re;
-      phase_b_im <= phase_next_b_im;
-      phase_vp_re <= phase_next_vp_re;
-      phase_vp_im <= phase_next_vp_im;
-      phase_vq_re <= phase_next_vq_re;
-      phase_vq_im <= phase_next_vq_im;
     end
   end
 
@@ -382,9 +419,8 @@ module rotation_engine #(
   end
 
   // ANGLE PASS
-  // The first iteration takes its inputs straight from the phase pass. Its
-  // select is a copy of token_valid[6] without reset, so that the input
-  // multiplexers do not share one net with every shift selection.
+  // The first iteration takes its inputs straight from the phase pass. Every word has its own copy of that select,
+  // and the shifters make the choice themselves.
   logic [WIDTH-1:0] angle_x;
   logic [WIDTH-1:0] angle_y;
   logic [WIDTH-1:0] angle_re_a;
@@ -399,17 +435,10 @@ module rotation_engine #(
   logic [WIDTH-1:0] angle_total;
   logic angle_ascending;
   logic [WIDTH-1:0] angle_residual;
-  logic angle_first;
-  logic [WIDTH-1:0] angle_in_x;
-  logic [WIDTH-1:0] angle_in_y;
-  logic [WIDTH-1:0] angle_in_re_a;
-  logic [WIDTH-1:0] angle_in_re_b;
-  logic [WIDTH-1:0] angle_in_im_a;
-  logic [WIDTH-1:0] angle_in_im_b;
-  logic [V_WIDTH-1:0] angle_in_re_vp;
-  logic [V_WIDTH-1:0] angle_in_re_vq;
-  logic [V_WIDTH-1:0] angle_in_im_vp;
-  logic [V_WIDTH-1:0] angle_in_im_vq;
+  logic [9:0] angle_first;               // x, y, re_a, re_b, im_a, im_b, re_vp, re_vq, im_vp, im_vq
+  logic [9:0][WIDTH-1:0] angle_entry;    // phase pass results, the same order
+  logic [9:0] angle_clockwise;
+  logic [9:0] angle_clockwise_entry;
   logic [WIDTH-1:0] angle_next_x;
   logic [WIDTH-1:0] angle_next_y;
   logic [WIDTH-1:0] angle_next_re_a;
@@ -422,36 +451,41 @@ module rotation_engine #(
   logic [V_WIDTH-1:0] angle_next_im_vq;
 
 
-  assign angle_in_x = angle_first ? prep_prescaled : angle_x;
-  assign angle_in_y = angle_first ? phase_x : angle_y;
-  assign angle_in_re_a = angle_first ? phase_a_re : angle_re_a;
-  assign angle_in_re_b = angle_first ? phase_b_re : angle_re_b;
-  assign angle_in_im_a = angle_first ? phase_a_im : angle_im_a;
-  assign angle_in_im_b = angle_first ? phase_b_im : angle_im_b;
-  assign angle_in_re_vp = angle_first ? phase_vp_re : angle_re_vp;
-  assign angle_in_re_vq = angle_first ? phase_vq_re : angle_re_vq;
-  assign angle_in_im_vp = angle_first ? phase_vp_im : angle_im_vp;
-  assign angle_in_im_vq = angle_first ? phase_vq_im : angle_im_vq;
+  assign angle_entry = {WIDTH'(phase_vq_im), WIDTH'(phase_vp_im), WIDTH'(phase_vq_re), WIDTH'(phase_vp_re), phase_b_im,
+                        phase_a_im, phase_b_re, phase_a_re, phase_x, prep_prescaled};
+
+  for (genvar copy = 0; copy < 10; copy++) begin : angle_copy
+    (* keep *) always_ff @(posedge clk) begin
+      angle_first[copy] <= token_valid[5];
+      angle_clockwise[copy] <= ~angle_next_y[WIDTH-1];
+      angle_clockwise_entry[copy] <= ~(phase_read[0] ? read_pq_re[WIDTH-1] : phase_next_x[WIDTH-1]);
+    end
+  end
 
   engine_cordic #(
     .WIDTH(WIDTH),
     .V_WIDTH(V_WIDTH),
     .FIRST_SHIFT(1),
     .STEPS(2),
-    .ITERATIONS(ANGLE_ITERATIONS)
+    .ITERATIONS(ANGLE_ITERATIONS),
+    .ENTRY(1)
   ) angle_cordic (
-    .iteration(token_valid[12:6]),
+    .iteration(angle_iteration),
+    .entry_select(angle_first),
+    .clockwise_first(angle_clockwise),
+    .clockwise_entry(angle_clockwise_entry),
     .flip(angle_flip),
-    .x_in(angle_in_x),
-    .y_in(angle_in_y),
-    .t0_x_in(angle_in_re_a),
-    .t0_y_in(angle_in_re_b),
-    .t1_x_in(angle_in_im_a),
-    .t1_y_in(angle_in_im_b),
-    .v0_x_in(angle_in_re_vp),
-    .v0_y_in(angle_in_re_vq),
-    .v1_x_in(angle_in_im_vp),
-    .v1_y_in(angle_in_im_vq),
+    .entry(angle_entry),
+    .x_in(angle_x),
+    .y_in(angle_y),
+    .t0_x_in(angle_re_a),
+    .t0_y_in(angle_re_b),
+    .t1_x_in(angle_im_a),
+    .t1_y_in(angle_im_b),
+    .v0_x_in(angle_re_vp),
+    .v0_y_in(angle_re_vq),
+    .v1_x_in(angle_im_vp),
+    .v1_y_in(angle_im_vq),
     .x_out(angle_next_x),
     .y_out(angle_next_y),
     .t0_x_out(angle_next_re_a),
@@ -480,7 +514,6 @@ module rotation_engine #(
   // The pass registers carry no hold. At full load both contexts keep them
   // busy, and a context reads them before the next edge overwrites them.
   always_ff @(posedge clk) begin
-    angle_first <= token_valid[5];
     angle_x <= angle_next_x;
     angle_y <= angle_next_y;
     angle_re_a <= angle_next_re_a;
@@ -519,7 +552,7 @@ module rotation_engine #(
 
   assign total_aligned = {{8{angle_total[WIDTH-1]}}, angle_total} << 4;
 
-  engine_scale #(.SCALING(1), .WIDTH_IN(WIDTH), .WIDTH_OUT(RADIUS_WIDTH), .GUARD(5), .SHIFT_OUT(0)) radius_scale (
+  engine_scale #(.SCALING(1), .WIDTH_IN(WIDTH), .WIDTH_OUT(RADIUS_WIDTH), .GUARD(5), .SHIFT_OUT(0), .RESOLVE(0)) radius_scale (
     .value(angle_x),
     .result(),
     .save_sum(radius_sum),
@@ -596,7 +629,7 @@ module rotation_engine #(
   logic [WIDTH-1:0] result_t [3];
   logic [V_WIDTH-1:0] result_v_re [3];
   logic [V_WIDTH-1:0] result_v_im [3];
-  logic [4:0] result_shift;
+  logic [2:0][4:0] output_shift;         // n + 3, one copy for each eigenvalue
   logic [74:0] result_lambda;
   logic [107:0] result_v;
 
@@ -625,13 +658,19 @@ module rotation_engine #(
   assign result_v_im[1] = write_vp_im;
   assign result_v_re[2] = write_vq_re;
   assign result_v_im[2] = write_vq_im;
-  assign result_shift = shift[result_context];
+  for (genvar i = 0; i < 3; i++) begin : output_shift_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (token_valid[13]) begin
+        output_shift[i] <= shift[token_context[13]] + 5'(FRACTION - 2);
+      end
+    end
+  end
 
   // round half up while undoing the normalization
   for (genvar i = 0; i < 3; i++) begin : output_term
     logic [WIDTH-1:0] kept;
     logic [WIDTH-1:0] rounded;
-    assign kept = $signed(result_t[i]) >>> (result_shift + 5'(FRACTION - 1));
+    assign kept = $signed(result_t[i]) >>> output_shift[i];
     engine_adder #(.WIDTH(WIDTH)) round_adder (
       .a(kept),
       .b('0),

@@ -87,11 +87,23 @@ module klodzko_tb;
   localparam logic [31:0] FIRST_MISPLACED = 32'h0000_0400;
   localparam logic [31:0] LAST_MISPLACED = 32'h0000_0800;
   localparam logic [31:0] ADDRESS_ERROR = 32'h0000_1000;
-  localparam logic [31:0] STICKY = 32'h0000_1F00;
-  localparam logic [31:0] ERRORS = 32'h0000_1E00;
+  localparam logic [31:0] STAGING_LOCKED = 32'h0000_2000;
+  localparam logic [31:0] ACCESS_DROPPED = 32'h0000_4000;
+  localparam logic [31:0] STICKY = 32'h0000_7F00;
+  localparam logic [31:0] ERRORS = 32'h0000_3E00;
+
+  localparam logic [31:0] ARM = 32'h1;
+  localparam logic [31:0] DISARM = 32'h2;
+  localparam logic [31:0] ARMED = 32'h1;
+  localparam logic [31:0] PROMOTION_PENDING = 32'h2;
+  localparam logic [31:0] SELECTED = 32'h4;
+
+  function automatic logic is_staging(logic [7:0] address);
+    return address >= COEF && address <= THRESHOLD + 8'd7;
+  endfunction
 
   function automatic logic is_mapped(logic [7:0] address);
-    return address <= STATUS || (address >= COEF && address <= THRESHOLD + 8'd7);
+    return address <= STATUS || is_staging(address);
   endfunction
 
   function automatic logic [31:0] reset_value(logic [7:0] address);
@@ -125,12 +137,19 @@ module klodzko_tb;
   localparam logic [31:0] KEEP = 32'hFFFF_FFFF;
   localparam logic [31:0] PAUSE = 32'h1;
   localparam logic [31:0] EARLY = 32'h2;
-  localparam logic [31:0] HELD = 32'h4;
+  localparam logic [31:0] LATE = 32'h4;
+  localparam int LATE_PRODUCTS = 190;  // about 200 slots, since a slot leads its product by the dispatch queue
+  localparam int MOST_REFERENCES = 8;
+  localparam int REFERENCE_WORDS = 8;
 
   logic [129:0] pixels [MOST_WORDS];
   logic [65:0] products [MOST_WORDS];
   logic [31:0] plan [1 + 4 * MOST_SEGMENTS];
   logic [31:0] configs [8 * SET_WORDS];
+  logic [31:0] reference [1 + REFERENCE_WORDS * MOST_REFERENCES];
+  int reference_runs = 0;
+  int reference_expected = 0;
+  int reference_checked = 0;
   int segments = 0;
   int pixel_base [MOST_SEGMENTS + 1];
   int product_base [MOST_SEGMENTS + 1];
@@ -197,6 +216,7 @@ module klodzko_tb;
   int product_index = 0;
   int product_end = 0;
   logic [31:0] expected_status = CONFIG_LOST;
+  bit staging_locked = 1'b0;  // set by the tests that write staging while a copy is armed
   int busy_streak = 0;
   int idle_streak = 0;
   int clear_streak = 0;
@@ -212,8 +232,6 @@ module klodzko_tb;
   int measure_to = -1;
   real measure_from_time = 0.0;
   real measure_to_time = 0.0;
-  int watch_index = -1;
-  real watch_time = -1.0;
 
   // REGISTER DOMAIN STATE
 
@@ -226,6 +244,7 @@ module klodzko_tb;
   bit reading = 1'b0;
   bit rdata_may_change = 1'b0;
   bit reg_abort = 1'b0;
+  localparam real ACCESS_LIMIT_NS = 1000.0;  // no access waits for the pipeline
   bit host_busy = 1'b0;
   int requests = 0;
   real request_time = 0.0;
@@ -325,6 +344,35 @@ module klodzko_tb;
     end
   endtask
 
+  // FLOATING-POINT REFERENCE
+
+  function automatic bit near(int value, int expected, int tolerance);
+    return value - expected <= tolerance && expected - value <= tolerance;
+  endfunction
+
+  function automatic bit in_tolerance(int value, logic [31:0] entry);
+    return entry[31:16] == 16'hFFFF || near(value, int'(entry[15:0]), int'(entry[31:16]));
+  endfunction
+
+  // product fields against the reference runs
+  task automatic check_reference(logic [63:0] word);
+    logic [31:0] entry [REFERENCE_WORDS];
+    for (int k = 0; k < reference_runs; k++) begin
+      for (int w = 0; w < REFERENCE_WORDS; w++) entry[w] = reference[1 + REFERENCE_WORDS * k + w];
+      if (product_index >= int'(entry[0]) && product_index < int'(entry[0] + entry[1])) begin
+        reference_checked++;
+        if (!in_tolerance(int'(word[63:52]), entry[2]) || !in_tolerance(int'(word[51:40]), entry[3])
+            || !in_tolerance(int'(word[39:28]), entry[4]) || !near(int'(word[27:8]), int'(entry[5]), int'(entry[6]))
+            || ((word[7:4] ^ entry[7][3:0]) & entry[7][7:4]) != 0)
+          fail({$sformatf("product %0d has entropy %0d, anisotropy %0d, alpha %0d, span %0d, class %0d; ",
+                          product_index, word[63:52], word[51:40], word[39:28], word[27:8], word[7:4]),
+                $sformatf("floating point gives %0d, %s, %0d, %0d, %0d", entry[2][15:0],
+                          entry[3][31:16] == 16'hFFFF ? "any" : $sformatf("%0d", entry[3][15:0]), entry[4][15:0],
+                          entry[5], entry[7][3:0])});
+      end
+    end
+  endtask
+
   task automatic take_product();
     logic [65:0] word;
     int segment;
@@ -340,6 +388,7 @@ module klodzko_tb;
                        (product_index - product_base[segment]) / 512, (product_index - product_base[segment]) % 512,
                        word, products[product_index]));
       end
+      check_reference(word[63:0]);
       if (product_index == measure_from) measure_from_time = $realtime;
       if (product_index == measure_to) measure_to_time = $realtime;
       product_index++;
@@ -371,7 +420,6 @@ module klodzko_tb;
         fail("product outputs changed while prod_valid was low");
       if (prod_valid === 1'b1 && outstanding <= 0)
         fail($sformatf("product %h offered with no pixel in flight", {prod_last, prod_first, prod_data}));
-      if (prod_valid === 1'b1 && watch_time < 0.0 && product_index == watch_index) watch_time = $realtime;
 
       // transfers
       if (pix_valid && pix_ready === 1'b1) begin
@@ -387,6 +435,7 @@ module klodzko_tb;
         scene_open = 1'b0;
         outstanding = 0;
         expected_status = CONFIG_LOST;
+        staging_locked = 1'b0;
         run_may = 1'b0;
       end
 
@@ -462,7 +511,7 @@ module klodzko_tb;
 
   task automatic reg_access(input logic write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] result, output bit acknowledged,
-                            input bit prompt = 1'b0, input real timeout_ns = 50000.0);
+                            input bit prompt = 1'b0);
     real start;
     result = '0;
     acknowledged = 1'b0;
@@ -493,6 +542,7 @@ module klodzko_tb;
     request_time = $realtime;
     requests++;
     if (!is_mapped(address)) expected_status |= ADDRESS_ERROR;
+    if (write && is_staging(address) && staging_locked) expected_status |= STAGING_LOCKED;
     if (write && address == CONTROL && data[0]) run_may = 1'b1;
 
     // acknowledge
@@ -506,7 +556,7 @@ module klodzko_tb;
         ack_time = $realtime;
         break;
       end
-      if ($realtime - start > timeout_ns) begin
+      if ($realtime - start > ACCESS_LIMIT_NS) begin
         fail($sformatf("no reg_ack for %s of address %h", write ? "a write" : "a read", address));
         break;
       end
@@ -525,7 +575,7 @@ module klodzko_tb;
       forever begin
         @(posedge reg_clk);
         if (reg_abort || reg_ack !== 1'b1) break;
-        if ($realtime - start > timeout_ns) begin
+        if ($realtime - start > ACCESS_LIMIT_NS) begin
           fail($sformatf("reg_ack stays high after an access to address %h", address));
           break;
         end
@@ -539,10 +589,10 @@ module klodzko_tb;
     host_busy = 1'b0;
   endtask
 
-  task automatic reg_write_word(logic [7:0] address, logic [31:0] data, real timeout_ns = 50000.0);
+  task automatic reg_write_word(logic [7:0] address, logic [31:0] data);
     logic [31:0] unused;
     bit acknowledged;
-    reg_access(1'b1, address, data, unused, acknowledged, 1'b0, timeout_ns);
+    reg_access(1'b1, address, data, unused, acknowledged);
   endtask
 
   task automatic reg_read_word(logic [7:0] address, output logic [31:0] data);
@@ -550,19 +600,43 @@ module klodzko_tb;
     reg_access(1'b0, address, '0, data, acknowledged);
   endtask
 
-  task automatic expect_register(logic [7:0] address, logic [31:0] expected);
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected, logic [31:0] ignored = '0);
     logic [31:0] value;
     reg_read_word(address, value);
-    if (value !== expected) fail($sformatf("register %h reads %h, expected %h", address, value, expected));
+    if ((value & ~ignored) !== (expected & ~ignored))
+      fail($sformatf("register %h reads %h, expected %h", address, value, expected));
   endtask
 
-  // A commit waits for the pipeline when a copy or promotion is pending.
-  localparam real COMMIT_TIMEOUT_NS = 5.0e6;
+  function automatic logic [7:0] set_address(int k);
+    return k < 16 ? COEF + 8'(k) : THRESHOLD + 8'(k - 16);
+  endfunction
+
+  task automatic load_words(int set, int first, int last);
+    for (int k = first; k <= last; k++) reg_write_word(set_address(k), configs[SET_WORDS * set + k]);
+  endtask
+
+  task automatic expect_words(int set, int first, int last);
+    for (int k = first; k <= last; k++) expect_register(set_address(k), configs[SET_WORDS * set + k]);
+  endtask
 
   task automatic load_config(int set, bit commit_it);
-    for (int k = 0; k < SET_WORDS; k++)
-      reg_write_word(k < 16 ? COEF + 8'(k) : THRESHOLD + 8'(k - 16), configs[SET_WORDS * set + k]);
-    if (commit_it) reg_write_word(COMMIT, 32'h1, COMMIT_TIMEOUT_NS);
+    load_words(set, 0, SET_WORDS - 1);
+    if (commit_it) reg_write_word(COMMIT, ARM);
+  endtask
+
+  // Staging opens once the scene that took the copy has started calibration.
+  task automatic wait_staging_open();
+    logic [31:0] value;
+    real start;
+    start = $realtime;
+    forever begin
+      reg_read_word(COMMIT, value);
+      if ((value & (ARMED | SELECTED)) == 0) break;
+      if ($realtime - start > 2.0e6) begin
+        fail("staging stays locked");
+        break;
+      end
+    end
   endtask
 
   task automatic read_ident(bit print_figure);
@@ -621,16 +695,31 @@ module klodzko_tb;
   endtask
 
   task automatic send_segment(int segment, int gap_percent);
+    if ((segment_options(segment) & LATE) != 0) begin
+      while (product_index < product_base[segment] - 3 * 512 + LATE_PRODUCTS) @(posedge core_clk);
+      if (product_index >= product_base[segment]) fail("the previous tail had drained before the late scene");
+    end
     product_end = product_base[segment + 1];
     send_pixels(pixel_base[segment], pixel_base[segment + 1] - pixel_base[segment], gap_percent);
     if ((segment_options(segment) & PAUSE) != 0) wait_drained();
   endtask
 
+  // The set of an EARLY segment is loaded and committed while the segment before it is sent.
   task automatic run_segments(int first, int last, int gap_percent);
+    int taken;
     for (int segment = first; segment <= last; segment++) begin
-      if (segment_config(segment) != int'(KEEP)) load_config(segment_config(segment), 1'b1);
+      if (segment_config(segment) != int'(KEEP) && (segment == first || (segment_options(segment) & EARLY) == 0))
+        load_config(segment_config(segment), 1'b1);
       if (!run_may) reg_write_word(CONTROL, 32'h1);
-      send_segment(segment, gap_percent);
+      taken = pixels_taken;
+      fork
+        send_segment(segment, gap_percent);
+        if (segment < last && (segment_options(segment + 1) & EARLY) != 0) begin
+          wait (pixels_taken >= taken + 8);
+          wait_staging_open();
+          load_config(segment_config(segment + 1), 1'b1);
+        end
+      join
     end
   endtask
 
@@ -669,6 +758,13 @@ module klodzko_tb;
     $readmemh({prefix, "_products.hex"}, products);
     $readmemh({prefix, "_plan.hex"}, plan);
     $readmemh({prefix, "_configs.hex"}, configs);
+    $readmemh({prefix, "_reference.hex"}, reference);
+    reference_runs = int'(reference[0]);
+    if (reference_runs < 0 || reference_runs > MOST_REFERENCES) begin
+      fail($sformatf("case %s has %0d reference runs", test, reference_runs));
+      finish_bench();
+    end
+    for (int k = 0; k < reference_runs; k++) reference_expected += int'(reference[2 + REFERENCE_WORDS * k]);
     segments = int'(plan[0]);
     if (segments < 0 || segments > MOST_SEGMENTS) begin
       fail($sformatf("case %s has %0d segments", test, segments));
@@ -691,6 +787,9 @@ module klodzko_tb;
     repeat (1000) @(posedge core_clk);
     if (product_index != product_base[segments])
       fail($sformatf("%0d products arrived, expected %0d", product_index, product_base[segments]));
+    if (reference_checked != reference_expected)
+      fail($sformatf("%0d products met the floating-point reference, expected %0d", reference_checked,
+                     reference_expected));
     check_quiet_status();
   endtask
 
@@ -704,25 +803,8 @@ module klodzko_tb;
     read_ident(1'b1);
     measure_from = 512;
     measure_to = product_base[segments] - 513;
-    if ((segment_options(1) & HELD) == 0) fail("the workload case has another plan");
-    load_config(segment_config(0), 1'b1);
-    reg_write_word(CONTROL, 32'h1);
-
-    // a second commit is held off behind the pending copy until the first scene's first product
-    watch_index = product_base[0];
-    watch_time = -1.0;
-    fork
-      begin
-        send_segment(0, 0);
-        send_segment(1, 0);
-      end
-      begin
-        reg_write_word(COMMIT, 32'h1, COMMIT_TIMEOUT_NS);
-        if (watch_time < 0.0 || ack_time <= watch_time) fail("a commit during a pending copy was not held off");
-        expect_register(COMMIT, 32'h1);
-        load_config(segment_config(1), 1'b0);
-      end
-    join
+    if ((segment_options(1) & EARLY) == 0) fail("the workload case has another plan");
+    run_segments(0, 1, 0);
     wait_drained();
     cycles = (measure_to_time - measure_from_time) / (measure_to - measure_from) / core_period;
     $display("FIGURE cycles_per_pixel %.3f", cycles);
@@ -786,7 +868,8 @@ module klodzko_tb;
     reg_write_word(STATUS, CONFIG_LOST | ORPHAN);
     check_quiet_status();
 
-    // scenes of one, two and three lines back to back with orphans between, then the tail drains alone
+    // scenes of one and three lines back to back, then orphans and a late scene with a new set while the tail of the
+    // three-line scene drains alone
     run_segments(1, segments - 1, 5);
     if (expected_status !== (ORPHAN | FIRST_MISPLACED | LAST_MISPLACED)) fail("the bench's framing model missed a flag");
     final_checks();
@@ -797,35 +880,87 @@ module klodzko_tb;
   // TEST: COMMIT
 
   task automatic test_commit();
-    int early;
+    int first_set;
+    int refused_set;
+    int second_set;
     power_up();
     read_ident(1'b0);
-    early = segment_config(1);
-    if ((segment_options(1) & EARLY) == 0) fail("the commit case has another plan");
+    first_set = segment_config(0);
+    second_set = segment_config(1);
+    refused_set = second_set - 1;
+    if ((segment_options(1) & EARLY) == 0 || refused_set == first_set) fail("the commit case has another plan");
 
-    load_config(segment_config(0), 1'b1);
-    expect_register(COMMIT, 32'h1);
+    // before RUN, a second commit is acknowledged at once and a correction is refused
+    load_config(first_set, 1'b1);
+    expect_register(COMMIT, ARMED);
+    staging_locked = 1'b1;
+    load_words(refused_set, 5, 5);
+    reg_write_word(COMMIT, ARM);
+    expect_register(COMMIT, ARMED);
+    expect_register(STATUS, CONFIG_LOST | STAGING_LOCKED);
+    expect_words(first_set, 0, SET_WORDS - 1);
+    reg_write_word(STATUS, STAGING_LOCKED);
     reg_write_word(CONTROL, 32'h1);
 
-    // next set committed during the first scene's fill
-    watch_index = product_base[0];
-    watch_time = -1.0;
+    // half of the next set is written while the copy is armed, the rest once the first scene has it
+    load_words(refused_set, 0, 7);
     fork
       begin
         send_segment(0, 0);
         send_segment(1, 0);
       end
       begin
-        wait (pixels_taken >= pixel_base[0] + 64);
-        repeat (100) @(posedge core_clk);
-        expect_register(COMMIT, 32'h2);
-        load_config(early - 1, 1'b1);
-        if (watch_time < 0.0 || ack_time <= watch_time) fail("a commit during a pending promotion was not held off");
-        expect_register(COMMIT, 32'h1);
-        load_config(early, 1'b0);
+        wait (pixels_taken > pixel_base[0]);
+        wait_staging_open();
+        staging_locked = 1'b0;
+        load_words(refused_set, 8, SET_WORDS - 1);
+        expect_words(first_set, 0, 7);
+        expect_words(refused_set, 8, SET_WORDS - 1);
+        expect_register(STATUS, expected_status, BUSY);
+        reg_write_word(STATUS, STAGING_LOCKED);
+
+        // during the first scene, a repeated commit is acknowledged at once, and a disarm lets the set be replaced
+        load_words(refused_set, 0, 7);
+        reg_write_word(COMMIT, ARM);
+        reg_write_word(COMMIT, ARM);
+        expect_register(COMMIT, ARMED, PROMOTION_PENDING);
+        staging_locked = 1'b1;
+        load_words(second_set, 0, 0);
+        expect_register(COEF, configs[SET_WORDS * refused_set]);
+        reg_write_word(COMMIT, ARM | DISARM);
+        expect_register(COMMIT, 32'h0, PROMOTION_PENDING);
+        staging_locked = 1'b0;
+        load_config(second_set, 1'b1);
+        expect_register(COMMIT, ARMED, PROMOTION_PENDING);
+        expect_register(STATUS, expected_status, BUSY);
+        reg_write_word(STATUS, STAGING_LOCKED);
+        if (pixels_taken >= pixel_base[1]) fail("the host fell behind the first scene");
+
+        // The second scene's first pixel waits in the input buffer while the first scene drains, and staging stays
+        // locked although nothing is armed.
+        wait (pixels_taken > pixel_base[1]);
+        expect_register(COMMIT, SELECTED, PROMOTION_PENDING);
+        staging_locked = 1'b1;
+        reg_write_word(THRESHOLD + 8'd7, 32'h0);
+        reg_write_word(COMMIT, ARM);
+        expect_register(COMMIT, ARMED | SELECTED, PROMOTION_PENDING);
+        reg_write_word(COMMIT, DISARM);
+        expect_register(COMMIT, SELECTED, PROMOTION_PENDING);
+        reg_write_word(THRESHOLD + 8'd7, 32'h0);
+        expect_register(THRESHOLD + 8'd7, configs[SET_WORDS * second_set + SET_WORDS - 1]);
+        wait_staging_open();
+        staging_locked = 1'b0;
       end
     join
     final_checks();
+
+    // between scenes, with RUN set
+    reg_write_word(COMMIT, ARM);
+    reg_write_word(COMMIT, ARM);
+    expect_register(STATUS, expected_status);
+    expect_register(COMMIT, ARMED);
+    reg_write_word(COMMIT, DISARM);
+    expect_register(COMMIT, 32'h0);
   endtask
 
   // TEST: REGISTERS
@@ -908,6 +1043,23 @@ module klodzko_tb;
       check_quiet_status();
       reg_write_word(STATUS, ADDRESS_ERROR);
     end
+
+    // copy control
+    reg_write_word(COMMIT, ARM);
+    expect_register(COMMIT, ARMED);
+    reg_write_word(COMMIT, ARM);
+    expect_register(COMMIT, ARMED);
+    staging_locked = 1'b1;
+    reg_write_word(THRESHOLD + 8'd3, 32'h123);
+    expect_register(THRESHOLD + 8'd3, pattern(THRESHOLD + 8'd3, 1'b1));
+    check_quiet_status();
+    reg_write_word(COMMIT, ARM | DISARM);
+    expect_register(COMMIT, 32'h0);
+    staging_locked = 1'b0;
+    reg_write_word(THRESHOLD + 8'd3, 32'h123);
+    expect_register(THRESHOLD + 8'd3, 32'h123);
+    reg_write_word(STATUS, STAGING_LOCKED);
+    check_quiet_status();
     reg_write_word(CONTROL, 32'h0);
     final_checks();
   endtask
@@ -918,6 +1070,35 @@ module klodzko_tb;
   localparam int REGISTER_PORT = 1;
   localparam int BOTH = 2;
 
+  // What a core reset does to an access that meets it, from the rules at the edges of the reset
+  localparam int DONE_BEFORE = 0;  // acknowledged before the reset ended, and undone by it
+  localparam int DROPPED = 1;
+  localparam int PERFORMED = 2;
+  localparam int EITHER = 3;
+
+  function automatic int core_outcome(bit acknowledged, real requested, real answered);
+    real first_edge;
+    first_edge = requested - REG_SKEW + REG_PERIOD;
+    if (acknowledged && answered < core_rise_time) return DONE_BEFORE;
+    if (requested > core_rise_time + 2.0 * core_period) return PERFORMED;
+    if (first_edge < core_rise_time - 2.0 * core_period) return DROPPED;
+    return EITHER;
+  endfunction
+
+  // Reads STATUS after a core reset, clears it, and gives whether ACCESS_DROPPED was set.
+  task automatic take_drop_flag(output bit dropped_flag);
+    logic [31:0] status;
+    reg_read_word(STATUS, status);
+    dropped_flag = (status & ACCESS_DROPPED) != 0;
+    if ((status & ~ACCESS_DROPPED) !== expected_status)
+      fail($sformatf("STATUS reads %h after a core reset, expected %h", status, expected_status));
+    reg_write_word(STATUS, CONFIG_LOST | ACCESS_DROPPED);
+  endtask
+
+  task automatic wait_after_core_reset();
+    while ($realtime < core_rise_time + 3.0 * core_period) @(posedge core_clk);
+  endtask
+
   task automatic transfer_trial(int kind, int step, bit write);
     logic [7:0] target;
     logic [31:0] before_value;
@@ -927,19 +1108,18 @@ module klodzko_tb;
     logic [31:0] after;
     bit acknowledged;
     bit readback_acknowledged;
+    bit flag;
     int count;
+    int outcome;
     real unit;
-    real margin;
     real requested;
     real answered;
-    real dropped;
     bit performed_before;
     target = THRESHOLD + 8'd6;
     cleared = reset_value(target);
     before_value = 32'h100 + 32'(step + 8) * 32'd37;
     new_value = before_value ^ 32'hA5A;
     unit = kind == REGISTER_PORT ? REG_PERIOD / 4.0 : core_period;
-    margin = 2.0 * core_period;
 
     reg_write_word(target, before_value);
     repeat (random_below(3)) @(posedge reg_clk);
@@ -964,10 +1144,10 @@ module klodzko_tb;
     reg_abort = 1'b0;
     requested = request_time;
     answered = ack_time;
-    dropped = drop_time;
     performed_before = acknowledged && answered < (kind == REGISTER_PORT ? reg_fall_time : core_fall_time);
 
-    // first access after the reset
+    // read back once the reset is surely over
+    if (kind != REGISTER_PORT) wait_after_core_reset();
     reg_access(1'b0, target, '0, after, readback_acknowledged, 1'b1);
     if (!readback_acknowledged) fail("the first access after a reset was not acknowledged");
     case (kind)
@@ -975,22 +1155,22 @@ module klodzko_tb;
         if (!acknowledged) fail("an access across a core reset was not acknowledged");
         if (requested > core_fall_time + 3.0 * core_period && requested < core_rise_time && answered < core_rise_time)
           fail("reg_ack rose while the core was in reset");
+        outcome = core_outcome(acknowledged, requested, answered);
+        take_drop_flag(flag);
         if (write) begin
-          if (dropped > core_rise_time + margin) begin
-            if (after !== new_value) fail($sformatf("step %0d: write across a core reset left %h, expected %h", step, after, new_value));
-          end else if (performed_before && dropped < core_rise_time - margin) begin
-            if (after !== cleared) fail($sformatf("step %0d: write before a core reset left %h, expected %h", step, after, cleared));
-          end else if (after !== new_value && after !== cleared) begin
-            fail($sformatf("step %0d: write across a core reset left %h", step, after));
-          end
+          if (outcome == DONE_BEFORE && after !== cleared
+              || outcome == DROPPED && (after !== cleared || !flag)
+              || outcome == PERFORMED && (after !== new_value || flag)
+              || outcome == EITHER && !(after === new_value && !flag || after === cleared && flag))
+            fail($sformatf("step %0d: write across a core reset left %h with ACCESS_DROPPED %b (outcome %0d)",
+                           step, after, flag, outcome));
         end else begin
-          if (performed_before) begin
-            if (result !== before_value) fail($sformatf("step %0d: read before a core reset gave %h", step, result));
-          end else if (requested > core_fall_time + 3.0 * core_period) begin
-            if (result !== cleared) fail($sformatf("step %0d: read after a core reset gave %h", step, result));
-          end else if (result !== before_value && result !== cleared) begin
-            fail($sformatf("step %0d: read across a core reset gave %h", step, result));
-          end
+          if (outcome == DONE_BEFORE && result !== before_value
+              || outcome == DROPPED && (result !== 0 || !flag)
+              || outcome == PERFORMED && (result !== cleared || flag)
+              || outcome == EITHER && !(result === cleared && !flag || result === 0 && flag))
+            fail($sformatf("step %0d: read across a core reset gave %h with ACCESS_DROPPED %b (outcome %0d)",
+                           step, result, flag, outcome));
           if (after !== cleared) fail($sformatf("step %0d: register holds %h after a core reset", step, after));
         end
       end
@@ -1005,12 +1185,13 @@ module klodzko_tb;
         end
       end
       default: begin
+        take_drop_flag(flag);
         if (write) begin
           if (performed_before && after !== cleared) fail($sformatf("step %0d: write before both resets survived", step));
           if (after !== new_value && after !== cleared) fail($sformatf("step %0d: write across both resets left %h", step, after));
         end else begin
           if (performed_before && result !== before_value) fail($sformatf("step %0d: read before both resets gave %h", step, result));
-          if (acknowledged && result !== before_value && result !== cleared)
+          if (acknowledged && result !== before_value && result !== cleared && result !== 0)
             fail($sformatf("step %0d: read across both resets gave %h", step, result));
           if (after !== cleared) fail($sformatf("step %0d: register holds %h after both resets", step, after));
         end
@@ -1026,12 +1207,39 @@ module klodzko_tb;
     end
   endtask
 
+  // A write of RUN = 1 that the core has taken when the reset comes must not act after it, so pix_ready stays low.
+  task automatic run_write_trial(int step);
+    logic [31:0] result;
+    bit acknowledged;
+    bit flag;
+    int count;
+    real answered;
+    count = requests;
+    fork
+      reg_access(1'b1, CONTROL, 32'h1, result, acknowledged, 1'b1);
+      begin
+        wait (requests > count);
+        #(REG_PERIOD - REG_SKEW + step * core_period + (random_below(100) / 100.0));
+        pulse_core_reset();
+      end
+    join
+    if (!acknowledged) fail("a write of RUN across a core reset was not acknowledged");
+    answered = ack_time;
+    wait_after_core_reset();
+    repeat (64) @(posedge core_clk);
+    expect_register(CONTROL, 32'h0);
+    take_drop_flag(flag);
+    if (answered >= core_rise_time && !flag)
+      fail($sformatf("step %0d: a write of RUN acknowledged after the core reset did not set ACCESS_DROPPED", step));
+  endtask
+
   // RESETS IN MID-TRAFFIC
 
   // The reset lands in the second line of a scene that follows another, while a register read is in flight.
   task automatic reset_in_traffic(int kind);
     logic [31:0] value;
     bit acknowledged;
+    bit flag;
     logic [31:0] configured;
     int count;
     configured = configs[SET_WORDS * segment_config(0) + 17];
@@ -1054,7 +1262,7 @@ module klodzko_tb;
             pixel_abort = 1'b1;
           end
         join
-        if (acknowledged && value !== configured && value !== reset_value(THRESHOLD + 8'd1))
+        if (acknowledged && value !== configured && value !== reset_value(THRESHOLD + 8'd1) && value !== 0)
           fail($sformatf("a read across a reset in traffic gave %h", value));
       end
     join
@@ -1064,11 +1272,12 @@ module klodzko_tb;
     product_index = product_base[2];
 
     // pixels wait while the host reloads
+    wait_after_core_reset();
     count = pixels_taken;
     fork
       send_segment(2, 0);
       begin
-        expect_register(STATUS, CONFIG_LOST);
+        take_drop_flag(flag);
         expect_register(CONTROL, 32'h0);
         expect_register(COMMIT, 32'h0);
         expect_register(COEF, 32'h2000_0000);
@@ -1087,6 +1296,7 @@ module klodzko_tb;
     power_up();
     read_ident(1'b0);
     transfer_sweep(CORE, -3, 44);
+    for (int step = 0; step < 24; step++) run_write_trial(step);
     reset_in_traffic(CORE);
   endtask
 

@@ -3,8 +3,8 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/tb/sim
-jobs=${JOBS:-4}
+build=${SIM_DIR:-build/tb/sim}
+jobs=${JOBS:-3}
 period_ns=8.33
 mkdir -p "$build"
 rm -f "$build"/run.*.log
@@ -47,10 +47,12 @@ endmodule
 EOF
 
 # BUILD
+# Verilator's own optimization stays at its default, as in the sign-off bench, since at -O1 the runs take three times
+# as long and their times no longer compare with its limit.
 start=$(date +%s)
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -O1 -j "$jobs" \
-  --top-module klodzko_tb --Mdir "$build/obj" -o klodzko_tb -Irtl \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -j "$jobs" \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module klodzko_tb --Mdir "$build/obj" -o klodzko_tb -Irtl \
   "${rtl[@]}" "${models[@]}" "$build/cells.sv" tb/klodzko_tb.sv > "$build/build.log" 2>&1 \
   || { grep -m 5 '%Error' "$build/build.log"; echo "build failed, see $build/build.log"; exit 1; }
 echo "built in $(( $(date +%s) - start )) s"
@@ -70,6 +72,7 @@ run_one() {
 for entry in "${runs[@]}"; do
   read -r -a words <<< "$entry"
   name=$(printf '%s\n' "${words[@]}" | sed 's/^+//' | paste -sd, -)
+  if [ -n "${ONLY:-}" ] && ! grep -qw -- "${words[0]#+test=}" <<< "$ONLY"; then continue; fi
   run_one "$name" "${words[@]}" &
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
 done
@@ -79,5 +82,5 @@ failed=0
 for log in "$build"/run.*.log; do
   [ "$(grep -v -E '^(- |FIGURE |$)' "$log" | tail -n 1)" = "BENCH PASS" ] || failed=1
 done
-grep -h '^FIGURE' "$build/run.test=workload.log" || true
+grep -h "^FIGURE" "$build/run.test=workload.log" 2>/dev/null || true
 exit $failed

@@ -21,11 +21,12 @@ HALF = (1 << 21) - 1
 
 # MATRICES
 
+# Off-diagonal sums enter at half scale, so T12 = scale is written as scale / 2.
 def review_cases():
     cases = []
-    for scale in (1 << 20, 1000, 1):
-        cases.append([2 * scale, 2 * scale, 0, scale, 0, 0, 0, 0, 0])
-        cases.append([2 * scale, 2 * scale, 2 * scale, scale, 0, 0, 0, scale, 0])
+    for scale in (1 << 20, 1000, 2):
+        cases.append([2 * scale, 2 * scale, 0, scale // 2, 0, 0, 0, 0, 0])
+        cases.append([2 * scale, 2 * scale, 2 * scale, scale // 2, 0, 0, 0, scale // 2, 0])
     return cases
 
 
@@ -40,6 +41,8 @@ def edge_cases():
         [1, 0, 0, 0, 0, 0, 0, 0, 0],
         [0, 0, 0, 0, 1, 0, 0, 0, 0],
         [1 << 21, 1 << 21, 1 << 21, 0, 1 << 20, 0, -(1 << 20), 1 << 20, 0],
+        [49 * 65534, 0, 49 * 65534, 0, 0, 49 * 32767, 0, 0, 0],
+        [FULL, FULL, 0, -HALF - 1, 0, 0, 0, 0, 0],
     ]
 
 

@@ -8,7 +8,7 @@ module buffer_tb;
 
   logic [31:0]   counts [2];
   logic [166:0]  slots [MAX_SLOTS];
-  logic [1014:0] rows [MAX_SLOTS];
+  logic [1030:0] rows [MAX_SLOTS];   // {lb_tag, lb_rows}
   logic [219:0]  windows [MAX_WINDOWS];
   int            slot_count;
   int            window_count;
@@ -149,12 +149,12 @@ module buffer_tb;
         if (cycle - slot_cycle[rows_seen] != ROW_LATENCY) begin
           report($sformatf("slot %0d rows after %0d cycles", rows_seen, cycle - slot_cycle[rows_seen]));
         end
-        if (lb_tag != slots[rows_seen][166:144]) begin
-          report($sformatf("slot %0d tag %h, expected %h", rows_seen, lb_tag, slots[rows_seen][166:144]));
+        if (lb_tag != rows[rows_seen][1030:1008]) begin
+          report($sformatf("slot %0d tag %h, expected %h", rows_seen, lb_tag, rows[rows_seen][1030:1008]));
         end
         for (int row = 0; row < 7; row++) begin
-          if (rows[rows_seen][1008+row] && lb_rows[144*row +: 144] != rows[rows_seen][144*row +: 144]) begin
-            report($sformatf("slot %0d row %0d %h, expected %h", rows_seen, row, lb_rows[144*row +: 144],
+          if (lb_rows[144*row +: 144] != rows[rows_seen][144*row +: 144]) begin
+            report($sformatf("slot %0d rows, part %0d: %h, expected %h", rows_seen, row, lb_rows[144*row +: 144],
                              rows[rows_seen][144*row +: 144]));
           end
         end

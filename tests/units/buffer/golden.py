@@ -123,16 +123,22 @@ def generate(out, seed):
                    | int(row_first) << 21 | int(row_last) << 22)
             slots.append(tag << 144 | pack(terms, 16))
 
-            checked = 1
-            row_terms = [terms]
+            # Fields arrive in slot order, cleared outside the window row's scene: the current line's terms, then
+            # field 6 t + s for term t of the line in slot s.
+            current = terms if row_mask & 1 else [0] * TERMS
+            stored = [[0] * 6 for _ in range(TERMS)]
             for i in range(1, 7):
-                if real(g - i):
-                    checked |= 1 << i
+                if row_mask >> i & 1:
                     earlier = lines[g - i]
-                    row_terms.append(images[earlier[0]][earlier[1], column])
-                else:
-                    row_terms.append([0] * TERMS)
-            rows.append(checked << 1008 | pack(np.concatenate(row_terms), 16))
+                    for term, value in enumerate(images[earlier[0]][earlier[1], column]):
+                        stored[term][(g - i) % 6] = value
+            fields = list(current) + [value for term in stored for value in term]
+            slot_mask = 0
+            for line_slot in range(6):
+                age = (g - line_slot) % 6 or 6
+                slot_mask |= (row_mask >> age & 1) << line_slot
+            row_tag = tag & ~(0x7F << 13) | (row_mask & 1) << 13 | slot_mask << 14
+            rows.append(row_tag << 1008 | pack(fields, 16))
 
             if not emit or column < 3:
                 continue
@@ -150,7 +156,7 @@ def generate(out, seed):
     out.mkdir(parents=True, exist_ok=True)
     (out / "counts.hex").write_text(f"{len(slots):08x}\n{len(windows):08x}\n")
     (out / "slots.hex").write_text("".join(f"{word:042x}\n" for word in slots))
-    (out / "rows.hex").write_text("".join(f"{word:0254x}\n" for word in rows))
+    (out / "rows.hex").write_text("".join(f"{word:0258x}\n" for word in rows))
     (out / "windows.hex").write_text("".join(f"{word:055x}\n" for word in windows))
 
     flagged = [(word >> 198) & 15 for word in windows]

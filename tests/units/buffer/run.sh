@@ -21,7 +21,8 @@ verilator --binary --timing --assert -Wall -j 2 \
   --timescale 1ns/1ps --x-assign unique --x-initial unique \
   -DFUNCTIONAL --top-module buffer_tb --Mdir "$out/obj" -o buffer_tb \
   "$here/lint.vlt" \
-  "$root/rtl/sram_512x64.sv" "$root/rtl/sram_512x32.sv" "$root/rtl/line_buffer.sv" "$root/rtl/boxcar.sv" \
+  "$root/rtl/sram_512x64.sv" "$root/rtl/sram_512x32.sv" "$root/rtl/engine_adder.sv" "$root/rtl/engine_sum.sv" \
+  "$root/rtl/line_buffer.sv" "$root/rtl/boxcar.sv" \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$here/buffer_tb.sv" > "$out/build.log"

@@ -6,6 +6,18 @@ module control_tb;
   localparam logic [31:0] UNITY = 32'h2000_0000;
   localparam logic [95:0] THRESHOLD_RESET = {12'd2048, 12'd2503, 12'd2276, 12'd1820,
                                              12'd2162, 12'd1934, 12'd3686, 12'd2048};
+  localparam logic [511:0] COEF_RESET = {UNITY, 128'd0, UNITY, 128'd0, UNITY, 128'd0, UNITY};
+
+  localparam logic [31:0] ARM = 32'd1;  // COMMIT writes
+  localparam logic [31:0] DISARM = 32'd2;
+  localparam logic [31:0] COPY_ARMED = 32'd1;  // COMMIT reads
+  localparam logic [31:0] PROMOTION_PENDING = 32'd2;
+  localparam logic [31:0] COPY_SELECTED = 32'd4;
+  localparam logic [31:0] CONFIG_LOST = 32'h0100;  // STATUS
+  localparam logic [31:0] STAGING_LOCKED = 32'h2000;
+  localparam logic [31:0] ACCESS_DROPPED = 32'h4000;
+
+  localparam int ACCESS_CYCLES = 6;  // reg_clk cycles from reg_req to reg_ack
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -43,14 +55,19 @@ module control_tb;
   logic [31:0]  cfg_wdata;
   logic         cfg_done;
   logic [31:0]  cfg_rdata;
+  logic         copy_taken = 1'b0;
   logic         scene_copy = 1'b0;
   logic         promote = 1'b0;
+  logic         param_valid = 1'b0;
+  logic         param_first = 1'b0;
   logic         pixel_taken = 1'b0;
   logic         product_sent = 1'b0;
   logic         error_orphan = 1'b0;
   logic         error_first = 1'b0;
   logic         error_last = 1'b0;
   logic         run;
+  logic         copy_armed;
+  logic         first_pending;
   logic [511:0] coef;
   logic [95:0]  thresholds;
   logic [95:0]  pending_thresholds;
@@ -81,7 +98,6 @@ module control_tb;
 
   register_port u_register_port (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
     .reg_clk   (reg_clk),
     .reg_rst_n (reg_rst_sync_n),
     .reg_req   (reg_req),
@@ -109,14 +125,19 @@ module control_tb;
     .cfg_wdata          (cfg_wdata),
     .cfg_done           (cfg_done),
     .cfg_rdata          (cfg_rdata),
+    .copy_taken         (copy_taken),
     .scene_copy         (scene_copy),
     .promote            (promote),
+    .param_valid        (param_valid),
+    .param_first        (param_first),
     .pixel_taken        (pixel_taken),
     .product_sent       (product_sent),
     .error_orphan       (error_orphan),
     .error_first        (error_first),
     .error_last         (error_last),
     .run                (run),
+    .copy_armed         (copy_armed),
+    .first_pending      (first_pending),
     .coef               (coef),
     .thresholds         (thresholds),
     .pending_thresholds (pending_thresholds),
@@ -128,6 +149,7 @@ module control_tb;
   // CHECKING
   int errors = 0;
   int accesses = 0;
+  int ack_cycles;
 
   task automatic check(input bit condition, input string message);
     if (!condition) begin
@@ -203,11 +225,11 @@ module control_tb;
   endtask
 
   task automatic await_ack(output logic [31:0] read_data);
-    int cycles = 0;
-    while (!reg_ack && cycles < 400) begin
+    ack_cycles = 0;
+    while (!reg_ack && ack_cycles < 400) begin
       @(posedge reg_clk);
       #2;
-      cycles++;
+      ack_cycles++;
     end
     check(reg_ack, "no acknowledge");
     read_data = reg_rdata;
@@ -232,6 +254,8 @@ module control_tb;
                         output logic [31:0] read_data);
     raise_request(write, address, data);
     await_ack(read_data);
+    check(ack_cycles <= ACCESS_CYCLES,
+          $sformatf("access to %02h acknowledged after %0d reg_clk cycles", address, ack_cycles));
     release_request();
     accesses++;
   endtask
@@ -241,10 +265,10 @@ module control_tb;
     access(1'b1, address, data, unused);
   endtask
 
-  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected);
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input string rule = "");
     logic [31:0] value;
     access(1'b0, address, 32'd0, value);
-    check(value == expected, $sformatf("register %02h reads %08h, expected %08h", address, value, expected));
+    check(value == expected, $sformatf("%sregister %02h reads %08h, expected %08h", rule, address, value, expected));
   endtask
 
   task automatic pulse(ref logic strobe);
@@ -268,15 +292,41 @@ module control_tb;
     repeat (2) @(posedge reg_clk);
   endtask
 
+  // SCENES
+  // The first pixel carries the copy_armed it was taken with, and the selection
+  // follows one cycle later.
+  task automatic take_first_pixel;
+    @(posedge core_clk);
+    #1;
+    copy_taken = copy_armed;
+    @(posedge core_clk);
+    #1;
+    copy_taken = 1'b0;
+    repeat (2) @(posedge core_clk);
+  endtask
+
+  task automatic classify_first_product;
+    @(posedge core_clk);
+    #1;
+    param_valid = 1'b1;
+    param_first = 1'b1;
+    @(posedge core_clk);
+    #1;
+    param_valid = 1'b0;
+    param_first = 1'b0;
+    repeat (2) @(posedge core_clk);
+  endtask
+
   // TESTS
   logic [511:0] staged_coef;
   logic [95:0]  staged_thresholds;
 
   task automatic test_reset_values;
     check(run == 1'b0 && pending_valid == 1'b0, "run or pending_valid set after reset");
-    check(coef == {UNITY, 128'd0, UNITY, 128'd0, UNITY, 128'd0, UNITY}, "active coefficients not identity");
+    check(coef == COEF_RESET, "active coefficients not identity");
     check(thresholds == THRESHOLD_RESET && pending_thresholds == THRESHOLD_RESET, "threshold banks not at reset");
     check(!status_busy && !status_error, "status outputs set after reset");
+    check(!copy_armed && !first_pending, "copy_armed or first_pending set after reset");
     for (int address = 0; address < 256; address++) begin
       if (address < 4 || (address >= 8'h10 && address <= 8'h27)) begin
         expect_register(8'(address), reset_value(8'(address)));
@@ -308,7 +358,7 @@ module control_tb;
       write_register(8'(address), data);
       expect_register(8'(address), {20'd0, data[11:0]});
     end
-    check(coef == {UNITY, 128'd0, UNITY, 128'd0, UNITY, 128'd0, UNITY}, "staging write reached the active bank");
+    check(coef == COEF_RESET, "staging write reached the active bank");
     check(thresholds == THRESHOLD_RESET, "staging write reached the active thresholds");
     check(!status_error, "a mapped write raised an error");
   endtask
@@ -365,63 +415,107 @@ module control_tb;
     expect_register(8'h03, 32'h0000);
   endtask
 
-  task automatic held_commit(input int cycles, output bit held);
-    raise_request(1'b1, 8'h02, 32'd1);
-    held = 1'b1;
-    repeat (cycles) begin
-      @(posedge reg_clk);
-      #2;
-      held = held && !reg_ack;
-    end
-  endtask
-
   task automatic test_commit;
-    logic [31:0] unused;
-    bit held;
+    logic [31:0] data;
 
+    // scene without a commit
+    take_first_pixel();
     pulse(scene_copy);
-    check(coef == {UNITY, 128'd0, UNITY, 128'd0, UNITY, 128'd0, UNITY}, "copy without a commit");
+    check(coef == COEF_RESET, "copy without a commit");
+    check(first_pending, "first_pending low with a first product outstanding");
+    classify_first_product();
+    check(!first_pending, "first_pending high after the first product");
     write_register(8'h02, 32'd0);
     expect_register(8'h02, 32'd0);
-    write_register(8'h02, 32'd1);
-    expect_register(8'h02, 32'd1);
+
+    // repeated commit
+    write_register(8'h02, ARM);
+    expect_register(8'h02, COPY_ARMED);
+    check(copy_armed, "commit did not reach copy_armed");
+    write_register(8'h02, ARM);
+    expect_register(8'h02, COPY_ARMED, "repeated commit: ");
     check(coef != staged_coef, "commit copied before the scene started");
 
-    // a commit during a pending copy waits for the copy and its promotion
-    held_commit(30, held);
-    check(held, "commit not held off while a copy is pending");
+    // staging locked while armed
+    data = ~staged_coef[31:0];
+    write_register(8'h10, data);
+    write_register(8'h20, 32'(~staged_thresholds[11:0]));
+    expect_register(8'h10, staged_coef[31:0], "staging write while armed: ");
+    expect_register(8'h20, 32'(staged_thresholds[11:0]), "staging write while armed: ");
+    expect_register(8'h03, STAGING_LOCKED, "staging write while armed: ");
+    check(status_error, "STAGING_LOCKED did not raise status_error");
+    write_register(8'h03, STAGING_LOCKED);
+    check(!status_error, "STAGING_LOCKED not cleared");
+
+    // disarm, replace and commit again
+    write_register(8'h02, DISARM);
+    expect_register(8'h02, 32'd0, "disarm: ");
+    check(!copy_armed, "disarm did not reach copy_armed");
+    write_register(8'h10, data);
+    staged_coef[31:0] = data;
+    expect_register(8'h10, data, "staging write after disarm: ");
+    expect_register(8'h03, 32'd0, "staging write after disarm: ");
+    write_register(8'h02, ARM | DISARM);
+    expect_register(8'h02, 32'd0, "disarm with arm: ");
+    write_register(8'h02, ARM);
+
+    // selection keeps staging locked until the copy
+    take_first_pixel();
+    check(!copy_armed, "copy still armed after a scene selected it");
+    expect_register(8'h02, COPY_SELECTED);
+    write_register(8'h21, 32'(~staged_thresholds[23:12]));
+    expect_register(8'h21, 32'(staged_thresholds[23:12]), "staging write after selection: ");
+    expect_register(8'h03, STAGING_LOCKED, "staging write after selection: ");
+    write_register(8'h03, STAGING_LOCKED);
+    write_register(8'h02, DISARM);
+    expect_register(8'h02, COPY_SELECTED, "disarm of a selected copy: ");
+    write_register(8'h02, ARM);
+    expect_register(8'h02, COPY_SELECTED | COPY_ARMED, "commit after selection: ");
+    write_register(8'h02, DISARM);
+    expect_register(8'h02, COPY_SELECTED, "disarm after selection: ");
+
     pulse(scene_copy);
     check(coef == staged_coef, "active coefficients differ from staging after the copy");
     check(pending_thresholds == staged_thresholds && pending_valid, "pending thresholds not loaded");
     check(thresholds == THRESHOLD_RESET, "thresholds promoted at the copy");
-    repeat (30) begin
-      @(posedge reg_clk);
-      #2;
-      held = held && !reg_ack;
-    end
-    check(held, "commit not held off while a promotion is pending");
+    expect_register(8'h02, PROMOTION_PENDING);
+    write_register(8'h02, ARM);
+    expect_register(8'h02, PROMOTION_PENDING | COPY_ARMED, "commit with a promotion pending: ");
+    write_register(8'h02, DISARM);
+
+    // staging opens again once the copy is made
+    write_register(8'h20, 32'd100);
+    write_register(8'h13, 32'h0123_4567);
+    expect_register(8'h20, 32'd100);
+    expect_register(8'h03, 32'd0);
 
     // promote stays high for many cycles, as during freeze
     @(posedge core_clk);
     #1;
     promote = 1'b1;
-    await_ack(unused);
-    release_request();
+    param_valid = 1'b1;
+    param_first = 1'b1;
+    @(posedge core_clk);
+    #1;
+    param_valid = 1'b0;
+    param_first = 1'b0;
+    repeat (2) @(posedge core_clk);
     check(thresholds == staged_thresholds && !pending_valid, "promotion did not take the pending set");
-    expect_register(8'h02, 32'd1);
+    check(!first_pending, "first_pending high after the first product");
+    expect_register(8'h02, 32'd0);
 
-    // staging writes are never held off and wait for the next copy
-    write_register(8'h20, 32'd100);
-    write_register(8'h13, 32'h0123_4567);
+    write_register(8'h02, ARM);
+    take_first_pixel();
     pulse(scene_copy);
     check(pending_valid && pending_thresholds[11:0] == 12'd100, "second copy missing");
     check(coef[127:96] == 32'h0123_4567, "second coefficient copy missing");
-    expect_register(8'h02, 32'd2);
+    expect_register(8'h02, PROMOTION_PENDING);
     repeat (4) @(posedge core_clk);
     check(pending_valid && thresholds == staged_thresholds, "a held promote counted again");
     #1;
     promote = 1'b0;
     pulse(promote);
+    classify_first_product();
     check(!pending_valid && thresholds[11:0] == 12'd100, "second promotion missing");
     expect_register(8'h02, 32'd0);
 
@@ -431,30 +525,45 @@ module control_tb;
   endtask
 
   // A core reset alone at each core cycle of a transfer. The host holds
-  // reg_req until the reset is over, so the access must be performed after it.
+  // reg_req until the reset is over, so the access is dropped unless it was
+  // acknowledged two core cycles before the reset ends. A write performed
+  // before the reset is undone by it.
   task automatic core_reset_during(input int offset, input bit write);
     logic [31:0] value;
+    logic [31:0] status;
+    bit acknowledged;
+
     write_register(8'h10, 32'h1234_5678);
     write_register(8'h01, 32'd0);
     raise_request(write, write ? 8'h01 : 8'h10, 32'd1);
     repeat (offset) @(posedge core_clk);
     #1;
     core_rst_n = 1'b0;
-    repeat (16) @(posedge core_clk);
+    repeat (14) @(posedge core_clk);
+    #1;
+    acknowledged = reg_ack;
+    repeat (2) @(posedge core_clk);
     #1;
     core_rst_n = 1'b1;
     repeat (4) @(posedge reg_clk);
     #2;
     await_ack(value);
     release_request();
-    if (write) begin
-      check(run, $sformatf("write at core reset offset %0d not performed after the reset", offset));
-    end else begin
-      check(value == 32'h1234_5678 || value == UNITY,
+
+    access(1'b0, 8'h03, 32'd0, status);
+    check(!run, $sformatf("write at core reset offset %0d survived the reset", offset));
+    if (acknowledged) begin
+      check(write || value == 32'h1234_5678,
             $sformatf("read at core reset offset %0d returned %08h", offset, value));
+      check(status == CONFIG_LOST || status == (CONFIG_LOST | ACCESS_DROPPED),
+            $sformatf("STATUS reads %08h after core reset offset %0d", status, offset));
+    end else begin
+      check(write || value == 32'd0,
+            $sformatf("dropped read at core reset offset %0d returned %08h", offset, value));
+      check(status == (CONFIG_LOST | ACCESS_DROPPED),
+            $sformatf("access at core reset offset %0d not dropped, STATUS reads %08h", offset, status));
     end
-    expect_register(8'h03, 32'h100);
-    write_register(8'h03, 32'h100);
+    write_register(8'h03, CONFIG_LOST | ACCESS_DROPPED);
   endtask
 
   // A port reset alone at each core cycle of a write. The write is either
@@ -530,14 +639,12 @@ module control_tb;
     check(value == 32'h0000_BBBB, $sformatf("read after the abandoned write returned %08h", value));
   endtask
 
-  task automatic test_resets;
-    logic [31:0] value;
-
-    // request raised while the core is held in reset
+  task automatic access_in_core_reset(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                      output logic [31:0] read_data);
     #1;
     core_rst_n = 1'b0;
     repeat (4) @(posedge core_clk);
-    raise_request(1'b1, 8'h01, 32'd1);
+    raise_request(write, address, data);
     repeat (6) begin
       @(posedge reg_clk);
       #2;
@@ -545,9 +652,26 @@ module control_tb;
     end
     #1;
     core_rst_n = 1'b1;
-    await_ack(value);
+    await_ack(read_data);
     release_request();
-    check(run, "access waiting on core reset not performed");
+  endtask
+
+  task automatic test_resets;
+    logic [31:0] value;
+
+    // requests raised while the core is held in reset
+    access_in_core_reset(1'b1, 8'h01, 32'd1, value);
+    check(!run, "write waiting on core reset was performed");
+    expect_register(8'h03, CONFIG_LOST | ACCESS_DROPPED, "write waiting on core reset: ");
+    check(!status_error, "ACCESS_DROPPED raised status_error");
+    write_register(8'h03, ACCESS_DROPPED);
+    expect_register(8'h03, CONFIG_LOST);
+    access_in_core_reset(1'b0, 8'h00, 32'd0, value);
+    check(value == 32'd0, $sformatf("read waiting on core reset returned %08h", value));
+    expect_register(8'h03, CONFIG_LOST | ACCESS_DROPPED, "read waiting on core reset: ");
+    write_register(8'h03, CONFIG_LOST | ACCESS_DROPPED);
+    write_register(8'h01, 32'd1);
+    check(run, "repeated write after a dropped one not performed");
     write_register(8'h01, 32'd0);
 
     for (int offset = 0; offset < 48; offset++) begin

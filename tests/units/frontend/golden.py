@@ -48,8 +48,8 @@ def coherency(word):
     a = [(hh[0] + vv[0], hh[1] + vv[1]), (hh[0] - vv[0], hh[1] - vv[1]), (hv[0] + vh[0], hv[1] + vh[1])]
     terms = [sat((p[0] * p[0] + p[1] * p[1]) >> 17, 0, 65535) for p in a]
     for p, q in ((0, 1), (0, 2), (1, 2)):
-        re = (a[p][0] * a[q][0] + a[p][1] * a[q][1]) >> 17
-        im = (a[p][1] * a[q][0] - a[p][0] * a[q][1]) >> 17
+        re = (a[p][0] * a[q][0] + a[p][1] * a[q][1] + (1 << 17)) >> 18
+        im = (a[p][1] * a[q][0] - a[p][0] * a[q][1] + (1 << 17)) >> 18
         terms += [sat(re, -32768, 32767), sat(im, -32768, 32767)]
     return sum((t & 0xFFFF) << (16 * i) for i, t in enumerate(terms))
 
