@@ -248,6 +248,13 @@ signoff:
 	$(MAKE) VARIANT=$(VARIANT) own-checks || status=1; \
 	exit $$status
 
+# OWN CHECKS
+# Scan shift through every chain, four-state reset simulation and idle power, each with its faulty input.
+include scripts/checks.mk
+
+.PHONY: own-checks
+own-checks: scan-shift scan-shift-fault reset-xsim reset-xsim-fault idle-power idle-power-fault
+
 # CLEAN
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(BUILD_DIR) $(SWEEP_DIR)
