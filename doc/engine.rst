@@ -53,9 +53,10 @@ rotation, where the new sums bypass the context storage.
 ========  ===========================================================================================================
 Cycle     Work
 ========  ===========================================================================================================
-0         read: the write-back word of the previous rotation (or the normalized start sums) is permuted into the lane
-          order of this rotation's pair and loaded into the phase-pass registers
-1 to 5    phase pass, two double steps a cycle; in cycle 1 also ``T_pp + T_qq`` and ``|T_pp - T_qq|``
+0         read: the write-back word of the previous rotation (or the start sums, off-diagonal terms normalized) is
+          permuted into the lane order of this rotation's pair and loaded into the phase-pass registers
+1 to 5    phase pass, two double steps a cycle; in cycle 1 also the diagonal terms of a new pixel are normalized and
+          ``T_pp + T_qq`` and ``|T_pp - T_qq|`` are formed
 2         the difference is multiplied by ``Kd0 / 2``
 5         the turn directions of the angle pass are fixed
 6 to 12   angle pass, two double steps a cycle; cycle 6 takes its inputs from the phase pass
@@ -277,8 +278,8 @@ that decided this.
 The same record shows that logic optimization folds prefix adders back into carry chains whenever its own delay
 estimate looks safe, so ``engine_adder`` keeps the merge nodes of its prefix tree with a ``keep`` attribute. Positions
 that a level only passes on are plain wires, because a kept copy of a wire becomes a buffer in the written netlist (a
-kept level array put about 22,000 such buffers into the engine). The vectoring sums and the last step of each cycle use
-a Sklansky tree, the rest Brent-Kung.
+kept level array put about 22,000 such buffers into the engine). The vectoring sums use a Kogge-Stone tree, the
+rotation pairs and the diagonal sums of the gain removal a Sklansky tree, the rest Brent-Kung.
 
 In the block the loop first failed by 14.3 ns at placement, mostly on fan-out. One token register drove the shift
 selection of every word of a pass (555 loads), the direction bit of each step drove about 300, and the sign bits of the
@@ -286,8 +287,8 @@ pass and gain words drove every high bit they extend. The engine now keeps the l
 
 * Every shifter of every step has its own register copy of the one-hot iteration (``phase_iteration``,
   ``angle_iteration``), and ``engine_shift`` gates a word's sign once for each choice before spreading it.
-* The first step of a cycle takes its direction from ten register copies (``phase_clockwise``, ``angle_clockwise``),
-  with a second set for a pass that starts, so the choice between them is made early in the cycle.
+* The first step of a cycle takes its direction from ten register copies (``phase_turn``, ``angle_turn``), with a
+  second set for a pass that starts, so the choice between them is made early in the cycle.
 * The angle pass takes its first inputs from the phase pass inside the shifters, with a select copy for each word
   (``angle_first``), instead of through a multiplexer ahead of them.
 * The read of the write-back word uses a one-hot order and context registered a cycle ahead, one copy for each word
@@ -309,11 +310,85 @@ Worst slack, no buffering       -17.78 ns    -4.10 ns
 Worst slack, buffered by gain   -0.39 ns     +0.59 ns
 ==============================  ===========  ===========
 
-The unbuffered figure now comes from combinational nets, the start normalization (a shift amount that reaches every
-bit of nine words) and the second step's direction, which placement buffers. The worst buffered path is the vectoring
-lane through both steps of a cycle: shift selection, carry-save stage, Sklansky adder and the direction select, twice,
-about 6.5 ns of logic and 0.7 ns of buffers. It cannot be shortened further without changing the arithmetic, because
-each step needs the exact sign of the previous step's ``y``.
+The unbuffered figure then came from the start normalization and the second step's direction, which placement
+buffers. The worst buffered path was the vectoring lane through both steps of a cycle.
+
+Placement
+~~~~~~~~~
+
+Placed in the block, the engine still failed by 2.68 ns, with 646 failing endpoints. Wires across the engine cost about
+2 ns that the unit timing does not see, and they fell where a register drives loads spread over the engine:
+
+* The worst path started at a phase flip register, whose net to four lane XORs across the phase pass carried 264 fF
+  and took 2.5 ns before the first adder. It then ran through a Brent-Kung lane adder, the second step's shifter and a
+  second lane adder.
+* The phase pass registers fed both passes, so each of their bits drove a net of about 300 fF to the angle pass.
+* Every cycle began with a buffer tree from a one-hot select register to a 30-bit shifter, about 1.1 ns before the
+  first logic gate of the vectoring lane.
+* The start normalization reached nine words from one shift amount, and the hold and diagonal registers lay far
+  from it.
+
+The restructured loop keeps the arithmetic of every step bit for bit:
+
+* The first step of a cycle takes x and y already shifted. The shifts for the next cycle are formed behind the last
+  step, where their selects have long settled, and registered (``phase_x_square``, ``phase_x_double`` and the same for
+  y and the angle pass). The cycle then starts at the carry-save stage. A pass that starts loads the fixed shifts of
+  its entry words.
+* The vectoring adders are Kogge-Stone trees, whose nodes drive two loads, instead of Sklansky trees, whose middle
+  nodes drive up to sixteen. This takes about 0.6 ns off each of the two adders of a cycle.
+* Each lane word's first direction is registered with its pair's flip already applied (``phase_turn``,
+  ``angle_turn``), so that a cycle starts from a register beside the lane. The second step takes the flip from a
+  copy of its own for each lane word (``phase_flip``, ``angle_flip``), where it waits for the sign of ``y`` anyway.
+* The angle pass reads its first lane words from a copy of the phase pass results (``phase_result_*``), loaded in cycle
+  5 beside the angle pass. Its x and y registers load the pass inputs in cycle 5 themselves, since the gain removal now
+  reads its own copy of the last x and y (``angle_final_x``, ``angle_final_y``).
+* A new pixel's first direction comes from the sign bits of its sums, because normalization keeps every sign. The
+  diagonal terms are loaded unshifted and normalized in cycle 1, ``T_pp`` and ``T_qq`` ahead of the preparation adders
+  and ``T_rr`` in place in its hold register, so the start cycle shifts six words instead of nine.
+* The gain removal forms ``T_pp + T_qq - r`` as ``~(r + ~(T_pp + T_qq))``, one carry-save level less, and both diagonal
+  sums use Sklansky adders.
+
+We also formed every rotation-pair sum of the second step both ways, with the first step's sign choosing
+(carry-select on the direction). It cost 4,300 cells, and the pair paths it shortened were no longer the worst, so it
+was withdrawn. The restructured CORDIC cycle was compared with the previous one on one million random vectors for
+both passes, including the next-cycle shifts, and the engine and block testbenches pass bit for bit.
+
+The engine was synthesized alone with the flow's script and timed without wires as above, then placed alone in a
+square outline at 50% utilization with global placement, ``repair_design`` and ``repair_timing`` as in the block flow
+(scan flops, estimated wires, slow corner). The block figures are from the flow's placement stage. Cells and
+flip-flops are from the block synthesis.
+
+=============================================  ===========  ===========
+Figure                                         Before       After
+=============================================  ===========  ===========
+Cells                                          45,040       48,901
+Flip-flops                                     2,028        2,501
+Worst slack, no wires, no buffering            -4.17 ns     -1.95 ns
+Worst slack, no wires, buffered by gain        +0.59 ns     +0.81 ns
+Worst slack, engine placed alone               -1.84 ns     -1.44 ns
+Total negative slack, engine placed alone      -426 ns      -263 ns
+Worst slack, placed in the block               -2.68 ns     -1.49 ns
+Total negative slack, placed in the block      -704 ns      -373 ns
+Failing endpoints in the block                 646          677
+Endpoints below -1 ns in the block             349          68
+=============================================  ===========  ===========
+
+The count of failing endpoints grew, because the 240 shift registers end the loop as well, but the total negative slack
+fell by half. In the block the engine is now the only unit that fails. Its worst path is the vectoring lane of the angle
+pass, from a shift register through both steps of a cycle to the next one::
+
+     2    0.044    0.168    0.326    3.536 ^ u_engine[0].u_rotation.angle_cordic._739_/X (sg13g2_mux2_2)
+     8    0.073    0.139    0.262    4.079 ^ fanout19494/X (sg13g2_buf_4)
+     1    0.030    0.176    0.345    7.540 v u_engine[0].u_rotation.angle_cordic._1003_/X (sg13g2_mux2_1)
+     8    0.061    0.167    0.309    8.475 v fanout19016/X (sg13g2_buf_2)
+                                     9.096   data arrival time
+                                     7.611   data required time
+
+Of its 9.1 ns, the register takes 0.6 ns, the two carry-save stages and Kogge-Stone adders 5.0 ns, the selects and
+shifts 2.0 ns and the buffer trees behind each step's select 1.5 ns. Each output bit of a step drives both shifters of
+the next step, up to seven choices each, and its own carry-save stage. The pairs' paths stand near -1.1 ns. Closing the
+last 1.5 ns needs either the fan-out behind each step split over duplicated adders, at about 1,700 cells a pass, or
+placement that keeps each pass together.
 
 Verification
 ------------

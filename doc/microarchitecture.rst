@@ -98,7 +98,8 @@ with 13 fraction bits), forms for each output channel ``r``::
 Sixteen complex products on one pipelined complex multiply-accumulate, 16 cycles a slot. The accumulators are exact
 (35 bits). Each product takes two cycles. The first reduces the partial products of both real products of a part to
 one carry-save pair, with the subtracted product formed as ``C_rc.im * ~x_c.im + C_rc.im``, and the second adds the
-pair into the accumulator.
+pair into the accumulator. The sample multiplexers are steered by a one-hot column register kept beside the sample
+count, and each part has its own copies of the shared operand registers and of the accumulator's clear.
 
 Coherency forms the Pauli vector with HV and VH averaged, as exact 17-bit complex sums, ``a1 = y_HH + y_VV``,
 ``a2 = y_HH - y_VV`` and ``a3 = y_HV + y_VH``, then the nine terms of ``T = a a^H / 2``, the diagonal at a scale of
@@ -222,7 +223,9 @@ Parameter unit
 
 It takes each engine result with its tag, sorts the eigenvalues with their ``V`` terms, forms the product word as the
 interface note gives it, and reports a scene's first product to ``config_regs`` as it is classified, so that the pending
-thresholds become active for that product and every later one.
+thresholds become active for that product and every later one. It samples ``pending_valid`` and copies the chosen
+threshold set one cycle before the classification. Neither can change in that cycle, because no scene copy is made
+while a first product is in flight.
 
 Configuration and register port
 -------------------------------

@@ -210,7 +210,7 @@ Operation                  Offset  Unit          Result
 ``a^2``                    0       multiplier    loads ``q`` three cycles later
 ``b^2``                    1       multiplier    adds to ``q``
 arcsine factor             5       interpolator  ``g`` two cycles later, ``upper`` captured at issue
-square root                6       interpolator  ``r`` with ``floor(e(u) / 2)``
+square root                7       interpolator  ``r`` with ``floor(e(u) / 2)`` at the angle issue
 log3 of ``c_i``            8       interpolator  ``w_i`` and ``s_i`` at issue, ``D_i`` two cycles later
 angle ``r * g``            9       multiplier    ``t_i``
 entropy term ``w_i D_i``   12      multiplier    added to ``E`` four cycles later
@@ -222,6 +222,16 @@ span divider load at step 14. The entropy and alpha dividers load at step 28 and
 in two parts, anisotropy, span and flags at step 28, then entropy, alpha and class at step 42. ``param_valid`` follows
 one cycle later.
 
+The kind of every issue is decoded from the timeline into registers in the step before it, so each operand of the
+multiplier and the interpolator reaches its unit from a register through one level of selection. In that step the
+part of ``V`` is selected into a register, to be made positive in the issue step. The argument of a log3 or square root is selected into a register two steps before
+its issue and normalized into the interpolator's mantissa and exponent registers in the next step. The unit
+accumulates ``2^32 - q`` beside ``q``, so that the fold is a plain selection in front of the arcsine table and the
+argument register. The interpolator reads its table in the issue step and forms ``(1024 (base + offset) + slope * f)
+>> 10``, where the offset is the ``41349 * e`` of a log3, as one carry-save sum and one adder in the next step, so its
+result is a register two cycles after the issue. The angle issue at step 9 takes the root from that register as it
+arrives. The threshold set of the classification is copied into the unit at step 41. None of this changes a latency.
+
 The multiplier issues of one result fall on 15 different steps modulo 15, and so do the interpolator issues. Two
 results whose starts are a whole number of 15-cycle frames apart therefore never meet on a unit, and every shared
 register is read before the next result writes it. Results from the engines can be any number of cycles apart from
@@ -230,10 +240,11 @@ registers as it starts. The frame counter parks at its last slot when nothing is
 result one cycle after taking it. ``param_valid`` is then high 45 cycles after the cycle of ``result_valid``, and at
 most 14 cycles later when the result waits for the frame.
 
-A scene's first product is classified with ``pending_thresholds`` when ``pending_valid`` is high at step 42, and
-``promote`` is then high in the same cycle as that word's ``param_valid``. ``config_regs`` makes the set active at the
-next edge. Pending cannot change in between, because a commit is held off while a promotion is pending. Every other
-product uses ``thresholds``.
+A scene's first product is classified with ``pending_thresholds`` when ``pending_valid`` is high at step 41, the
+step before the classification, and ``promote`` is then high in the same cycle as that word's ``param_valid``.
+``config_regs`` makes the set active at the next edge. The pending set cannot change from step 41 until then, because
+no scene copy is made while a first product is in flight and a commit is held off while a promotion is pending. Every
+other product uses ``thresholds``.
 
 ``freeze`` stops the unit's clock, and the whole timeline with it. It can only rise as ``product_output`` takes a word,
 and words are at least 15 cycles apart, so the cycle after a strobe always has a clock edge and ``param_valid`` and
@@ -248,23 +259,26 @@ the slow library, before scan and placement. They are estimates.
 =======================  ======  =====  ====================================================
 Module                   Cells   Flops  Contents
 =======================  ======  =====  ====================================================
-``param_multiplier``     1,720   154    two 16 x 9 halves, their sum, three stages
-``param_interpolator``   1,610   122    normalizer, three tables, 11 x 10 multiplier
-``param_divider`` (x3)   634     96     two 16-bit and one 25-bit divisor
-``param_span``           118     26     radix-4 division by 49
-``parameter_unit``       4,099   963    arrival and working registers, timeline, sort,
-                                        write-back, sums, classification, word
-total                    8,181   1,361  and 21 clock gates
+``param_multiplier``     2,042   202    three 16 x 6 parts, their sum, three stages
+``param_interpolator``   3,018   105    normalizer, three tables, 12-row carry-save sum
+``param_divider`` (x3)   874     96     two 16-bit and one 25-bit divisor
+``param_span``           115     26     radix-4 division by 49
+``parameter_unit``       5,003   1,089  arrival and working registers, timeline, issue
+                                        selects, sort, write-back, sums, classification,
+                                        word
+total                    11,052  1,518  and 22 clock gates
 =======================  ======  =====  ====================================================
 
-The unit is more than twice the 3,500 cells of the plan. The multiplier and the interpolator, with the tables that
-keep every code within about one and a half of floating point, take 3,330 cells. The arrival registers that the
-shared schedule needs take about 260.
+The unit is more than three times the 3,500 cells of the plan. About 2,900 cells of it serve timing alone. The
+interpolator's carry-save sum takes about 1,300 more than a plain product in the same schedule would, and the rest
+go to prefix adders in place of the ripple adders that synthesis otherwise makes, the complement accumulator, the
+threshold copy, the third multiplier part and the register copies.
 
-At 8.33 ns with 0.25 ns of uncertainty and 5% derating, the worst setup slack after synthesis is +0.18 ns, with an
-ideal clock, no wires and unbuffered fanout. The critical path runs from the interpolator's segment register through
-the table and the 11 x 10 multiplier. If placement cannot close it, the fraction can be cut to 8 bits with twice the
-segments.
+At 8.33 ns with 0.25 ns of uncertainty and 5% derating, the unit alone has +1.78 ns of setup slack after synthesis
+with unbuffered fanout and +2.42 ns after buffering, with an ideal clock and no wires. The critical path is a 16 x 6
+part of the multiplier. In a trial placement of the block (global placement, timing repair, estimated wires) its worst
+endpoint had +0.76 ns, on the same path. Placement costs about 2 ns on most paths of the unit and about 4 ns on the
+classification, which ends at the product word, because the unit's cells spread towards the units it talks to.
 
 Verification
 ------------
@@ -283,12 +297,12 @@ the way ``config_regs`` does. The vectors are:
 * 3,000 random results 15 to 120 cycles apart, with random flags, pending sets and promotions
 
 ``tests/units/parameter/run.sh`` generates the vectors, checks the three tables against their error bounds, lints the
-RTL and runs the bench in about seven seconds from a clean build. The last run checked 3,445 words with 57
-promotions and 1,159 freezes, and all matched. We also put 17 single faults into a copy of the RTL: a table entry,
-the alignment of the multiplier halves, the carry select of a divider, a normalizer stage, the sort, a zone
-comparison, the promotion condition, the late eigenvalue, the frame restart, a span digit, the entropy limit, the
-first term of each sum, the divisor of a zero total, the magnitude limit of ``V``, the zero-span flag and one slope
-of the square root table. All but the last failed the bench. That slope changes by one LSB, which the floors hide
-in every vector.
+RTL and runs the bench in about ten seconds from a clean build. The last run checked 3,445 words with 57
+promotions and 1,159 freezes, and all matched. We also put 17 single faults into a copy of the RTL, one at a time: a
+table entry, the alignment of the multiplier parts, the trial subtraction of a divider, a normalizer stage, the sort,
+a zone comparison, the promotion condition, the late eigenvalue, the frame restart, a span digit, the entropy limit,
+the first term of the entropy sum and of the alpha sum, the divisor of a zero total, the magnitude limit of ``V``,
+the zero-span flag and one slope of the square root table, changed by one LSB. Each of them failed the bench.
 
-Not covered here are the unit inside ``klodzko``, gate-level simulation and timing after placement.
+Not covered here are the unit inside ``klodzko``, gate-level simulation and timing after clock tree synthesis and
+routing.

@@ -35,16 +35,45 @@ module calibration (
     end
   end
 
+  // The input column is also kept one-hot, in a copy for each part, so that the sample
+  // multiplexers see registers and slot_valid rather than a decoded count. Synthesis would
+  // merge identical copies, hence the keep.
+  logic [1:0][3:0]    column;          // one-hot sample_count[1:0], by part
+  logic [1:0][3:0]    column_select;
+
+  for (genvar part = 0; part < 2; part++) begin : column_copy
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        column[part] <= 4'b0001;
+      end else if (sample_valid) begin
+        column[part] <= slot_valid ? 4'b0010 : {column[part][2:0], column[part][3]};
+      end
+    end
+
+    assign column_select[part] = slot_valid ? 4'b0001 : column[part];
+  end
+
   logic signed [15:0] early_real;
   logic signed [15:0] early_imag;
   logic               early_valid;
   logic [3:0]         early_index;
   logic [15:0]        early_select;    // one-hot 4 r + c
+  logic [15:0]        real_next;
+  logic [15:0]        imag_next;
+
+  always_comb begin
+    real_next = '0;
+    imag_next = '0;
+    for (int channel = 0; channel < 4; channel++) begin
+      real_next = real_next | (slot_data[112 - 32 * channel +: 16] & {16{column_select[0][channel]}});
+      imag_next = imag_next | (slot_data[96 - 32 * channel +: 16] & {16{column_select[1][channel]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (sample_valid) begin
-      early_real <= slot_data[112 - 32 * sample_index[1:0] +: 16];
-      early_imag <= slot_data[96 - 32 * sample_index[1:0] +: 16];
+      early_real <= real_next;
+      early_imag <= imag_next;
       early_index <= sample_index;
       early_select <= 16'd1 << sample_index;
     end
@@ -57,9 +86,9 @@ module calibration (
 
   // Coefficients are read only in the 16 cycles after slot_valid. The active bank changes
   // on the edge after scene_copy, so the first read of a new scene sees the new set.
-  logic signed [15:0] coef_real;
-  logic signed [15:0] coef_imag;
-  logic signed [15:0] sample_real;
+  logic [1:0][15:0]   coef_real;       // by product, real then imaginary
+  logic [1:0][15:0]   coef_imag;
+  logic [1:0][15:0]   sample_real;
   logic signed [15:0] sample_imag;
   logic [15:0]        sample_imag_inverted;
   logic               operand_valid;
@@ -76,11 +105,20 @@ module calibration (
     end
   end
 
+  // The operands that both products read have a copy for each, so that every bit drives the rows
+  // of one tree. Synthesis would merge identical copies, hence the keep.
+  for (genvar product = 0; product < 2; product++) begin : operand_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (early_valid) begin
+        coef_real[product] <= coef_real_next;
+        coef_imag[product] <= coef_imag_next;
+        sample_real[product] <= early_real;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (early_valid) begin
-      coef_real <= coef_real_next;
-      coef_imag <= coef_imag_next;
-      sample_real <= early_real;
       sample_imag <= early_imag;
       sample_imag_inverted <= ~early_imag;
       operand_index <= early_index;
@@ -100,19 +138,19 @@ module calibration (
   logic [SUM_WIDTH-1:0] imag_save_sum;
   logic [SUM_WIDTH-1:0] imag_save_carry;
 
-  assign coef_imag_wide = SUM_WIDTH'(coef_imag);
+  assign coef_imag_wide = SUM_WIDTH'($signed(coef_imag[0]));
 
   carry_save_products #(.WIDTH(16), .COUNT(2), .SUM_WIDTH(SUM_WIDTH)) real_products (
-    .multiplicand ({coef_real, coef_imag}),
-    .multiplier   ({sample_real, sample_imag_inverted}),
+    .multiplicand ({coef_real[0], coef_imag[0]}),
+    .multiplier   ({sample_real[0], sample_imag_inverted}),
     .addend       (coef_imag_wide),
     .save_sum     (real_save_sum),
     .save_carry   (real_save_carry)
   );
 
   carry_save_products #(.WIDTH(16), .COUNT(2), .SUM_WIDTH(SUM_WIDTH)) imag_products (
-    .multiplicand ({coef_real, coef_imag}),
-    .multiplier   ({sample_imag, sample_real}),
+    .multiplicand ({coef_real[1], coef_imag[1]}),
+    .multiplier   ({sample_imag, sample_real[1]}),
     .addend       ('0),
     .save_sum     (imag_save_sum),
     .save_carry   (imag_save_carry)
@@ -124,6 +162,7 @@ module calibration (
   logic [SUM_WIDTH-1:0] product_imag_carry;
   logic                 product_valid;
   logic [3:0]           product_index;
+  logic [1:0]           product_first;   // first product of a channel, by part
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
@@ -132,6 +171,16 @@ module calibration (
       product_imag_sum <= imag_save_sum;
       product_imag_carry <= imag_save_carry;
       product_index <= operand_index;
+    end
+  end
+
+  // Each accumulator clears on a copy of its own. Synthesis would merge identical copies,
+  // hence the keep.
+  for (genvar part = 0; part < 2; part++) begin : first_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (operand_valid) begin
+        product_first[part] <= operand_index[1:0] == 2'd0;
+      end
     end
   end
 
@@ -145,11 +194,9 @@ module calibration (
   logic signed [34:0] sum_imag_next;
   logic               sum_done;        // sum holds a whole output channel
   logic [1:0]         sum_channel;
-  logic               product_first;
 
-  assign product_first = product_index[1:0] == 2'd0;
-  assign base_real = product_first ? 35'sd0 : sum_real;
-  assign base_imag = product_first ? 35'sd0 : sum_imag;
+  assign base_real = product_first[0] ? 35'sd0 : sum_real;
+  assign base_imag = product_first[1] ? 35'sd0 : sum_imag;
 
   engine_sum #(.WIDTH(SUM_WIDTH), .TERMS(3)) real_accumulator (
     .terms     ({base_real, product_real_sum, product_real_carry}),

@@ -1,7 +1,7 @@
-// Parallel-prefix adder with carry in, Sklansky or Brent-Kung.
+// Parallel-prefix adder with carry in, Kogge-Stone, Sklansky or Brent-Kung.
 module engine_adder #(
   parameter int WIDTH = 32,
-  parameter int FAST = 0          // 1 Sklansky, 0 Brent-Kung
+  parameter int FAST = 0          // 2 Kogge-Stone, 1 Sklansky, 0 Brent-Kung
 ) (
   input  logic [WIDTH-1:0] a,
   input  logic [WIDTH-1:0] b,
@@ -15,6 +15,9 @@ module engine_adder #(
   // Position that a prefix node merges with, or -1 where the level passes it on.
   function automatic int source(int level, int position);
     int stride;
+    if (FAST == 2) begin
+      return position >= (1 << level) ? position - (1 << level) : -1;
+    end
     if (FAST != 0) begin
       if (((position >> level) & 1) == 1) begin
         return ((position >> level) << level) - 1;

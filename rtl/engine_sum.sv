@@ -2,7 +2,8 @@
 module engine_sum #(
   parameter int WIDTH = 32,
   parameter int TERMS = 3,
-  parameter int RESOLVE = 1      // 0 leaves the total in carry-save form only
+  parameter int RESOLVE = 1,     // 0 leaves the total in carry-save form only
+  parameter int FAST = 0         // prefix structure of the final adder, as in engine_adder
 ) (
   input  logic [TERMS-1:0][WIDTH-1:0] terms,
   input  logic carry_in,
@@ -78,7 +79,7 @@ module engine_sum #(
 
   // FINAL ADDER
   if (RESOLVE != 0) begin : resolve
-    engine_adder #(.WIDTH(WIDTH)) adder (
+    engine_adder #(.WIDTH(WIDTH), .FAST(FAST)) adder (
       .a(level[LAYERS][0]),
       .b(level[LAYERS][1]),
       .carry_in(carry_in),

@@ -22,7 +22,9 @@ module parameter_unit (
   // three eigenpairs (items) follow each other ITEM_STRIDE steps apart, and
   // every shared resource is used at steps that differ modulo 15. Results
   // therefore start only on a 15-cycle frame, so that any two in flight are a
-  // whole number of frames apart and never meet on a resource.
+  // whole number of frames apart and never meet on a resource. The angle
+  // issue takes the root as it leaves the interpolator, two steps after the
+  // root issue.
   localparam int ITEM_STRIDE = 5;
   localparam int SQUARE_RE = 0;       // multiplier issues, per item
   localparam int SQUARE_IM = 1;
@@ -30,7 +32,7 @@ module parameter_unit (
   localparam int ENTROPY_TERM = 12;
   localparam int ALPHA_TERM = 13;
   localparam int ARC_ISSUE = 5;       // interpolator issues, per item
-  localparam int ROOT_ISSUE = 6;
+  localparam int ROOT_ISSUE = 7;
   localparam int LOG_ISSUE = 8;
   localparam int TOTAL_LOG = 4;       // once per result
   localparam int SORT = 13;
@@ -59,11 +61,13 @@ module parameter_unit (
   // The frame counter waits at its last slot when nothing is in flight, so an
   // idle unit starts a result one cycle after taking it.
   logic [STEPS-1:0] timeline;
+  logic [STEPS-1:0] timeline_next;
   logic [3:0]       slot;
   logic             waiting;
   logic             start;
 
   assign start = waiting && slot == FRAME_END;
+  assign timeline_next = {timeline[STEPS-2:0], start};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,7 +75,7 @@ module parameter_unit (
       slot <= FRAME_END;
       waiting <= 1'b0;
     end else begin
-      timeline <= {timeline[STEPS-2:0], start};
+      timeline <= timeline_next;
       if (slot != FRAME_END) begin
         slot <= slot + 4'd1;
       end else if (waiting || |timeline) begin
@@ -105,6 +109,19 @@ module parameter_unit (
     end
   end
 
+  logic [25:0]  total_next;
+
+  engine_sum #(
+    .WIDTH (26),
+    .TERMS (3)
+  ) u_total (
+    .terms      ({26'(arrival_lambda[71:48]), 26'(arrival_lambda[47:24]), 26'(arrival_lambda[23:0])}),
+    .carry_in   (1'b0),
+    .sum        (total_next),
+    .save_sum   (),
+    .save_carry ()
+  );
+
   always_ff @(posedge clk) begin
     if (start) begin
       for (int item = 0; item < 3; item++) begin
@@ -113,7 +130,7 @@ module parameter_unit (
       v_row <= arrival_v;
       trace <= arrival_tag[27:4];
       flags <= arrival_tag[3:0];
-      total <= {2'b00, arrival_lambda[23:0]} + {2'b00, arrival_lambda[47:24]} + {2'b00, arrival_lambda[71:48]};
+      total <= total_next;
       order[0] <= arrival_lambda[23:0] < arrival_lambda[47:24];
       order[1] <= arrival_lambda[23:0] < arrival_lambda[71:48];
       order[2] <= arrival_lambda[47:24] < arrival_lambda[71:48];
@@ -129,69 +146,127 @@ module parameter_unit (
   end
 
   // MULTIPLIER ISSUE
-  // Tag: {valid, kind, first term, flag high, flag low, shift}
+  // The kind of each issue is decoded into registers in the cycle before it,
+  // and every source of an operand is a register, so the operand multiplexers
+  // are a single AND-OR level. The parts of V are selected in that cycle too
+  // and made positive in the issue cycle. The first part is taken from the
+  // arrival registers, because v_row is only loaded on the edge that starts the
+  // result.
+  localparam int SELECT_SQUARE = 0;
+  localparam int SELECT_ANGLE = 1;
+  localparam int SELECT_ENTROPY = 2;
+  localparam int SELECT_ALPHA = 3;
+
+  logic [20:0] function_result;
+  logic [3:0]  function_half;
+  logic [5:0]  angle_shift;
+  logic [3:0]  select_decoded;
+  logic [1:0]  kind_decoded;
+  logic        first_decoded;
+  logic [1:0][3:0] select;     // copy 0 for operand_a and the tag, 1 for operand_b
+  logic [3:0]  issue_control;  // {valid, kind, first term}
   logic [17:0] part;
-  logic        part_issue;
-  logic        part_first;
+  logic [17:0] square_part;
   logic [17:0] magnitude;
+  logic        square_high;    // part of magnitude 1.0 or more
   logic [15:0] operand_a;
   logic [17:0] operand_b;
-  logic [11:0] issue_tag;
+  logic [11:0] issue_tag;      // {valid, kind, first term, flag high, flag low, shift}
   logic [15:0] weight;
   logic [5:0]  weight_shift;
   logic [17:0] difference;
-  logic [15:0] root;
-  logic [3:0]  root_half;
   logic [15:0] arc_factor;
   logic [14:0] alpha_angle;
   logic [1:0]  sector;       // {full, upper}
 
   always_comb begin
+    select_decoded = 4'd0;
+    kind_decoded = KIND_SQUARE;
+    first_decoded = 1'b0;
     part = 18'd0;
-    part_issue = 1'b0;
-    part_first = 1'b0;
     for (int item = 0; item < 3; item++) begin
-      if (timeline[ITEM_STRIDE*item+SQUARE_RE]) begin
-        part = v_row[36*item+18 +: 18];
-        part_issue = 1'b1;
-        part_first = 1'b1;
+      if (timeline_next[ITEM_STRIDE*item+SQUARE_RE]) begin
+        select_decoded[SELECT_SQUARE] = 1'b1;
+        first_decoded = 1'b1;
+        part = part | (item == 0 ? arrival_v[18 +: 18] : v_row[36*item+18 +: 18]);
       end
-      if (timeline[ITEM_STRIDE*item+SQUARE_IM]) begin
-        part = v_row[36*item +: 18];
-        part_issue = 1'b1;
+      if (timeline_next[ITEM_STRIDE*item+SQUARE_IM]) begin
+        select_decoded[SELECT_SQUARE] = 1'b1;
+        part = part | v_row[36*item +: 18];
+      end
+      if (timeline_next[ITEM_STRIDE*item+ANGLE]) begin
+        select_decoded[SELECT_ANGLE] = 1'b1;
+        kind_decoded = KIND_ANGLE;
+      end
+      if (timeline_next[ITEM_STRIDE*item+ENTROPY_TERM]) begin
+        select_decoded[SELECT_ENTROPY] = 1'b1;
+        kind_decoded = KIND_ENTROPY;
+        first_decoded = first_decoded || item == 0;
+      end
+      if (timeline_next[ITEM_STRIDE*item+ALPHA_TERM]) begin
+        select_decoded[SELECT_ALPHA] = 1'b1;
+        kind_decoded = KIND_ALPHA;
+        first_decoded = first_decoded || item == 0;
       end
     end
   end
 
-  assign magnitude = part[17] ? 18'(-part) : part;
 
-  always_comb begin
-    operand_a = 16'd0;
-    operand_b = 18'd0;
-    issue_tag = 12'd0;
-    if (part_issue) begin
-      operand_a = magnitude[15:0];
-      operand_b = {2'b00, magnitude[15:0]};
-      issue_tag = {1'b1, KIND_SQUARE, part_first, |magnitude[17:16], 1'b0, 6'd0};
-    end
-    for (int item = 0; item < 3; item++) begin
-      if (timeline[ITEM_STRIDE*item+ANGLE]) begin
-        operand_a = root;
-        operand_b = {2'b00, arc_factor};
-        issue_tag = {1'b1, KIND_ANGLE, 1'b0, sector, 6'd33 - {2'b00, root_half}};
-      end
-      if (timeline[ITEM_STRIDE*item+ENTROPY_TERM]) begin
-        operand_a = weight;
-        operand_b = difference;
-        issue_tag = {1'b1, KIND_ENTROPY, item == 0, 2'b00, weight_shift};
-      end
-      if (timeline[ITEM_STRIDE*item+ALPHA_TERM]) begin
-        operand_a = weight;
-        operand_b = {3'b000, alpha_angle};
-        issue_tag = {1'b1, KIND_ALPHA, item == 0, 2'b00, weight_shift};
+  // Synthesis would merge identical copies, hence the keep.
+  for (genvar copy = 0; copy < 2; copy++) begin : select_copy
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select[copy] <= 4'd0;
+      end else begin
+        select[copy] <= select_decoded;
       end
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_control <= 4'd0;
+    end else begin
+      issue_control <= {|select_decoded, kind_decoded, first_decoded};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    square_part <= part;
+  end
+
+  engine_adder #(
+    .WIDTH (18),
+    .FAST  (1)
+  ) u_magnitude (
+    .a        (square_part ^ {18{square_part[17]}}),
+    .b        (18'd0),
+    .carry_in (square_part[17]),
+    .sum      (magnitude)
+  );
+
+  assign square_high = |magnitude[17:16];
+
+  // OPERANDS
+  // The selects are one-hot, since the issues of the results in flight fall on
+  // different steps modulo 15. The root reaches the angle issue straight from
+  // the interpolator's result register, in the cycle it arrives.
+  logic weight_term;
+
+  assign weight_term = select[0][SELECT_ENTROPY] || select[0][SELECT_ALPHA];
+  assign angle_shift = 6'd33 - {2'b00, function_half};
+
+  assign operand_a = ({16{select[0][SELECT_SQUARE]}} & magnitude[15:0])
+                   | ({16{select[0][SELECT_ANGLE]}} & function_result[15:0])
+                   | ({16{weight_term}} & weight);
+  assign operand_b = ({18{select[1][SELECT_SQUARE]}} & {2'b00, magnitude[15:0]})
+                   | ({18{select[1][SELECT_ANGLE]}} & {2'b00, arc_factor})
+                   | ({18{select[1][SELECT_ENTROPY]}} & difference)
+                   | ({18{select[1][SELECT_ALPHA]}} & {3'b000, alpha_angle});
+  assign issue_tag = {issue_control,
+                      (select[0][SELECT_SQUARE] && square_high) || (select[0][SELECT_ANGLE] && sector[1]),
+                      select[0][SELECT_ANGLE] && sector[0],
+                      ({6{select[0][SELECT_ANGLE]}} & angle_shift) | ({6{weight_term}} & weight_shift)};
 
   logic [33:0] product;
   logic [11:0] product_tag;
@@ -208,6 +283,9 @@ module parameter_unit (
   );
 
   // MULTIPLIER WRITE-BACK
+  // The complement 2^32 - |v|^2 is accumulated beside the square, so that the
+  // fold below is a multiplexer in front of the arcsine table and the root
+  // argument register.
   logic        product_valid;
   logic [1:0]  product_kind;
   logic        product_first;
@@ -215,6 +293,9 @@ module parameter_unit (
   logic        product_flag_low;
   logic [21:0] shifted;
   logic [32:0] square_sum;
+  logic [32:0] square_complement;  // modulo 2^33
+  logic [32:0] square_next;
+  logic [32:0] complement_next;
   logic        square_over;
   logic [21:0] entropy_sum;
   logic [21:0] alpha_sum;
@@ -226,9 +307,30 @@ module parameter_unit (
   assign product_flag_low = product_tag[6];
   assign shifted = 22'(product >> product_tag[5:0]);
 
+  engine_adder #(
+    .WIDTH (33),
+    .FAST  (1)
+  ) u_square_adder (
+    .a        (product_first ? 33'd0 : square_sum),
+    .b        (product[32:0]),
+    .carry_in (1'b0),
+    .sum      (square_next)
+  );
+
+  engine_adder #(
+    .WIDTH (33),
+    .FAST  (1)
+  ) u_complement_adder (
+    .a        (product_first ? 33'h1_0000_0000 : square_complement),
+    .b        (~product[32:0]),
+    .carry_in (1'b1),
+    .sum      (complement_next)
+  );
+
   always_ff @(posedge clk) begin
     if (product_valid && product_kind == KIND_SQUARE) begin
-      square_sum <= (product_first ? 33'd0 : square_sum) + product[32:0];
+      square_sum <= square_next;
+      square_complement <= complement_next;
       square_over <= product_flag_high || (square_over && !product_first);
     end
     if (product_valid && product_kind == KIND_ANGLE) begin
@@ -246,6 +348,28 @@ module parameter_unit (
   // the shifter and the adder in separate cycles.
   logic [21:0] term;
   logic [2:0]  term_kind;  // {alpha, entropy, first}
+  logic [21:0] entropy_next;
+  logic [21:0] alpha_next;
+
+  engine_adder #(
+    .WIDTH (22),
+    .FAST  (1)
+  ) u_entropy_adder (
+    .a        (term_kind[0] ? 22'd0 : entropy_sum),
+    .b        (term),
+    .carry_in (1'b0),
+    .sum      (entropy_next)
+  );
+
+  engine_adder #(
+    .WIDTH (22),
+    .FAST  (1)
+  ) u_alpha_adder (
+    .a        (term_kind[0] ? 22'd0 : alpha_sum),
+    .b        (term),
+    .carry_in (1'b0),
+    .sum      (alpha_next)
+  );
 
   always_ff @(posedge clk) begin
     term <= shifted;
@@ -253,10 +377,10 @@ module parameter_unit (
     term_kind[1] <= product_valid && product_kind == KIND_ENTROPY;
     term_kind[0] <= product_first;
     if (term_kind[1]) begin
-      entropy_sum <= (term_kind[0] ? 22'd0 : entropy_sum) + term;
+      entropy_sum <= entropy_next;
     end
     if (term_kind[2]) begin
-      alpha_sum <= (term_kind[0] ? 22'd0 : alpha_sum) + term;
+      alpha_sum <= alpha_next;
     end
   end
 
@@ -269,54 +393,71 @@ module parameter_unit (
 
   assign full = square_over || square_sum[32];
   assign upper = square_sum[31];
-  assign folded = upper ? 32'(33'h1_0000_0000 - square_sum) : square_sum[31:0];
+  assign folded = upper ? square_complement[31:0] : square_sum[31:0];
 
   // INTERPOLATOR
-  // The log3 and square-root argument is registered one step ahead of its
-  // issue, so that the normalizer starts from a flop.
+  // The log3 and square-root argument is selected into function_operand two
+  // steps before its issue and normalized into the interpolator's registers in
+  // the next step. The issue, the root load and the normalization are decoded a
+  // cycle ahead.
   logic [1:0]  function_issue;
+  logic [1:0]  issue_decoded;
+  logic        root_load;
+  logic        root_load_decoded;
+  logic        function_load;
+  logic        function_load_decoded;
   logic [31:0] function_operand;
   logic [15:0] mantissa;
   logic [4:0]  exponent;
-  logic [20:0] function_result;
-  logic [3:0]  function_half;
 
-  always_ff @(posedge clk) begin
-    if (timeline[TOTAL_LOG-1]) begin
-      function_operand <= {6'd0, total};
+  always_comb begin
+    issue_decoded = FUNCTION_IDLE;
+    root_load_decoded = 1'b0;
+    function_load_decoded = timeline_next[TOTAL_LOG-1];
+    if (timeline_next[TOTAL_LOG]) begin
+      issue_decoded = FUNCTION_LOG;
     end
     for (int item = 0; item < 3; item++) begin
-      if (timeline[ITEM_STRIDE*item+ROOT_ISSUE-1]) begin
-        function_operand <= folded;
+      if (timeline_next[ITEM_STRIDE*item+ARC_ISSUE]) begin
+        issue_decoded = FUNCTION_ARC;
       end
-      if (timeline[ITEM_STRIDE*item+LOG_ISSUE-1]) begin
-        function_operand <= {8'd0, item == 2 ? late_lambda : lambda[item]};
+      if (timeline_next[ITEM_STRIDE*item+ROOT_ISSUE]) begin
+        issue_decoded = FUNCTION_ROOT;
       end
+      if (timeline_next[ITEM_STRIDE*item+LOG_ISSUE]) begin
+        issue_decoded = FUNCTION_LOG;
+      end
+      root_load_decoded = root_load_decoded || timeline_next[ITEM_STRIDE*item+ROOT_ISSUE-2];
+      function_load_decoded = function_load_decoded || timeline_next[ITEM_STRIDE*item+ROOT_ISSUE-1]
+                           || timeline_next[ITEM_STRIDE*item+LOG_ISSUE-1];
     end
   end
 
-  always_comb begin
-    function_issue = FUNCTION_IDLE;
-    if (timeline[TOTAL_LOG]) begin
-      function_issue = FUNCTION_LOG;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      function_issue <= FUNCTION_IDLE;
+      root_load <= 1'b0;
+      function_load <= 1'b0;
+    end else begin
+      function_issue <= issue_decoded;
+      root_load <= root_load_decoded;
+      function_load <= function_load_decoded;
     end
-    for (int item = 0; item < 3; item++) begin
-      if (timeline[ITEM_STRIDE*item+ARC_ISSUE]) begin
-        function_issue = FUNCTION_ARC;
-      end
-      if (timeline[ITEM_STRIDE*item+ROOT_ISSUE]) begin
-        function_issue = FUNCTION_ROOT;
-      end
-      if (timeline[ITEM_STRIDE*item+LOG_ISSUE]) begin
-        function_issue = FUNCTION_LOG;
-      end
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    function_operand <= ({32{timeline[TOTAL_LOG-2]}} & {6'd0, total})
+                      | ({32{root_load}} & folded)
+                      | ({32{timeline[LOG_ISSUE-2]}} & {8'd0, lambda[0]})
+                      | ({32{timeline[ITEM_STRIDE+LOG_ISSUE-2]}} & {8'd0, lambda[1]})
+                      | ({32{timeline[2*ITEM_STRIDE+LOG_ISSUE-2]}} & {8'd0, late_lambda});
   end
 
   param_interpolator u_interpolator (
     .clk         (clk),
-    .issue       (function_issue),
+    .load        (function_load),
     .operand     (function_operand),
+    .issue       (function_issue),
     .arc_operand (folded[31:19]),
     .mantissa    (mantissa),
     .exponent    (exponent),
@@ -332,7 +473,6 @@ module parameter_unit (
   logic        item_log_issue;
   logic        arc_issue;
   logic        arc_capture;
-  logic        root_capture;
   logic        difference_capture;
 
   assign log_difference = total_log - function_result;
@@ -341,13 +481,11 @@ module parameter_unit (
     item_log_issue = 1'b0;
     arc_issue = 1'b0;
     arc_capture = 1'b0;
-    root_capture = 1'b0;
     difference_capture = 1'b0;
     for (int item = 0; item < 3; item++) begin
       item_log_issue = item_log_issue || timeline[ITEM_STRIDE*item+LOG_ISSUE];
       arc_issue = arc_issue || timeline[ITEM_STRIDE*item+ARC_ISSUE];
       arc_capture = arc_capture || timeline[ITEM_STRIDE*item+ARC_ISSUE+INTERPOLATOR_LATENCY];
-      root_capture = root_capture || timeline[ITEM_STRIDE*item+ROOT_ISSUE+INTERPOLATOR_LATENCY];
       difference_capture = difference_capture || timeline[ITEM_STRIDE*item+LOG_ISSUE+INTERPOLATOR_LATENCY];
     end
   end
@@ -369,10 +507,6 @@ module parameter_unit (
     end
     if (arc_capture) begin
       arc_factor <= function_result[15:0];
-    end
-    if (root_capture) begin
-      root <= function_result[15:0];
-      root_half <= function_half;
     end
     if (difference_capture) begin
       difference <= log_difference[19:2];
@@ -445,8 +579,27 @@ module parameter_unit (
   assign upper_below = order[0] ? order[2] : order[1];
   assign smallest = lower_below ? lower_pair : lambda[2];
   assign middle = lower_below ? (upper_below ? upper_pair : lambda[2]) : lower_pair;
-  assign pair_sum = {1'b0, middle_held} + {1'b0, smallest_held};
-  assign pair_difference = middle_held - smallest_held;
+
+  engine_adder #(
+    .WIDTH (25),
+    .FAST  (1)
+  ) u_pair_adder (
+    .a        ({1'b0, middle_held}),
+    .b        ({1'b0, smallest_held}),
+    .carry_in (1'b0),
+    .sum      (pair_sum)
+  );
+
+  engine_adder #(
+    .WIDTH (24),
+    .FAST  (1)
+  ) u_pair_subtractor (
+    .a        (middle_held),
+    .b        (~smallest_held),
+    .carry_in (1'b1),
+    .sum      (pair_difference)
+  );
+
   assign side_step = |timeline[SIDE_WRITE-1:SIDE_LOAD+1];
 
   always_ff @(posedge clk) begin
@@ -497,6 +650,11 @@ module parameter_unit (
   // CLASSIFICATION
   // A scene's first product takes the pending set when there is one, and
   // promote rises with that product so that config_regs makes the set active.
+  // The set is copied one step ahead, so that the comparisons read local
+  // registers. Neither set can change between the copy and the comparisons: no
+  // scene copy is made while a first product is in flight, and the active set
+  // only changes on a promotion, which comes with a word at least 15 cycles
+  // away.
   logic [11:0] entropy;
   logic [11:0] alpha;
   logic        use_pending;
@@ -504,10 +662,22 @@ module parameter_unit (
   logic [2:0]  zone;
   logic        anisotropic;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      use_pending <= 1'b0;
+    end else begin
+      use_pending <= timeline[FINAL-1] && param_first && pending_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (timeline[FINAL-1]) begin
+      limits <= param_first && pending_valid ? pending_thresholds : thresholds;
+    end
+  end
+
   assign entropy = param_word[1] ? 12'd0 : entropy_quotient[12] ? 12'hFFF : entropy_quotient[11:0];
   assign alpha = param_word[1] ? 12'd0 : alpha_quotient[12] ? 12'hFFF : alpha_quotient[11:0];
-  assign use_pending = param_first && pending_valid;
-  assign limits = use_pending ? pending_thresholds : thresholds;
   assign anisotropic = param_word[51:40] >= limits[95:84];
 
   always_comb begin

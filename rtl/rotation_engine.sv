@@ -67,8 +67,10 @@ module rotation_engine #(
   // SELECT COPIES
   // The one-hot iteration, the pass input selects and the read order each reach hundreds of bits, so every shifter
   // and lane gets register copies of its own. Synthesis would merge identical copies, hence the keep.
-  logic [1:0][11:0][PHASE_ITERATIONS-1:0] phase_iteration;
-  logic [1:0][11:0][ANGLE_ITERATIONS-1:0] angle_iteration;
+  logic [7:0][PHASE_ITERATIONS-1:0] phase_first_iteration;   // lane shifters of the first step
+  logic [1:1][11:0][PHASE_ITERATIONS-1:0] phase_iteration;    // every shifter of the second step
+  logic [7:0][ANGLE_ITERATIONS-1:0] angle_first_iteration;
+  logic [1:1][11:0][ANGLE_ITERATIONS-1:0] angle_iteration;
   logic [9:0] continuing_copy;           // phase lanes, as on the phase pass
   logic [14:0][2:0] read_order;          // one-hot pair last written, per word read
   logic [2:0] held_context;              // for the held rr, vr_re and vr_im
@@ -76,14 +78,26 @@ module rotation_engine #(
 
   assign next_order = token_pair[13] == 2'd0 ? 3'b001 : (token_pair[13] == 2'd1 ? 3'b010 : 3'b100);
 
-  for (genvar copy = 0; copy < 24; copy++) begin : iteration_copy
+  for (genvar copy = 0; copy < 8; copy++) begin : first_iteration_copy
     (* keep *) always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        phase_iteration[copy/12][copy%12] <= '0;
-        angle_iteration[copy/12][copy%12] <= '0;
+        phase_first_iteration[copy] <= '0;
+        angle_first_iteration[copy] <= '0;
       end else begin
-        phase_iteration[copy/12][copy%12] <= {token_valid[PHASE_ITERATIONS-1:1], read_valid};
-        angle_iteration[copy/12][copy%12] <= token_valid[11:5];
+        phase_first_iteration[copy] <= {token_valid[PHASE_ITERATIONS-1:1], read_valid};
+        angle_first_iteration[copy] <= token_valid[11:5];
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 12; copy++) begin : iteration_copy
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_iteration[1][copy] <= '0;
+        angle_iteration[1][copy] <= '0;
+      end else begin
+        phase_iteration[1][copy] <= {token_valid[PHASE_ITERATIONS-1:1], read_valid};
+        angle_iteration[1][copy] <= token_valid[11:5];
       end
     end
   end
@@ -115,7 +129,9 @@ module rotation_engine #(
   // the largest term allows, and the eigenvalues are shifted back on output.
   // The off-diagonal sums arrive at half the diagonal scale and are doubled
   // here into a field one bit wider, so the shift n runs from -1 to 21 and is
-  // kept as n + 1.
+  // kept as n + 1. Only the off-diagonal terms are shifted in the start cycle.
+  // The diagonal terms are loaded as they come and shifted in cycle 1, which
+  // keeps three words off the widest net of the start path.
   localparam int ENTRY_BITS = SUM_BITS + 1;
 
   logic [ENTRY_BITS-1:0] entry_term [9];
@@ -144,7 +160,7 @@ module rotation_engine #(
     for (int t = 0; t < 9; t++) begin
       normalized[t] = entry_term[t] << normalize_shift;
       if (t < 3) begin
-        start_word[t] = WIDTH'(normalized[t]) << (FRACTION - 1);
+        start_word[t] = WIDTH'(entry_term[t]) << (FRACTION - 1);
       end else begin
         start_word[t] = WIDTH'($signed(normalized[t])) << (FRACTION - 1);
       end
@@ -169,6 +185,7 @@ module rotation_engine #(
   logic [V_WIDTH-1:0] hold_vr_im [2];
   logic [27:0] tag [2];
   logic [4:0] shift [2];
+  logic [4:0] diagonal_shift;             // n + 1 in cycle 1 of a new pixel, else 0
 
   // READ
   logic [WIDTH-1:0] read_pp;
@@ -187,6 +204,7 @@ module rotation_engine #(
   logic [V_WIDTH-1:0] read_vr_re;
   logic [V_WIDTH-1:0] read_vr_im;
   logic [3:0] read_flip;
+  logic read_pq_im_negative;
   logic [WIDTH-1:0] held_rr;
   logic [V_WIDTH-1:0] held_vr_re;
   logic [V_WIDTH-1:0] held_vr_im;
@@ -244,6 +262,12 @@ module rotation_engine #(
     end
   end
 
+  // Normalization keeps the sign of every term, so the first direction of a new pixel comes straight from its sums.
+  assign read_pq_im_negative = start ? start_sums[22*4+21]
+                                     : (read_order[4][0] & write_a_im[WIDTH-1])
+                                     | (read_order[4][1] & write_b_im[WIDTH-1])
+                                     | (read_order[4][2] & write_a_im[WIDTH-1]);
+
   // Phase flips {Vq, Vp, B, A}: a lane stored as the conjugate of T_rp or
   // T_rq turns the other way, and the p side turns against the q side.
   always_comb begin
@@ -254,9 +278,20 @@ module rotation_engine #(
     endcase
   end
 
+  // A new pixel's T_rr is normalized in place in cycle 1. No read falls in that cycle.
+  logic normalize_rr;
+  logic [WIDTH-1:0] normalized_rr;
+
+  assign normalize_rr = token_valid[1] && token_rotation[1] == 4'd0;
+  assign normalized_rr = hold_rr[token_context[1]] << diagonal_shift;
+
   always_ff @(posedge clk) begin
     if (read_valid) begin
       hold_rr[read_context] <= read_rr;
+    end else if (normalize_rr) begin
+      hold_rr[token_context[1]] <= normalized_rr;
+    end
+    if (read_valid) begin
       hold_vr_re[read_context] <= read_vr_re;
       hold_vr_im[read_context] <= read_vr_im;
     end
@@ -269,6 +304,16 @@ module rotation_engine #(
   // PHASE PASS
   logic [WIDTH-1:0] phase_x;
   logic [WIDTH-1:0] phase_y;
+  logic [WIDTH-1:0] phase_x_square;      // x and y shifted for the next cycle's first step
+  logic [WIDTH-1:0] phase_y_square;
+  logic [WIDTH-1:0] phase_x_double;
+  logic [WIDTH-1:0] phase_y_double;
+  logic [WIDTH-1:0] phase_next_x_square;
+  logic [WIDTH-1:0] phase_next_y_square;
+  logic [WIDTH-1:0] phase_next_x_double;
+  logic [WIDTH-1:0] phase_next_y_double;
+  logic [3:0][PHASE_ITERATIONS-1:0] phase_next_iteration;
+  logic [9:0] phase_read;
   logic [WIDTH-1:0] phase_a_re;
   logic [WIDTH-1:0] phase_a_im;
   logic [WIDTH-1:0] phase_b_re;
@@ -277,9 +322,9 @@ module rotation_engine #(
   logic [V_WIDTH-1:0] phase_vp_im;
   logic [V_WIDTH-1:0] phase_vq_re;
   logic [V_WIDTH-1:0] phase_vq_im;
-  logic [3:0] phase_flip;
-  logic [9:0] phase_clockwise;           // copies of the next cycle's first direction, pass going on
-  logic [9:0] phase_clockwise_entry;     // the same after a read
+  logic [7:0] phase_flip;                // copies per lane word
+  logic [9:0] phase_turn;                // copies of the next cycle's first direction per word, pass going on
+  logic [9:0] phase_turn_entry;          // the same after a read
   logic [9:0] phase_loaded;              // copies of the read select, a cycle late
   logic [WIDTH-1:0] diagonal_p;
   logic [WIDTH-1:0] diagonal_q;
@@ -294,6 +339,14 @@ module rotation_engine #(
   logic [V_WIDTH-1:0] phase_next_vq_re;
   logic [V_WIDTH-1:0] phase_next_vq_im;
 
+  // A lane loads the word read back at the first cycle of a rotation and otherwise its own next value.
+  assign phase_read = {10{start}} | continuing_copy;
+
+  // The shifts for the next cycle take the iteration that follows, or the read word when a rotation starts.
+  for (genvar copy = 0; copy < 4; copy++) begin : phase_next_select
+    assign phase_next_iteration[copy] = {token_valid[PHASE_ITERATIONS-1:1], phase_read[copy % 2]};
+  end
+
   engine_cordic #(
     .WIDTH(WIDTH),
     .V_WIDTH(V_WIDTH),
@@ -302,14 +355,22 @@ module rotation_engine #(
     .ITERATIONS(PHASE_ITERATIONS),
     .ENTRY(0)
   ) phase_cordic (
+    .first_iteration(phase_first_iteration),
     .iteration(phase_iteration),
+    .next_iteration(phase_next_iteration),
     .entry_select(phase_loaded),
-    .clockwise_first(phase_clockwise),
-    .clockwise_entry(phase_clockwise_entry),
+    .turn_first(phase_turn),
+    .turn_entry(phase_turn_entry),
     .flip(phase_flip),
     .entry('0),
+    .next_x_entry(read_pq_re),
+    .next_y_entry(read_pq_im),
     .x_in(phase_x),
     .y_in(phase_y),
+    .x_square_in(phase_x_square),
+    .y_square_in(phase_y_square),
+    .x_double_in(phase_x_double),
+    .y_double_in(phase_y_double),
     .t0_x_in(phase_a_re),
     .t0_y_in(phase_a_im),
     .t1_x_in(phase_b_re),
@@ -320,6 +381,10 @@ module rotation_engine #(
     .v1_y_in(phase_vq_im),
     .x_out(phase_next_x),
     .y_out(phase_next_y),
+    .x_square_out(phase_next_x_square),
+    .y_square_out(phase_next_y_square),
+    .x_double_out(phase_next_x_double),
+    .y_double_out(phase_next_y_double),
     .t0_x_out(phase_next_a_re),
     .t0_y_out(phase_next_a_im),
     .t1_x_out(phase_next_b_re),
@@ -330,22 +395,38 @@ module rotation_engine #(
     .v1_y_out(phase_next_vq_im)
   );
 
-  // A lane loads the word read back at the first cycle of a rotation and otherwise its own next value.
-  logic [9:0] phase_read;
+  // A lane's first direction is registered with its flip applied, so that a cycle starts from a register beside
+  // the lane. An XOR with a flip copy there put the wire to that copy at the head of the loop.
+  logic [9:0] phase_flip_word;
+  logic [9:0] read_flip_word;
 
-  assign phase_read = {10{start}} | continuing_copy;
+  assign phase_flip_word = {phase_flip, 2'b00};
+  assign read_flip_word = {read_flip[3], read_flip[3], read_flip[2], read_flip[2], read_flip[1], read_flip[1],
+                           read_flip[0], read_flip[0], 2'b00};
 
   for (genvar copy = 0; copy < 10; copy++) begin : phase_direction
     (* keep *) always_ff @(posedge clk) begin
       phase_loaded[copy] <= phase_read[copy];
-      phase_clockwise[copy] <= ~phase_next_y[WIDTH-1];
-      phase_clockwise_entry[copy] <= ~read_pq_im[WIDTH-1];
+      phase_turn[copy] <= ~phase_next_y[WIDTH-1] ^ phase_flip_word[copy];
+      phase_turn_entry[copy] <= ~read_pq_im_negative ^ read_flip_word[copy];
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : phase_flip_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (read_valid) begin
+        phase_flip[lane] <= read_flip[lane/2];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     phase_x <= phase_read[0] ? read_pq_re : phase_next_x;
     phase_y <= phase_read[1] ? read_pq_im : phase_next_y;
+    phase_x_square <= phase_next_x_square;
+    phase_y_square <= phase_next_y_square;
+    phase_x_double <= phase_next_x_double;
+    phase_y_double <= phase_next_y_double;
     phase_a_re <= phase_read[2] ? read_a_re : phase_next_a_re;
     phase_a_im <= phase_read[3] ? read_a_im : phase_next_a_im;
     phase_b_re <= phase_read[4] ? read_b_re : phase_next_b_re;
@@ -355,9 +436,9 @@ module rotation_engine #(
     phase_vq_re <= phase_read[8] ? read_vq_re : phase_next_vq_re;
     phase_vq_im <= phase_read[9] ? read_vq_im : phase_next_vq_im;
     if (read_valid) begin
-      phase_flip <= read_flip;
       diagonal_p <= read_pp;
       diagonal_q <= read_qq;
+      diagonal_shift <= start ? normalize_shift : 5'd0;
     end
   end
 
@@ -372,24 +453,29 @@ module rotation_engine #(
   logic [WIDTH-1:0] prep_prescaled;
   logic [WIDTH-1:0] prescaled;
   logic [WIDTH-1:0] total;
+  logic [WIDTH-1:0] aligned_p;
+  logic [WIDTH-1:0] aligned_q;
+
+  assign aligned_p = diagonal_p << diagonal_shift;
+  assign aligned_q = diagonal_q << diagonal_shift;
 
   engine_adder #(.WIDTH(WIDTH+1)) rising_adder (
-    .a({diagonal_p[WIDTH-1], diagonal_p}),
-    .b(~{diagonal_q[WIDTH-1], diagonal_q}),
+    .a({aligned_p[WIDTH-1], aligned_p}),
+    .b(~{aligned_q[WIDTH-1], aligned_q}),
     .carry_in(1'b1),
     .sum(rising)
   );
 
   engine_adder #(.WIDTH(WIDTH+1)) falling_adder (
-    .a({diagonal_q[WIDTH-1], diagonal_q}),
-    .b(~{diagonal_p[WIDTH-1], diagonal_p}),
+    .a({aligned_q[WIDTH-1], aligned_q}),
+    .b(~{aligned_p[WIDTH-1], aligned_p}),
     .carry_in(1'b1),
     .sum(falling)
   );
 
   engine_adder #(.WIDTH(WIDTH)) total_adder (
-    .a(diagonal_p),
-    .b(diagonal_q),
+    .a(aligned_p),
+    .b(aligned_q),
     .carry_in(1'b0),
     .sum(total)
   );
@@ -419,10 +505,21 @@ module rotation_engine #(
   end
 
   // ANGLE PASS
-  // The first iteration takes its inputs straight from the phase pass. Every word has its own copy of that select,
-  // and the shifters make the choice themselves.
+  // x and y load the pass inputs with the last phase step, since the gain removal reads copies of its own. The
+  // lanes take their first inputs from a copy of the phase pass results, with a select copy for each word, and
+  // the shifters make the choice themselves.
   logic [WIDTH-1:0] angle_x;
   logic [WIDTH-1:0] angle_y;
+  logic [WIDTH-1:0] angle_x_square;      // x and y shifted for the next cycle's first step
+  logic [WIDTH-1:0] angle_y_square;
+  logic [WIDTH-1:0] angle_x_double;
+  logic [WIDTH-1:0] angle_y_double;
+  logic [WIDTH-1:0] angle_next_x_square;
+  logic [WIDTH-1:0] angle_next_y_square;
+  logic [WIDTH-1:0] angle_next_x_double;
+  logic [WIDTH-1:0] angle_next_y_double;
+  logic [WIDTH-1:0] angle_final_x;       // the pass result, a copy for the gain removal
+  logic [WIDTH-1:0] angle_final_y;
   logic [WIDTH-1:0] angle_re_a;
   logic [WIDTH-1:0] angle_re_b;
   logic [WIDTH-1:0] angle_im_a;
@@ -431,14 +528,25 @@ module rotation_engine #(
   logic [V_WIDTH-1:0] angle_re_vq;
   logic [V_WIDTH-1:0] angle_im_vp;
   logic [V_WIDTH-1:0] angle_im_vq;
-  logic [3:0] angle_flip;
+  logic [7:0] angle_flip;                // copies per lane word
+  logic [3:0] angle_flip_next;
   logic [WIDTH-1:0] angle_total;
   logic angle_ascending;
   logic [WIDTH-1:0] angle_residual;
   logic [9:0] angle_first;               // x, y, re_a, re_b, im_a, im_b, re_vp, re_vq, im_vp, im_vq
-  logic [9:0][WIDTH-1:0] angle_entry;    // phase pass results, the same order
-  logic [9:0] angle_clockwise;
-  logic [9:0] angle_clockwise_entry;
+  logic [9:0][WIDTH-1:0] angle_entry;    // phase pass lane results, the same order
+  logic [WIDTH-1:0] phase_result_a_re;
+  logic [WIDTH-1:0] phase_result_a_im;
+  logic [WIDTH-1:0] phase_result_b_re;
+  logic [WIDTH-1:0] phase_result_b_im;
+  logic [V_WIDTH-1:0] phase_result_vp_re;
+  logic [V_WIDTH-1:0] phase_result_vp_im;
+  logic [V_WIDTH-1:0] phase_result_vq_re;
+  logic [V_WIDTH-1:0] phase_result_vq_im;
+  logic [9:0] angle_turn;
+  logic [9:0] angle_turn_entry;
+  logic [9:0] angle_flip_word;
+  logic [9:0] angle_flip_next_word;
   logic [WIDTH-1:0] angle_next_x;
   logic [WIDTH-1:0] angle_next_y;
   logic [WIDTH-1:0] angle_next_re_a;
@@ -451,14 +559,45 @@ module rotation_engine #(
   logic [V_WIDTH-1:0] angle_next_im_vq;
 
 
-  assign angle_entry = {WIDTH'(phase_vq_im), WIDTH'(phase_vp_im), WIDTH'(phase_vq_re), WIDTH'(phase_vp_re), phase_b_im,
-                        phase_a_im, phase_b_re, phase_a_re, phase_x, prep_prescaled};
+  // The phase pass registers sit beside the phase pass, so the angle pass takes its first inputs from a copy of
+  // their last load. A read never falls in cycle 5, so that load is always the pass result.
+  always_ff @(posedge clk) begin
+    if (token_valid[5]) begin
+      phase_result_a_re <= phase_next_a_re;
+      phase_result_a_im <= phase_next_a_im;
+      phase_result_b_re <= phase_next_b_re;
+      phase_result_b_im <= phase_next_b_im;
+      phase_result_vp_re <= phase_next_vp_re;
+      phase_result_vp_im <= phase_next_vp_im;
+      phase_result_vq_re <= phase_next_vq_re;
+      phase_result_vq_im <= phase_next_vq_im;
+    end
+  end
+
+  assign angle_entry = {WIDTH'(phase_result_vq_im), WIDTH'(phase_result_vp_im), WIDTH'(phase_result_vq_re),
+                        WIDTH'(phase_result_vp_re), phase_result_b_im, phase_result_a_im, phase_result_b_re,
+                        phase_result_a_re, {(2 * WIDTH){1'b0}}};
+
+  // With T_pp < T_qq the pass vectors (|d|, b), so every pair turns the
+  // other way, and the imaginary pair of rotation (1,3) mixes T21 with T23.
+  assign angle_flip_next = {4{~prep_ascending}} ^ {2'b00, token_pair[5] == 2'd1, 1'b0};
+  assign angle_flip_word = {angle_flip, 2'b00};
+  assign angle_flip_next_word = {angle_flip_next[3], angle_flip_next[3], angle_flip_next[2], angle_flip_next[2],
+                                 angle_flip_next[1], angle_flip_next[1], angle_flip_next[0], angle_flip_next[0], 2'b00};
 
   for (genvar copy = 0; copy < 10; copy++) begin : angle_copy
     (* keep *) always_ff @(posedge clk) begin
       angle_first[copy] <= token_valid[5];
-      angle_clockwise[copy] <= ~angle_next_y[WIDTH-1];
-      angle_clockwise_entry[copy] <= ~(phase_read[0] ? read_pq_re[WIDTH-1] : phase_next_x[WIDTH-1]);
+      angle_turn[copy] <= ~angle_next_y[WIDTH-1] ^ angle_flip_word[copy];
+      angle_turn_entry[copy] <= ~phase_next_x[WIDTH-1] ^ angle_flip_next_word[copy];
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : angle_flip_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (token_valid[5]) begin
+        angle_flip[lane] <= angle_flip_next[lane/2];
+      end
     end
   end
 
@@ -470,14 +609,22 @@ module rotation_engine #(
     .ITERATIONS(ANGLE_ITERATIONS),
     .ENTRY(1)
   ) angle_cordic (
+    .first_iteration(angle_first_iteration),
     .iteration(angle_iteration),
+    .next_iteration({4{token_valid[11:5]}}),
     .entry_select(angle_first),
-    .clockwise_first(angle_clockwise),
-    .clockwise_entry(angle_clockwise_entry),
+    .turn_first(angle_turn),
+    .turn_entry(angle_turn_entry),
     .flip(angle_flip),
     .entry(angle_entry),
+    .next_x_entry(prep_prescaled),
+    .next_y_entry(phase_next_x),
     .x_in(angle_x),
     .y_in(angle_y),
+    .x_square_in(angle_x_square),
+    .y_square_in(angle_y_square),
+    .x_double_in(angle_x_double),
+    .y_double_in(angle_y_double),
     .t0_x_in(angle_re_a),
     .t0_y_in(angle_re_b),
     .t1_x_in(angle_im_a),
@@ -488,6 +635,10 @@ module rotation_engine #(
     .v1_y_in(angle_im_vq),
     .x_out(angle_next_x),
     .y_out(angle_next_y),
+    .x_square_out(angle_next_x_square),
+    .y_square_out(angle_next_y_square),
+    .x_double_out(angle_next_x_double),
+    .y_double_out(angle_next_y_double),
     .t0_x_out(angle_next_re_a),
     .t0_y_out(angle_next_re_b),
     .t1_x_out(angle_next_im_a),
@@ -498,12 +649,7 @@ module rotation_engine #(
     .v1_y_out(angle_next_im_vq)
   );
 
-  // With T_pp < T_qq the pass vectors (|d|, b), so every pair turns the
-  // other way, and the imaginary pair of rotation (1,3) mixes T21 with T23.
   always_ff @(posedge clk) begin
-    if (token_valid[5]) begin
-      angle_flip <= {4{~prep_ascending}} ^ {2'b00, token_pair[5] == 2'd1, 1'b0};
-    end
     if (token_valid[6]) begin
       angle_total <= prep_total;
       angle_ascending <= prep_ascending;
@@ -511,11 +657,22 @@ module rotation_engine #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (token_valid[12]) begin
+      angle_final_x <= angle_next_x;
+      angle_final_y <= angle_next_y;
+    end
+  end
+
   // The pass registers carry no hold. At full load both contexts keep them
   // busy, and a context reads them before the next edge overwrites them.
   always_ff @(posedge clk) begin
-    angle_x <= angle_next_x;
-    angle_y <= angle_next_y;
+    angle_x <= token_valid[5] ? prep_prescaled : angle_next_x;
+    angle_y <= token_valid[5] ? phase_next_x : angle_next_y;
+    angle_x_square <= angle_next_x_square;
+    angle_y_square <= angle_next_y_square;
+    angle_x_double <= angle_next_x_double;
+    angle_y_double <= angle_next_y_double;
     angle_re_a <= angle_next_re_a;
     angle_re_b <= angle_next_re_b;
     angle_im_a <= angle_next_im_a;
@@ -549,17 +706,18 @@ module rotation_engine #(
   logic [RADIUS_WIDTH-1:0] radius_carry;
   logic [RADIUS_WIDTH-1:0] diagonal_plus;
   logic [RADIUS_WIDTH-1:0] diagonal_minus;
+  logic [RADIUS_WIDTH-1:0] radius_above;   // r - total - 1
 
   assign total_aligned = {{8{angle_total[WIDTH-1]}}, angle_total} << 4;
 
   engine_scale #(.SCALING(1), .WIDTH_IN(WIDTH), .WIDTH_OUT(RADIUS_WIDTH), .GUARD(5), .SHIFT_OUT(0), .RESOLVE(0)) radius_scale (
-    .value(angle_x),
+    .value(angle_final_x),
     .result(),
     .save_sum(radius_sum),
     .save_carry(radius_carry)
   );
 
-  engine_sum #(.WIDTH(RADIUS_WIDTH), .TERMS(3)) plus_sum (
+  engine_sum #(.WIDTH(RADIUS_WIDTH), .TERMS(3), .FAST(1)) plus_sum (
     .terms({total_aligned, radius_sum, radius_carry}),
     .carry_in(1'b0),
     .sum(diagonal_plus),
@@ -567,20 +725,23 @@ module rotation_engine #(
     .save_carry()
   );
 
-  engine_sum #(.WIDTH(RADIUS_WIDTH), .TERMS(4)) minus_sum (
-    .terms({total_aligned, ~radius_sum, ~radius_carry, RADIUS_WIDTH'(1)}),
-    .carry_in(1'b1),
-    .sum(diagonal_minus),
+  // The difference is formed as ~(r + ~total), which needs one carry-save level less than total + ~r + 1.
+  engine_sum #(.WIDTH(RADIUS_WIDTH), .TERMS(3), .FAST(1)) minus_sum (
+    .terms({~total_aligned, radius_sum, radius_carry}),
+    .carry_in(1'b0),
+    .sum(radius_above),
     .save_sum(),
     .save_carry()
   );
+
+  assign diagonal_minus = ~radius_above;
 
   assign final_pp = WIDTH'($signed(angle_ascending ? diagonal_plus : diagonal_minus) >>> 5);
   assign final_qq = WIDTH'($signed(angle_ascending ? diagonal_minus : diagonal_plus) >>> 5);
 
   // residual of T_pq, kept for the next sweep
   engine_scale #(.SCALING(4), .WIDTH_IN(WIDTH), .WIDTH_OUT(WIDTH)) pq_re_scale (
-    .value(angle_y),
+    .value(angle_final_y),
     .result(final_pq_re),
     .save_sum(),
     .save_carry()

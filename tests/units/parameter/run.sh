@@ -8,11 +8,12 @@ mkdir -p "$work"
 
 python3 "$here/vectors.py" "$work/vectors.hex"
 
-verilator --lint-only -Wall "$here/lint.vlt" --top-module parameter_unit \
-  "$root/rtl/parameter_unit.sv" "$root"/rtl/param_*.sv
+rtl="$root/rtl/parameter_unit.sv $(ls "$root"/rtl/param_*.sv) $root/rtl/engine_adder.sv $root/rtl/engine_sum.sv"
+
+verilator --lint-only -Wall "$here/lint.vlt" --top-module parameter_unit $rtl
 
 verilator --binary --timing --assert -j 2 --top-module parameter_tb -Mdir "$work/obj" \
-  "$root/rtl/parameter_unit.sv" "$root"/rtl/param_*.sv "$here/parameter_tb.sv" \
+  "$here/lint.vlt" $rtl "$here/parameter_tb.sv" \
   > "$work/build.log" 2>&1 || { cat "$work/build.log"; exit 1; }
 
 cd "$work"
