@@ -132,14 +132,21 @@ $(CTS_ODB): $(BUILD_DIR)/6_cts.sig
 cts: $(CTS_ODB)
 
 # ROUTING
+export GRT_ODB := $(BUILD_DIR)/7_1_grt.odb
 export ROUTE_ODB := $(BUILD_DIR)/7_route.odb
 
-$(BUILD_DIR)/7_route.sig: $(CTS_ODB) flow/route.tcl flow/common.tcl flow/rc.tcl $(FUNC_SDC) FORCE
-	$(call signature,SIGNAL_LAYERS ROUTING_ADJUSTMENT CONGESTION_ITERATIONS ANTENNA_MARGIN ROUTE_REPAIR_TIMING \
-	  REPAIR_SETUP_SEQUENCE SETUP_MARGIN HOLD_MARGIN FILL_CELLS DROUTE_END_ITER)
+$(BUILD_DIR)/7_1_grt.sig: $(CTS_ODB) flow/route.tcl flow/common.tcl flow/rc.tcl $(FUNC_SDC) FORCE
+	$(call signature,SIGNAL_LAYERS ROUTING_ADJUSTMENT CONGESTION_ITERATIONS ANTENNA_MARGIN ROUTE_ANTENNA_REPAIR \
+	  ROUTE_REPAIR_HOLD HOLD_MARGIN FILL_CELLS)
+
+$(GRT_ODB): $(BUILD_DIR)/7_1_grt.sig
+	$(call run,$(LOG_DIR)/7_1_grt.log,CORNERS="slow fast" $(OPENROAD) flow/route.tcl)
+
+$(BUILD_DIR)/7_route.sig: $(GRT_ODB) flow/droute.tcl flow/common.tcl FORCE
+	$(call signature,SIGNAL_LAYERS DROUTE_END_ITER)
 
 $(ROUTE_ODB): $(BUILD_DIR)/7_route.sig
-	$(call run,$(LOG_DIR)/7_route.log,CORNERS="slow fast" $(OPENROAD) flow/route.tcl)
+	$(call run,$(LOG_DIR)/7_2_droute.log,$(OPENROAD) flow/droute.tcl)
 
 route: $(ROUTE_ODB)
 

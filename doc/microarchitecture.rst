@@ -208,7 +208,8 @@ Each pair is before and after, and the placement column is the worst endpoint of
 changes. The largest remaining unbuffered losses are combinational nets with hundreds of loads
 inside the engine, which placement buffers. The block synthesis gives 88,120 cells, against 88,850 before, with 11,217
 flip-flops instead of 10,405. The written netlist shrinks from 110,845 to 87,866 instances, since the kept prefix
-levels no longer leave about 22,000 buffers behind. Placement was not rerun.
+levels no longer leave about 22,000 buffers behind. Run P10 placed this state (the run record Placement after the
+datapath pipelining), and the later changes to the engine and the parameter unit are given in their own notes.
 
 Back-pressure
 -------------

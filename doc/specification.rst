@@ -32,23 +32,24 @@ Units
 Unit                       Work per pixel                                                     Planned    Measured
                                                                                               cells      cells
 =========================  =================================================================  =========  =========
-``pixel_input``            skid buffer, scene framing, line history, slots and credits        500        999
-``calibration``            4x4 complex matrix times the 4-channel vector, 16 cycles           4,500      8,431
-``coherency``              Pauli vector, nine terms of T on two multipliers                   2,500      5,197
-``line_buffer``            column read, two-cycle capture, masked write                       2,000      4,527
-``boxcar``                 seven-row column sums, seven-column window sums, flags             3,000      9,859
-``engine_dispatch``        window FIFO, start frames, in-order collection                     500        3,492
-``rotation_engine`` (x E)  three sweeps of complex Jacobi rotations, two contexts             8,000      45,637
-``parameter_unit``         sort, entropy, anisotropy, alpha, span, class                      3,500      8,144
+``pixel_input``            skid buffer, scene framing, line history, slots and credits        500        1,005
+``calibration``            4x4 complex matrix times the 4-channel vector, 16 cycles           4,500      8,924
+``coherency``              Pauli vector, nine terms of T on two multipliers                   2,500      5,375
+``line_buffer``            column read, two-cycle capture, masked write                       2,000      2,355
+``boxcar``                 seven-row column sums, seven-column window sums, flags             3,000      11,216
+``engine_dispatch``        window FIFO, start frames, in-order collection                     500        3,530
+``rotation_engine`` (x E)  three sweeps of complex Jacobi rotations, two contexts             8,000      48,901
+``parameter_unit``         sort, entropy, anisotropy, alpha, span, class                      3,500      11,096
 ``product_output``         two-entry buffer, freeze                                           300        212
 ``register_port``          ``reg_clk`` front end, handshake crossing                          300        92
-``config_regs``            staging, active and pending banks, hand-over, control, status      2,000      2,224
+``config_regs``            staging, active and pending banks, hand-over, control, status      2,000      2,272
 ``clock_reset``            root clock gates, reset synchronizers                              100        20
 =========================  =================================================================  =========  =========
 
 The plan gave about 35,000 cells before scan with two engines and 27,000 with one. ``ENGINES`` is set from the first
 synthesis to the count whose total is nearest 32,000, the larger on a tie. The first synthesis measured 88,850 cells
-with one engine and 134,668 with two (measured column, one engine, run S1), so ``ENGINES`` is 1 and the block takes a
+with one engine and 134,668 with two (run S1), so ``ENGINES`` is 1. The measured column is the synthesis of commit
+b2febf4, after the pipelining that 120 MHz called for, 95,014 cells in all. With one engine the block takes a
 pixel every 63 cycles, 1.90 Mpixel/s, half the rate that two engines would give. The rotation engine runs two CORDIC
 steps a cycle instead of the planned four, since one step takes about 2.7 ns at the slow corner, and its note gives
 the structure that this costs.

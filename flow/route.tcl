@@ -7,8 +7,18 @@ source [file dirname [info script]]/rc.tcl
 set_layers
 set out $::env(BUILD_DIR)/7_route
 
+# CHANNEL FENCE
+# The fence kept the channels to the cells of single SRAMs through placement and the clock tree. Diodes and repair
+# buffers from here on may stand in any free row, since the diode legalizer inside repair_antennas knows no groups.
+set block [ord::get_db_block]
+odb::dbGroup_destroy [$block findGroup sram_neighbours]
+odb::dbRegion_destroy [$block findRegion channels]
+
 # GLOBAL ROUTE
-global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -congestion_report_file $out.congestion.rpt \
+# A few hundred gcells over the macro block have no vertical track left (Metal2 and Metal4 are blocked there), and
+# the global router leaves one net on each. Detailed routing is allowed to take them and detour, and its violation
+# count is the judge.
+global_route -allow_congestion -congestion_iterations $::env(CONGESTION_ITERATIONS) -congestion_report_file $out.congestion.rpt \
   -guide_file $out.guide -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -16,19 +26,22 @@ report_worst_slack -min
 
 # ANTENNAS
 # Diodes go in before the fill, while the rows still have room beside each gate.
-repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
-join_channel_group
-detailed_placement
-check_placement
+# The reroute that follows the diodes did not end in 35 minutes on the full block (the same overflowing gcells over
+# the macros), so the repair is a setting, and the final antenna check reports what is left without it.
+if {$::env(ROUTE_ANTENNA_REPAIR)} {
+  repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+  check_placement
+}
 
-# TIMING REPAIR ON ROUTED ESTIMATES
-if {$::env(ROUTE_REPAIR_TIMING)} {
+# HOLD REPAIR ON ROUTED ESTIMATES
+# Hold moves from 0.05 ns to about -0.6 ns at the fast corner once wires follow the global routes, so it is repaired
+# again here. Setup repair with incremental routing took over ten minutes without a pass and is left to the clock
+# tree stage.
+if {$::env(ROUTE_REPAIR_HOLD)} {
   global_route -start_incremental
-  repair_timing -setup -sequence $::env(REPAIR_SETUP_SEQUENCE) -max_passes 1 -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
-  join_channel_group
   detailed_placement
-  global_route -end_incremental -congestion_report_file $out.incremental.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $out.incremental.rpt
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
@@ -41,8 +54,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# DETAILED ROUTE
-set_thread_count $::env(THREADS)
-detailed_route -output_drc $out.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-  -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
-write_db $::env(ROUTE_ODB)
+write_db $::env(GRT_ODB)

@@ -2,23 +2,31 @@ Runs
 ====
 
 One row for each run that decided something, failed ones too. Timing is at the slow corner in ``func`` with estimated
-wires and ideal clocks until the clock tree exists. Records: first synthesis (S1), trial placement (P1 to P7), floorplan trial (F1 to F5), and the
-engine alone (its own record).
+wires and ideal clocks until the clock tree exists. Records: first synthesis (S1), trial placement (P1 to P7), floorplan trial (F1 to F5), the engine alone (its own
+record), placement after the datapath pipelining (P8 to P10, R1, R2), the clock tree trial (C1 to C5) and the first
+full pass (G1 onwards).
 
-====  ==========================================  ================  =========  ==========  ========  ========  ===  ============
-Run   What changed                                Stage reached     WNS ns     TNS ns      Hold ns   Overflow  DRC  Cell area
-====  ==========================================  ================  =========  ==========  ========  ========  ===  ============
-S1    first full synthesis, ENGINES 1 to 4        synthesis         ..         ..          ..        ..        ..   1,318,729 um2
-                                                                                                                    (1 engine)
-P1    timing-driven global placement              failed, RSZ-2008  ..         ..          ..        ..        ..   ..
-P2    plain global placement, no repair           global placement  -138.94    -1,230,166  0.19      13,834    ..   ..
-P3    plus repair_design after placement         global placement  -18.78     -23,727     -0.39     20,634    ..   1,718,779 um2
-                                                                                                                    (scan, est.)
-P4    plus repair_timing, sizing and buffering   failed, GRT-0028  -4.40      -4,066      -0.39     ..        ..   ..
-P5    fenced channels, legalized repair           failed, DPL-0036  ..         ..          ..        ..        ..   ..
-P6    P3 at 4 threads, buffers kept in the core   global placement  -14.94     -23,917     -0.44     23,654    ..   ..
-P7    channels fenced to single-SRAM cells,       global placement  -16.01     -23,684     -0.43     0         ..   ..
-      legalized repair (floorplan trial F5)
-====  ==========================================  ================  =========  ==========  ========  ========  ===  ============
+===  ===========================================================================  ================  =======  ==========  =======  ========  ===  ==========================
+Run  What changed                                                                 Stage reached     WNS ns   TNS ns      Hold ns  Overflow  DRC  Cell area
+===  ===========================================================================  ================  =======  ==========  =======  ========  ===  ==========================
+S1   first full synthesis, ENGINES 1 to 4                                         synthesis         ..       ..          ..       ..        ..   1,318,729 um2 (1 engine)
+P1   timing-driven global placement                                               failed, RSZ-2008  ..       ..          ..       ..        ..   ..
+P2   plain global placement, no repair                                            global placement  -138.94  -1,230,166  0.19     13,834    ..   ..
+P3   plus repair_design after placement                                           global placement  -18.78   -23,727     -0.39    20,634    ..   1,718,779 um2 (scan, est.)
+P4   plus repair_timing, sizing and buffering                                     failed, GRT-0028  -4.40    -4,066      -0.39    ..        ..   ..
+P5   fenced channels, legalized repair                                            failed, DPL-0036  ..       ..          ..       ..        ..   ..
+P6   P3 at 4 threads, buffers kept in the core                                    global placement  -14.94   -23,917     -0.44    23,654    ..   ..
+P7   channels fenced to single-SRAM cells, legalized repair (floorplan trial F5)  global placement  -16.01   -23,684     -0.43    0         ..   ..
+P8   pipelined RTL, scan_en held in func                                          global placement  -8.68    -3,245      -0.47    0         ..   ..
+R1   P8 plus sizing repair                                                        global placement  -3.65    -814        ..       ..        ..   ..
+R2   R1 plus rebuffering and cloning                                              global placement  -1.76    -204        ..       ..        ..   ..
+P9   port buffers, phi 1.01 (1.03, 1.02 failed)                                   global placement  -1.98    ..          ..       ..        ..   ..
+P10  commit 2bd0082 RTL, flow d5233bc                                             global placement  -2.68    -733        -0.48    378       ..   1,347,640 um2 (synthesis)
+C1   tree on P7's netlist, buffers every 100 um                                   clock tree        -15.32   -7,629      0.05     ..        ..   ..
+C2   buffers every 250 um                                                         clock tree        -15.29   -7,528      0.05     ..        ..   ..
+C3   C2 with -no_insertion_delay                                                  clock tree        ..       ..          0.05     ..        ..   ..
+C4   P10, chains by clock branch                                                  clock tree        -2.79    -743        0.05     ..        ..   ..
+C5   C4 plus branch balance (not in the flow)                                     clock tree        -2.80    -659        0.05     ..        ..   ..
+===  ===========================================================================  ================  =======  ==========  =======  ========  ===  ==========================
 
-The hold figures are before any hold repair. DRC is not run before routing.
+Hold figures of the P rows are before any hold repair, those of the C rows after it (both corners). DRC is not run before routing. C1 and C2 are on the netlist before pipelining, so their setup figures are not comparable with C4.
