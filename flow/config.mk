@@ -93,7 +93,7 @@ export ANTENNA_MARGIN := 10
 export ROUTE_ANTENNA_REPAIR ?= 1
 export ROUTE_REPAIR_HOLD ?= 1
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export DROUTE_END_ITER := 64
+export DROUTE_END_ITER := 10
 
 # VIEWS
 export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -13,7 +13,7 @@ technology = db.Technology()
 technology.load(env["KLAYOUT_TECH"])
 options = technology.load_layout_options.dup()
 lefdef = options.lefdef_config
-lefdef.map_files = [env["KLAYOUT_LAYER_MAP"]]
+lefdef.map_file = env["KLAYOUT_LAYER_MAP"]
 lefdef.lef_files = env["TECH_LEF"].split() + env["STD_LEF"].split() + env["MACRO_LEFS"].split()
 lefdef.read_lef_with_def = False
 lefdef.macro_resolution_mode = 2

@@ -11,17 +11,17 @@ with propagated clocks at the slow corner. C4 and C5 are on the P10 placement.
 Latency
 -------
 
-===========================  ===========  ===========  ===========  =======
-Unit                         C1 ns        C2 ns        C3 ns        Sinks
-===========================  ===========  ===========  ===========  =======
-``boxcar``, ``line_buffer``  4.74         3.94         4.70 to 4.80 2,664
-``rotation_engine``          5.21         4.45         4.27         1,622
-``calibration``              5.75         4.87         3.07         469
-``parameter_unit``           5.95         5.05         3.10         1,360
-``config_regs``              6.18         5.27         1.82         1,380
-``engine_dispatch``          6.21         5.32         2.02         1,668
-``pixel_input``              6.25         5.34         2.01         466
-===========================  ===========  ===========  ===========  =======
+===========================  ============  ===========  ===========  =======
+Unit                         C1 ns         C2 ns        C3 ns        Sinks
+===========================  ============  ===========  ===========  =======
+``boxcar``, ``line_buffer``  4.74          3.94         4.75         2,664
+``rotation_engine``          5.21          4.45         4.27         1,622
+``calibration``              5.75          4.87         3.07         469
+``parameter_unit``           5.95          5.05         3.10         1,360
+``config_regs``              6.18          5.27         1.82         1,380
+``engine_dispatch``          6.21          5.32         2.02         1,668
+``pixel_input``              6.25          5.34         2.01         466
+===========================  ============  ===========  ===========  =======
 
 * C1: buffers every 100 um, ``-balance_levels``. The tool's balancing put a chain of 35 delay buffers (about 0.1 ns
   each) ahead of the clock gates on the free branch::

@@ -66,22 +66,31 @@ Unit                         Worst endpoint                               Slack 
 every other unit                                                          above +0.47
 ===========================  ===========================================  ========
 
-The block misses the target of about -0.42 ns at placement by 2.26 ns, on the engine's two vectoring steps a cycle
-and the parameter unit's multiplier input select. The global-route estimate has 378 overflows where P7 had none,
+P10 missed the target of about -0.42 ns at placement by 2.26 ns, on the engine's two vectoring steps a cycle and the
+parameter unit's multiplier input select. The global-route estimate has 378 overflows where P7 had none,
 thinly spread; the routing run shows whether they matter.
+
+**P11, the engine and parameter unit reworked.** Commit b2febf4 (95,014 cells) with the same flow, 4 threads::
+
+    mode func setup_wns_ns -1.486 setup_tns_ns -373.441 hold_wns_ns -0.478 setup_failing_endpoints 677
+    routing_usage_pct 32.66 routing_overflow 324
+
+Only the engine fails, at ``angle_y_double[19]_reg/D``: the angle pass's x and y lanes, about 1.5 ns of which is buffer
+trees after each step. The parameter unit is at +0.76 ns and calibration at +0.70 ns. This is the best placed figure,
+and the third restructuring of the engine's loop that misses the target, so it stands in the pending list.
 
 Before and after
 ----------------
 
-=======================  ==============  ==============
-Figure                   P7              P10
-=======================  ==============  ==============
-Setup WNS                -16.01 ns       -2.68 ns
-Setup TNS                -23,684 ns      -733 ns
-Failing endpoints        11,958          728
-Hold WNS (no repair)     -0.43 ns        -0.48 ns
-Cells before scan        88,850          88,176
-Global-route overflow    0               378
-=======================  ==============  ==============
+=======================  ==============  ==============  ==============
+Figure                   P7              P10             P11
+=======================  ==============  ==============  ==============
+Setup WNS                -16.01 ns       -2.68 ns        -1.49 ns
+Setup TNS                -23,684 ns      -733 ns         -373 ns
+Failing endpoints        11,958          728             677
+Hold WNS (no repair)     -0.43 ns        -0.48 ns        -0.48 ns
+Cells before scan        88,850          88,176          95,014
+Global-route overflow    0               378             324
+=======================  ==============  ==============  ==============
 
 Not checked here: the clock tree, routing and the ``narrow`` revision (see the first full pass record).

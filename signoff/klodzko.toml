@@ -27,3 +27,45 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after synthesis"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_regs.cfg_done_reg", "u_register_port.request_reg"]
+reason = "request and done levels of the register port's four-phase handshake, each through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_reset.u_core_reset.first_stage_reg"]
+modes = ["func"]
+reason = "asynchronous reset port, asserted and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_clock_reset.u_reg_reset.first_stage_reg"]
+modes = ["func"]
+reason = "asynchronous reset port, asserted and released through its own two-flop synchronizer"
+
+# The core samples these words every cycle and acts on its copies only once the synchronized request is high, two
+# or more core cycles after the words last changed, so a sample taken while they change is never used.
+[[crossing]]
+scheme = "other"
+from = ["u_register_port.cfg_write_reg", "u_register_port.cfg_addr[*]_reg", "u_register_port.cfg_wdata[*]_reg"]
+reason = "held while the request level is high; copies sampled every cycle are used only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_regs.cfg_rdata[*]_reg"]
+to = ["u_register_port.reg_rdata[*]_reg"]
+reason = "held from the access until the request falls; the register port takes them on the synchronized done level"
