@@ -29,13 +29,13 @@ runs table and each run's record are in `runs/`.
 | Outline | 1.4:1 | die 2846.40 x 2022.30 um (aspect 1.408) | P11 |
 | `narrow` strip | utilization 56% | 184.80 um from the P11 cell area; not placed in this pass | P11 |
 | Scan | eight chains, balanced within one flop | 7 x 1,689 core flops, 79 register-port flops | P11 |
-| Idle power | at most 15% of the workload, standard cells | 8.2% (2.05 of 25.05 mW, synthesized netlist, typical corner) | idle-power check |
-| Scan shift, four-state reset | every chain shifts, no unknown control output | pass on the placed database and the synthesized netlist | own checks |
+| Idle power | at most 15% of the workload, standard cells | 8.2% (2.05 of 25.05 mW, synthesized netlist of 2bd0082, typical corner) | idle-power check |
+| Scan shift, four-state reset | every chain shifts, no unknown control output | pass on P10's placed database and the synthesized netlist of 2bd0082 | own checks |
 | Testbench | every run passes | 8 of 8 | CI function run |
-| Coverage | 90% of lines and branches | pass | signoff coverage |
+| Coverage | 90% of lines and branches | pass (RTL of 2bd0082) | signoff coverage |
 | Mutants | 85% of 30 and 70% of 20 | pass, 6 survivors listed in the bench note | CI function run |
 | Routing | no violation, Metal1 to Metal5 | 546 router markers after ten passes, 534 of them Metal4 shorts on seven nets; 11 in the sign-off checker | G1 |
-| Sign-off run | SIGNOFF PASS | partial runs only: 12 checks pass (equivalence and crossings on the second try), 5 fail, slack open, power and IR could not run, LVS finds 2 shorts, DRC not finished | G1 |
+| Sign-off run | SIGNOFF PASS | partial runs only: 12 checks pass (equivalence and crossings on the second try), 6 fail (clocks, electrical, routing, antenna, parasitics, LVS with 2 shorts), slack open, power and IR could not run, DRC not finished | G1 |
 
 ## State
 
