@@ -112,7 +112,7 @@ $(GPL_ODB): $(BUILD_DIR)/5_1_gpl.sig
 	$(call run,$(LOG_DIR)/5_1_gpl.log,$(OPENROAD) flow/place.tcl)
 
 $(BUILD_DIR)/5_place.sig: $(GPL_ODB) $(SYNTH_STAT) flow/scan_stitch.py flow/flow_common.py FORCE
-	$(call signature,SCAN_FLOP_MAP SYNC_MODULE CORE_CHAINS CHAIN_BAND)
+	$(call signature,SCAN_FLOP_MAP SYNC_MODULE CORE_CHAINS CHAIN_BAND MACRO_HALO)
 
 $(PLACE_ODB): $(BUILD_DIR)/5_place.sig
 	$(call run,$(LOG_DIR)/5_2_stitch.log,$(OPENROAD_PYTHON) flow/scan_stitch.py)
@@ -143,7 +143,7 @@ $(GRT_ODB): $(BUILD_DIR)/7_1_grt.sig
 	$(call run,$(LOG_DIR)/7_1_grt.log,CORNERS="slow fast" $(OPENROAD) flow/route.tcl)
 
 $(BUILD_DIR)/7_route.sig: $(GRT_ODB) flow/droute.tcl flow/common.tcl FORCE
-	$(call signature,SIGNAL_LAYERS DROUTE_END_ITER)
+	$(call signature,SIGNAL_LAYERS DROUTE_END_ITER DROUTE_THREADS)
 
 $(ROUTE_ODB): $(BUILD_DIR)/7_route.sig
 	$(call run,$(LOG_DIR)/7_2_droute.log,$(OPENROAD) flow/droute.tcl)
@@ -231,7 +231,7 @@ engine-bench:
 	bash tests/engine/run.sh
 
 signoff-function:
-	signoff run signoff/klodzko.toml --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+	signoff run signoff/klodzko.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(SIGNOFF_CORES)
 
 signoff-early: $(PLACE_ODB)
 	signoff run signoff/klodzko.toml --early $(PLACE_ODB) --out build/signoff/early -j $(SIGNOFF_CORES)

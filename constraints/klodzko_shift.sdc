@@ -15,6 +15,10 @@ set_timing_derate -late 1.05 -net_delay
 # clock gate open.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
+# With scan_mode at 1 the resets reach the flops without their synchronizers. They are held inactive through the
+# whole of a shift and change only while the clocks are stopped, so they are constants here.
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports reg_rst_n]
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -24,6 +24,8 @@ Clocks and resets
 * ``core_rst_n`` and ``reg_rst_n`` are asserted asynchronously and synchronized inside. Their minimum lengths are in
   the interface note. Either may be asserted alone.
 * ``scan_mode`` is tied low in operation and held high throughout test. ``scan_en`` is low in operation.
+* In test, ``core_rst_n`` and ``reg_rst_n`` reach the flops directly, without their synchronizers. They must stay
+  high through a shift and change only while both clocks are stopped.
 
 Timing at the boundary
 ----------------------

@@ -97,6 +97,11 @@ parameter unit while back-pressure freezes the back end. Only the link registers
 dispatcher, configuration and status stay clocked at idle. Every gate is an sg13g2_slgcp_1 whose test enable is
 ``scan_en``, so shift reaches every register.
 
+The root gates are fixed beside the ``core_clk`` pin before placement. Their clock pins are reached about 5 ns before
+the registers below them, so an enable path has roughly 2.5 ns from its launching register to the gate. The enable
+logic is therefore placed next to the gates, and the core reset reaches it through a buffer of its own, ahead of the
+reset's wide repair tree.
+
 The two clocks meet only in ``register_port``. The request level and the done level cross through two-flop
 synchronizers, which the reset of the receiving domain does not clear, so each shows the true level of the other side
 across a reset. Address, write data and read data cross as words held stable while the qualifying level is high, so
@@ -144,16 +149,22 @@ Floorplan
 ---------
 
 The outline is a rectangle of 1.4:1, sized at RTL freeze so that the scan-inserted standard-cell area is 50% of the area
-that the macros and their halos leave free. The 14 macros (13 of 784.48 x 191.34 um and one of 416.64 x 191.34 um,
+that the macros and their halos leave free. At the freeze the scan-inserted cell area is 1,740,944 um2, which gives a
+die of 2846.40 x 2022.30 um (5,756,275 um2) around a core of 2838.72 x 2014.74 um. The 14 macros (13 of 784.48 x 191.34 um and one of 416.64 x 191.34 um,
 2.031 mm2 together) form a block against the west, north and south edges in two columns of seven. Each column has three
 face-to-face pairs sharing a pin channel and one single macro with its own channel. The channels open east onto the
 logic region, which holds, west to east, the boxcar and line-buffer control at the channel mouths, calibration and
 coherency, the engines, then the parameter unit and the product output at the east edge.
 
 The ``narrow`` revision gives a strip at the east edge to the product formatter. Its width is derived from the same
-frozen cell area so that utilization becomes exactly 56%, which takes 10.7% of the free area. No macro lies in the strip
+frozen cell area so that utilization becomes exactly 56%, which takes 10.7% of the free area. The strip is 184.80 um
+wide, so the ``narrow`` die is 2661.60 x 2022.30 um (5,382,554 um2). No macro lies in the strip
 in either revision. In ``narrow`` the east pins keep their order and their positions along the new edge, and every south
 and west pin keeps its exact track and coordinate.
+
+The SRAMs block Metal2 and Metal4 over their whole area, so no signal net may join two channels. A load in another
+channel than its driver is reached through a buffer at the east mouth of that channel, which the flow adds after
+placement and after every repair step.
 
 Signals use Metal1 to Metal5. TopMetal1 carries the block's supply straps and pins, and TopMetal2 is left to the chip.
 The macros' Metal4 supply pins are reached by Metal5 straps over the macros. The measured sizes of each floorplan are in

@@ -106,8 +106,170 @@ proc buffer_free_ports {} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 20000)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 20000)}]
-    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -buffer_name [$bterm getName]_buffer \
+    # Brackets in an instance name do not survive the trip through SPEF and back, so the bus index becomes a suffix.
+    set name [string map {[ _ ] {}} [$bterm getName]]_buffer
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -buffer_name $name \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     puts "buffered port [$bterm getName]"
   }
+}
+
+# BUFFER FOR SOME LOADS
+# Moves the given loads of a net behind a new buffer at x, y (database units). Legalization places it later.
+proc buffer_loads {net loads name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# CHANNEL NETS
+# A net with pins in two channels has no way across the macro rows between them, since the SRAMs block Metal2 and
+# Metal4, and the global router does not look outside the net's box for a detour. Such a net gets a buffer at the
+# east mouth of each channel that its loads sit in, apart from the driver's own, so that every net stays in one
+# channel or reaches it from the logic region. Clock nets are left to the tree builder.
+proc channel_spans {} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+  }
+  set rows {}
+  foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $macros] {
+    set box [$inst getBBox]
+    if {[llength $rows] && [$box yMin] < [lindex $rows end 1]} {
+      lset rows end 1 [expr {max([lindex $rows end 1], [$box yMax])}]
+      lset rows end 2 [expr {min([lindex $rows end 2], [$box xMin])}]
+      lset rows end 3 [expr {max([lindex $rows end 3], [$box xMax])}]
+    } else {
+      lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+    }
+  }
+  set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+  set ::channel_macros {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    lappend ::channel_macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  set spans {}
+  foreach below [lrange $rows 0 end-1] above [lrange $rows 1 end] {
+    if {[lindex $above 0] - [lindex $below 1] <= 4 * $halo} { continue }
+    lappend spans [list [expr {min([lindex $below 2], [lindex $above 2])}] [expr {[lindex $below 1] - $halo}] \
+      [expr {max([lindex $below 3], [lindex $above 3]) + $halo}] [expr {[lindex $above 0] + $halo}]]
+  }
+  return $spans
+}
+
+# A cell that repair left over a macro is counted in the channel nearest to it, where legalization will put it.
+proc channel_of {spans x y} {
+  set index 0
+  foreach span $spans {
+    lassign $span left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} { return $index }
+    incr index
+  }
+  foreach macro $::channel_macros {
+    lassign $macro left bottom right top
+    if {$x < $left || $x > $right || $y < $bottom || $y > $top} { continue }
+    set nearest -1
+    set best {}
+    set index 0
+    foreach span $spans {
+      lassign $span left bottom right top
+      set distance [expr {$y < $bottom ? $bottom - $y : $y - $top}]
+      if {$x >= $left && $x <= $right && ($best eq {} || $distance < $best)} {
+        set best $distance
+        set nearest $index
+      }
+      incr index
+    }
+    return $nearest
+  }
+  return -1
+}
+
+proc split_channel_nets {} {
+  set block [ord::get_db_block]
+  set spans [channel_spans]
+  set mouth [ord::microns_to_dbu 20]
+  set added 0
+  set clock_nets [dict create]
+  foreach clock [all_clocks] {
+    foreach net [sta::find_clk_nets $clock] { dict set clock_nets $net 1 }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [dict exists $clock_nets $net]} { continue }
+    set driver -1
+    set loads [dict create]
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK A_CLK}} { set clock 1 }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set channel [channel_of $spans $x $y]
+      if {[$iterm isOutputSignal]} {
+        set driver $channel
+      } elseif {$channel >= 0} {
+        dict lappend loads $channel $iterm
+      }
+    }
+    set channels [dict keys $loads]
+    if {$driver >= 0} { lappend channels $driver }
+    if {$clock || [llength [lsort -unique $channels]] < 2} { continue }
+    dict for {channel iterms} $loads {
+      if {$channel == $driver} { continue }
+      lassign [lindex $spans $channel] left bottom right top
+      set index 0
+      while {[$block findInst "channel_buffer_$index"] ne "NULL"} { incr index }
+      buffer_loads $net $iterms "channel_buffer_$index" [expr {$right + $mouth}] [expr {($bottom + $top) / 2}]
+      incr added
+    }
+  }
+  puts "added $added channel buffers"
+}
+
+# ROOT CLOCK GATES
+proc place_root_gates {} {
+  set block [ord::get_db_block]
+  set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [ord::microns_to_dbu 20]}]
+  set y [expr {[$core yMin] + 2 * $row_height}]
+  set found {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} {
+      set found $row
+      break
+    }
+  }
+  if {$found eq {}} { error "no row at the root clock gates' place" }
+  set row $found
+  set site_width [[$row getSite] getWidth]
+  set x [expr {[$box xMin] + ($x - [$box xMin]) / $site_width * $site_width}]
+  set root_gates [lsort [get_cells u_clock_reset.*u_cell]]
+  if {[llength $root_gates] < 3} { error "found [llength $root_gates] root clock gates, expected one for each unit" }
+  set root_insts [lmap gate $root_gates {sta::sta_to_db_inst $gate}]
+  foreach inst $root_insts {
+    $inst setPlacementStatus PLACED
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth] + 4 * $site_width}]
+  }
+  puts "placed [llength $root_gates] root clock gates beside core_clk"
+  return $root_insts
 }

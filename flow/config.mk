@@ -71,7 +71,9 @@ export PLACE_REPAIR_TIMING ?= 1
 export PLACE_REPAIR_SEQUENCE ?= unbuffer,sizeup,swap,buffer
 export PLACE_MAX_PHI_COEF := 1.01
 export CELL_PAD := 0
-export ROUTING_ADJUSTMENT := Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# Metal3 keeps more of its tracks than Metal2: the first routed runs overflowed horizontally, on Metal3 and Metal5,
+# in the dense register rows along the south edge.
+export ROUTING_ADJUSTMENT := Metal1 0.8 Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15
 export CONGESTION_ITERATIONS := 10
 export IMAGE_WIDTH := 900
 
@@ -94,6 +96,8 @@ export ROUTE_ANTENNA_REPAIR ?= 1
 export ROUTE_REPAIR_HOLD ?= 1
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DROUTE_END_ITER := 10
+# Detailed routing repeats exactly only at a fixed thread count.
+export DROUTE_THREADS := 10
 
 # VIEWS
 export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -5,30 +5,15 @@ source [file dirname [info script]]/rc.tcl
 set_layers
 
 # SCAN PORT BUFFERS
+# The chains were stitched after placement, and a link between channels gets its channel buffer here.
 buffer_free_ports
+split_channel_nets
 join_channel_group
 detailed_placement
 
 # ROOT CLOCK GATES
-# The unit gates of clock_reset stop whole units at idle, so they sit in a row just inside the core above the
-# core_clk pin, and the tree below each of them is built from there.
-set block [ord::get_db_block]
-set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set core [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [ord::microns_to_dbu 20]}]
-set y [expr {[$core yMin] + 2 * $row_height}]
-set root_gates [lsort [get_cells u_clock_reset.*u_cell]]
-if {[llength $root_gates] < 3} { error "found [llength $root_gates] root clock gates, expected one for each unit" }
-set root_insts [lmap gate $root_gates {sta::sta_to_db_inst $gate}]
-foreach inst $root_insts {
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set x [expr {$x + [[$inst getMaster] getWidth] + [ord::microns_to_dbu 2]}]
-}
-detailed_placement
-foreach inst $root_insts { $inst setPlacementStatus FIRM }
-puts "placed [llength $root_gates] root clock gates beside core_clk"
+# The gates were fixed beside the core_clk pin before placement, and stay fixed while the tree is built from them.
+set root_insts [place_root_gates]
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters have at most eight sinks.
@@ -62,6 +47,7 @@ if {$::env(CTS_REPAIR_SETUP)} {
     -setup_margin $::env(SETUP_MARGIN)
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+split_channel_nets
 join_channel_group
 detailed_placement
 check_placement

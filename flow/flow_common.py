@@ -85,6 +85,32 @@ class PinPlacer:
         return centre
 
 
+def channel_spans(block, halo):
+    """Boxes of the channels between macro rows, a halo deep into the macros on both faces."""
+    macros = sorted((inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()),
+                    key=lambda box: box.yMin())
+    rows = []
+    for box in macros:
+        if rows and box.yMin() < rows[-1][1]:
+            low, high, left, right = rows[-1]
+            rows[-1] = (low, max(high, box.yMax()), min(left, box.xMin()), max(right, box.xMax()))
+        else:
+            rows.append((box.yMin(), box.yMax(), box.xMin(), box.xMax()))
+    spans = []
+    for below, above in zip(rows, rows[1:]):
+        if above[0] - below[1] <= 4 * halo:
+            continue
+        spans.append((min(below[2], above[2]), below[1] - halo, max(below[3], above[3]) + halo, above[0] + halo))
+    return spans
+
+
+def channel_of(spans, x, y):
+    for index, (left, bottom, right, top) in enumerate(spans):
+        if left <= x <= right and bottom <= y <= top:
+            return index
+    return -1
+
+
 def loads(net):
     sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
     sinks += [bterm for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]

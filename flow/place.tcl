@@ -11,11 +11,42 @@ set_layers
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 buffer_free_ports
 
+# ROOT CLOCK GATES
+# The unit gates of clock_reset stop whole units at idle, so they sit in a row just inside the core above the
+# core_clk pin. They are fixed there before global placement, which then pulls their enable logic towards them.
+set root_insts [place_root_gates]
+
 # Timing-driven placement stops with RSZ-2008 inside its virtual repair on the one-engine netlist, so it is an option.
 set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
 # The fenced channels diverged (GPL-0307) at the default step limit, so the step is held a little smaller.
 global_placement {*}$timing_driven -density $::env(PLACE_DENSITY) -max_phi_coef $::env(PLACE_MAX_PHI_COEF) \
   -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
+
+split_channel_nets
+
+# GATE ENABLES
+# The root gates' CLK pins are some 5 ns earlier than the registers below them, so their enables have about 2.5 ns
+# from the launching register. Every other load of a net into a gate's enable logic moves behind one buffer, so
+# that the repair trees of wide nets such as the core reset do not lie on the enable paths.
+set gate_drivers {}
+foreach inst $root_insts {
+  set driver [[[$inst findITerm GATE] getNet] getFirstOutput]
+  if {$driver ne "NULL"} { lappend gate_drivers [$driver getInst] }
+}
+foreach driver $gate_drivers {
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    set net [$iterm getNet]
+    set others {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ni $gate_drivers} { lappend others $load }
+    }
+    if {[llength $others] < 8} { continue }
+    set name [string map {[ _ ] _ . _} [$driver getName]]_split
+    buffer_loads $net $others $name {*}[[[$net getFirstOutput] getInst] getLocation]
+    puts "moved [llength $others] loads of [$net getName] behind $name"
+  }
+}
 
 # ELECTRICAL REPAIR
 # ABC's buffers were removed in synthesis, so high-fanout nets are buffered here against the placed wires.
@@ -29,6 +60,7 @@ if {$::env(PLACE_REPAIR_TIMING)} {
 
 # CHANNEL BUFFERS
 # Repair buffers on wires across the macro block can only stand in the channels, which are fenced.
+split_channel_nets
 join_channel_group
 
 # Legalization puts every repair buffer on a row inside the core.

@@ -13,11 +13,11 @@ set out $::env(BUILD_DIR)/7_route
 set block [ord::get_db_block]
 odb::dbGroup_destroy [$block findGroup sram_neighbours]
 odb::dbRegion_destroy [$block findRegion channels]
+split_channel_nets
+detailed_placement
 
 # GLOBAL ROUTE
-# A few hundred gcells over the macro block have no vertical track left (Metal2 and Metal4 are blocked there), and
-# the global router leaves one net on each. Detailed routing is allowed to take them and detour, and its violation
-# count is the judge.
+# A little overflow is allowed here, so that detailed routing can judge it with its own violation count.
 global_route -allow_congestion -congestion_iterations $::env(CONGESTION_ITERATIONS) -congestion_report_file $out.congestion.rpt \
   -guide_file $out.guide -verbose
 estimate_parasitics -global_routing
@@ -26,8 +26,8 @@ report_worst_slack -min
 
 # ANTENNAS
 # Diodes go in before the fill, while the rows still have room beside each gate.
-# The reroute that follows the diodes did not end in 35 minutes on the full block (the same overflowing gcells over
-# the macros), so the repair is a setting, and the final antenna check reports what is left without it.
+# The reroute that follows the diodes stops with GRT-0232 when the global route leaves any overflow, so the repair is
+# a setting, and the final antenna check reports what is left without it.
 if {$::env(ROUTE_ANTENNA_REPAIR)} {
   repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
   check_placement
@@ -40,6 +40,7 @@ if {$::env(ROUTE_ANTENNA_REPAIR)} {
 if {$::env(ROUTE_REPAIR_HOLD)} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+  split_channel_nets
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $out.incremental.rpt
   estimate_parasitics -global_routing

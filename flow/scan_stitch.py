@@ -41,9 +41,14 @@ for inst in flops:
             first_stages.add(inst.getName())
 
 
+# Cells in the channels between SRAM rows are taken one channel at a time, after the branch's other cells, since a
+# link between two channels has to leave through the logic region and takes a buffer at the channel's mouth.
+spans = common.channel_spans(block, int(float(env["MACRO_HALO"]) * dbu))
+
+
 def band_key(x, y):
     row = int(y // band)
-    return (row, x if row % 2 == 0 else -x)
+    return (common.channel_of(spans, x, y), row, x if row % 2 == 0 else -x)
 
 
 def serpentine(insts):

@@ -103,5 +103,5 @@ GNU make, and the ihp-sg13g2 kit under `$PDK_ROOT`.
     make signoff                 # everything from a clean checkout, the sign-off run and the own checks
     make own-checks              # scan shift, four-state reset and idle power, each with its faulty input
 
-`make ci` runs the model tests, `signoff run signoff/klodzko.toml --only lock,design,bench,mutants`, the flow through
+`make ci` runs the model tests, `signoff run signoff/klodzko.toml --only lock,design,bench,mutants,coverage`, the flow through
 global placement with its checks, and `signoff run --early` on the placed database.
