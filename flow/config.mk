@@ -93,7 +93,7 @@ export HOLD_MARGIN := 0.05
 # ROUTING AND FILL
 export ANTENNA_MARGIN := 10
 export ROUTE_ANTENNA_REPAIR ?= 1
-export ROUTE_REPAIR_HOLD ?= 1
+export ROUTE_REPAIR_HOLD ?= 0
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DROUTE_END_ITER := 10
 # Detailed routing repeats exactly only at a fixed thread count.

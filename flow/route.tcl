@@ -36,7 +36,8 @@ if {$::env(ROUTE_ANTENNA_REPAIR)} {
 # HOLD REPAIR ON ROUTED ESTIMATES
 # Hold moves from 0.05 ns to about -0.6 ns at the fast corner once wires follow the global routes, so it is repaired
 # again here. Setup repair with incremental routing took over ten minutes without a pass and is left to the clock
-# tree stage.
+# tree stage. After antenna repair, the incremental route here stops with EST-0104 (inconsistent parasitics state),
+# so the repair is a setting and off by default.
 if {$::env(ROUTE_REPAIR_HOLD)} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
