@@ -3,8 +3,8 @@ Runs
 
 One row for each run that decided something, failed ones too. Timing is at the slow corner in ``func`` with estimated
 wires and ideal clocks until the clock tree exists. Records: first synthesis (S1), trial placement (P1 to P7), floorplan trial (F1 to F5), the engine alone (its own
-record), placement after the datapath pipelining (P8 to P10, R1, R2), the clock tree trial (C1 to C5) and the first
-full pass (G1). G1's setup and hold are sign-off's figures on the extracted layout (hold is the worst of both modes).
+record), placement after the datapath pipelining (P8 to P10, R1, R2), the clock tree trial (C1 to C5), the first
+full pass (G1) and the second pass (G2, C6, G3, N1, N2, the DRC of G1 and an ECO trial). G1's setup and hold are sign-off's figures on the extracted layout (hold is the worst of both modes).
 
 ===  ===========================================================================  ================  =======  ==========  =======  ========  ===  ==========================
 Run  What changed                                                                 Stage reached     WNS ns   TNS ns      Hold ns  Overflow  DRC  Cell area
@@ -29,6 +29,12 @@ C4   P10, chains by clock branch                                                
 C5   C4 plus branch balance (not in the flow)                                     clock tree        -2.80    -659        0.05     ..        ..   ..
 P11  commit b2febf4: engine, parameter unit, calibration                          global placement  -1.49    -373        -0.48    324       ..   1,433,784 um2 (synthesis)
 G1   P10 and C4 routed, antenna and hold repair off                               detailed route    -3.59    -773        -1.02    432 (GR)  546  1,925,000 um2 (cells)
+G2   P11 netlist, channel buffers (first form), antenna repair on                 failed, GRT-0232  -2.27    ..          -0.85    20 (GR)   ..   ..
+P12  commit 90d29f1 flow, the CI run of that commit                               global placement  -2.02    -646        -0.49    0         ..   ..
+C6   P11 netlist, root gates fixed at placement, channel buffers fixed            clock tree        -1.45    -307        -0.57    ..        ..   ..
+G3   C6 routed, antenna repair on                                                 detailed route    -2.30    ..          -0.67    0 (GR)    4    ..
+N1   ``narrow`` with the base settings                                            global placement  ..       ..          ..       ..        ..   ..
+N2   ``narrow``, placement stopped at overflow 0.12                               failed, DPL-0036  ..       ..          ..       ..        ..   ..
 ===  ===========================================================================  ================  =======  ==========  =======  ========  ===  ==========================
 
 Hold figures of the P rows are before any hold repair, those of the C rows after it (both corners). DRC is not run before routing. C1 and C2 are on the netlist before pipelining, so their setup figures are not comparable with C4.

@@ -14,61 +14,83 @@ violations; see "State" below.
 
 ## Targets and results
 
-Placement figures are from commit b2febf4 (run P11). Routed and sign-off figures are from the first full pass, run
-G1, on the RTL of commit 2bd0082 with the flow of commit 611a95e and the stage settings that its record names. The
-runs table and each run's record are in `runs/`.
+The RTL is frozen at commit b2febf4 (see "RTL freeze" below). Placement figures are from run P11 on that RTL, clock
+tree figures from run C6 with the flow of commit 90d29f1, and global-route and routed figures of the frozen netlist
+from run G3 with the flow of commit 1d411fb. G3a is a partial sign-off run on G3. Other sign-off figures are still those
+of the first full pass, run G1, on the RTL of commit 2bd0082 with the flow of commit 611a95e, since the whole sign-off
+run has not been made on G3.
+The runs table and each run's record are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup | 8.33 ns at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty; about -0.42 ns allowed at placement | -1.49 ns WNS, -373 ns TNS at placement after repair (missed); -3.59 ns routed at the slow corner on the older RTL (G1) | P11, G1 |
-| Hold | 50 ps uncertainty, slow and fast | routed -0.43 ns slow, -0.36 ns fast in `func`; -1.02 ns in `shift` from `core_rst_n` (missed) | G1 |
+| Core clock, setup | 8.33 ns at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | routed -2.30 ns WNS, 773 endpoints (G3a, sign-off); -1.45 ns after the clock tree (C6); -1.49 ns at placement (P11), -2.02 ns with the current flow (P12) (missed: rotation engine, calibration, pixel input) | G3a, C6, P11, P12 |
+| Hold | 50 ps uncertainty, slow and fast | routed -0.67 ns slow, -0.39 ns fast, `func` and `shift` (missed) | G3a |
 | Engine rate (locked goal) | at most 64 cycles a pixel for each engine | 63 cycles a pixel with 1 engine | bench workload |
 | Pixel rate | 3.75 Mpixel/s estimated with two engines | 1.90 Mpixel/s (one engine by the cell-count rule) | bench workload, S1 |
 | Cells before scan | estimate 32,000; size bar 96,000 | 95,014 | P11 synthesis |
 | Starting utilization | 50% | 50.005% | P11 |
 | Outline | 1.4:1 | die 2846.40 x 2022.30 um (aspect 1.408) | P11 |
-| `narrow` strip | utilization 56% | 184.80 um from the P11 cell area; not placed in this pass | P11 |
+| `narrow` strip | utilization 56% | 184.80 um, 55.993%; placement trials N1 and N2 did not reach a legal clock tree | P11, N1, N2 |
 | Scan | eight chains, balanced within one flop | 7 x 1,689 core flops, 79 register-port flops | P11 |
 | Idle power | at most 15% of the workload, standard cells | 8.2% (2.05 of 25.05 mW, synthesized netlist of 2bd0082, typical corner) | idle-power check |
 | Scan shift, four-state reset | every chain shifts, no unknown control output | pass on P10's placed database and the synthesized netlist of 2bd0082 | own checks |
 | Testbench | every run passes | 8 of 8 | CI function run |
-| Coverage | 90% of lines and branches | pass (RTL of 2bd0082) | signoff coverage |
+| Coverage | 90% of lines and branches | pass on the frozen RTL | CI function run |
 | Mutants | 85% of 30 and 70% of 20 | pass, 6 survivors listed in the bench note | CI function run |
-| Routing | no violation, Metal1 to Metal5 | 546 router markers after ten passes, 534 of them Metal4 shorts on seven nets; 11 in the sign-off checker | G1 |
-| Sign-off run | SIGNOFF PASS | partial runs only: 12 checks pass (equivalence and crossings on the second try), 6 fail (clocks, electrical, routing, antenna, parasitics, LVS with 2 shorts), slack open, power and IR could not run, DRC not finished | G1 |
+| Global routing | no overflow, Metal1 to Metal5 | 0 overflow in one minute (G2: 20 after 35 minutes), every antenna repaired on the estimate | G3 |
+| Detailed routing | no violation | 4 router markers after ten passes, all at one Metal2 spot at the south edge (G1: 546) | G3 |
+| DRC | no marker | 6 markers (M4.b, M5.b, M5.e) over the macro pair of G1's crossing nets | G1 |
+| Sign-off run | SIGNOFF PASS | not made whole. G3a: parasitics pass; routing (2 shorts), antenna (39 nets), slack, clocks (port skew 1.65 ns) and electrical open. G1: 12 further checks passed, LVS had 2 shorts, power and IR could not run | G3a, G1 |
 
 ## State
 
 Closed:
 
 * The specification notes, the bit-exact reference model, the full RTL at full size (every unit and all 14 SRAMs),
-  and the top-level bench (eight runs, all passing, mutants in CI).
+  and the top-level bench (eight runs, all passing, mutants and coverage in CI).
 * The second review of the plan: the six cases are in the design review table as R12 to R17, each with its directed
-  test. Cases 1, 2, 4 and 6 were faults and are fixed. Cases 3 and 5 were already handled, and their rules are now stated.
-* Constraints for `func` and `shift`. The flow now runs from synthesis to GDS: floorplan and pins, power grid, scan,
-  placement with port buffers and timing repair, clock tree with root gates beside the clock pin and hold repair at
-  the fast corner, global and detailed routing, fill, the final database, extraction and views.
+  test.
+* Constraints for `func` and `shift`; in shift both resets are held inactive. The flow runs from synthesis to GDS:
+  floorplan and pins, power grid, scan, placement with port buffers, root gates fixed beside the clock pin and
+  timing repair, clock tree with hold repair at the fast corner, global routing with antenna and hold repair, fill,
+  detailed routing, the final database, extraction and views. No signal net joins two SRAM channels.
 * The own checks (scan shift through every chain, four-state reset, idle power), each seen to fail on its faulty input.
 
 Open (each in `signoff/pending` with its figure):
 
 * Setup timing. The rotation engine runs two sign-dependent CORDIC steps a cycle inside a 14-cycle loop that the
-  architecture fixes, and its worst path at placement is -1.49 ns after three restructurings (the pipelining pass,
-  the registered shifts and Kogge-Stone vectoring adders, and a carry-select on the direction, which gave nothing and
-  was withdrawn). Every other unit meets timing at placement.
-* The clock tree is about 6 ns deep (three levels of gating), so root-gate enable paths and cross-branch hold are tight.
-* The first routed database (run G1): seven line-buffer nets cross a macro pair between channels and short to the
-  SRAMs' Metal4 supply pins, antenna repair was off, the clock tree's port-register skew is 1.24 ns, and port
-  buffers named after their ports (with brackets) keep sign-off from reading the parasitics for power and IR drop. The whole sign-off run, with DRC, LVS,
-  power and IR drop and a recorded `runs/signoff.csv`, is still to be made.
+  architecture fixes, and its worst path is -1.45 ns after the clock tree, after three restructurings. Every other
+  unit meets timing at placement, and the root gates' enable paths meet it since their logic is placed beside them.
+* Hold (routed -0.67 ns slow) is not repaired after the clock tree: the hold repair on global-route estimates stops
+  with EST-0104 after antenna repair, and an ECO stage on the routed database is not yet in the flow. The same ECO is
+  needed for the 39 antenna nets that detailed routing left, the electrical misses and the one Metal2 short spot.
+* Port-register skew is 1.65 ns against 0.5 ns (G3a), from the 5 to 6 ns deep gated tree.
+* The whole sign-off run, with DRC, LVS, power and IR drop and a recorded `runs/signoff.csv`, is still to be made on
+  the routed database of the frozen netlist. G1's sign-off figures stand until then.
+* The `narrow` revision: its global placement diverges with the base settings (N1), and stopped early it leaves a
+  spot that the clock tree stage cannot legalize (N2).
 * Size and rate. 95,014 cells before scan against the estimate of 32,000 and the size bar of 96,000; one engine, so the
   pixel rate is half the estimate.
-* RTL freeze is not declared, since the engine's timing still calls for RTL work. The `narrow` revision was not run
-  in this pass.
 
 Known weaknesses: six mutant survivors that the bench note explains (power-only clock-gate enables, registers whose
-lost reset no port shows); the bench's runs took 44 s on the CI host, over the 40 s aim; the idle-power figure rests
-on the synthesized netlist without wires or clock tree.
+lost reset no port shows); the bench's runs took 44 to 52 s on loaded hosts, over the 40 s aim; the idle-power figure
+rests on the synthesized netlist without wires or clock tree; the clock tree is 5 to 6 ns deep.
+
+## RTL freeze
+
+The RTL is frozen at commit b2febf4, the last commit that changed it, as declared on 2026-12-23. From here an RTL
+change needs a reason from a report, a review or a failing test, and coverage runs in CI. The frozen figures, from
+the floorplan of the frozen netlist:
+
+| Figure | `base` | `narrow` |
+| --- | --- | --- |
+| Scan-inserted cell area | 1,740,944 um2 | 1,740,944 um2 |
+| Free area (core less macros and halos) | 3,481,552 um2 | 3,109,228 um2 |
+| Starting utilization | 50.005% | 55.993% |
+| Die width x height | 2846.40 x 2022.30 um | 2661.60 x 2022.30 um |
+| Die area | 5,756,275 um2 | 5,382,554 um2 |
+| Core width x height | 2838.72 x 2014.74 um | 2653.92 x 2014.74 um |
+| East strip | | 184.80 um |
 
 ## Layout of the repository
 
