@@ -127,10 +127,11 @@ export DROUTE_THREADS := 10
 # ECO ON THE ROUTED DATABASE
 # The closing stage is on by default, and the final database is written from it.
 export ECO ?= 1
-# Setup repair there, by sizing and pin swaps, is a setting and off: on the first routed trial it had not finished its
-# first pass after 20 minutes. Each round of antenna repair on the routed wires costs another detailed route.
-export ECO_REPAIR_SETUP ?= 0
-export ECO_SETUP_SEQUENCE ?= sizeup,swap
+# Setup repair there sizes, swaps pins and rebuffers. On the first routed trial it ran without a parasitics source
+# for the nets that it changed and had not finished its first pass after 20 minutes; with the global routes as that
+# source it takes minutes. Each round of antenna repair on the routed wires costs another detailed route.
+export ECO_REPAIR_SETUP ?= 1
+export ECO_SETUP_SEQUENCE ?= sizeup,swap,buffer
 export ECO_ANTENNA_ROUNDS ?= 2
 
 # EXTRACTION
