@@ -29,7 +29,9 @@ foreach inst [$block getInsts] {
 # Routed wires of some nets are far longer than placement estimated, so slew, capacitance and fanout are repaired on
 # the extracted ones.
 remove_fillers
-global_route -start_incremental
+# Buffers of setup and hold repair land in crowded rows, and the incremental route stops on any overflow there
+# (GRT-0232, first try of G11); the detailed route below clears what is left.
+global_route -start_incremental -allow_congestion
 # Repair re-estimates the nets that it changes, from the global routes; without a source it times them with no wire
 # at all (EST-0027), and buffering then fails (RSZ-0075). The estimate replaces every net's parasitics, so the
 # extracted ones are read again over it, and only changed nets stay on estimates.
@@ -90,7 +92,7 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "$changed new, resized or moved cells on [dict size $touched] nets"
-global_route -end_incremental -congestion_report_file $out.congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out.congestion.rpt
 
 # ROUTE
 # Rerouted nets can break the antenna ratio again: repair them on the routed wires and route again, a few rounds at
