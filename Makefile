@@ -178,9 +178,9 @@ $(BUILD_DIR)/7_3_eco.%.spef: $(ROUTE_ODB) flow/extract.tcl flow/config.mk
 	$(call run,$(LOG_DIR)/7_3_extract_$*.log,EXTRACT_ODB=$< EXTRACT_CORNER=$* EXTRACT_SPEF=$@ $(EXTRACT))
 
 $(BUILD_DIR)/7_3_eco.sig: $(ROUTE_ODB) $(BUILD_DIR)/7_3_eco.slow.spef $(BUILD_DIR)/7_3_eco.fast.spef flow/eco.tcl \
-  flow/common.tcl flow/rc.tcl $(FUNC_SDC) FORCE
+  flow/clock_chains.tcl flow/common.tcl flow/rc.tcl $(FUNC_SDC) FORCE
 	$(call signature,SIGNAL_LAYERS REPAIR_DONT_USE ROUTING_ADJUSTMENT REPAIR_SIZE_SLACK ECO_REPAIR_SETUP ECO_SETUP_SEQUENCE \
-	  REPAIR_SETUP_PASSES SETUP_MARGIN HOLD_MARGIN ANTENNA_MARGIN ECO_ANTENNA_ROUNDS FILL_CELLS DROUTE_END_ITER \
+	  REPAIR_SETUP_PASSES SETUP_MARGIN HOLD_MARGIN ANTENNA_MARGIN ECO_ANTENNA_ROUNDS CHAIN_BUFFER FILL_CELLS DROUTE_END_ITER \
 	  DROUTE_THREADS)
 
 $(ECO_ODB): $(BUILD_DIR)/7_3_eco.sig
@@ -237,6 +237,18 @@ $(BUILD_DIR)/5_place.%.json: $(BUILD_DIR)/5_place.%.sig
 	@cat $@
 
 reports: $(BUILD_DIR)/5_place.func.json $(BUILD_DIR)/5_place.shift.json
+
+# TIMING PROBE
+# Clock arrival by unit, the failing setup paths with their skew and wire-driven share, and estimated against
+# extracted wire capacitance, at the slow corner: 'make timing-probe' on the final database with its extraction,
+# 'make timing-probe PROBE_STAGE=6_cts' on the tree stage's database with placement estimates.
+.PHONY: timing-probe
+PROBE_STAGE ?= 6_final
+timing-probe: $(BUILD_DIR)/$(PROBE_STAGE).odb $(if $(filter 6_final,$(PROBE_STAGE)),$(BUILD_DIR)/6_final.slow.spef)
+	$(call run,$(LOG_DIR)/probe_$(PROBE_STAGE).log,PROBE_ODB=$< PROBE_OUT=$(BUILD_DIR)/probe/$(PROBE_STAGE) \
+	  PROBE_SPEF=$(if $(filter 6_final,$(PROBE_STAGE)),$(BUILD_DIR)/6_final.slow.spef) CORNERS=slow \
+	  $(OPENROAD) scripts/timing_probe.tcl)
+	@python3 scripts/timing_probe.py $(BUILD_DIR)/probe/$(PROBE_STAGE) | tee $(BUILD_DIR)/probe/$(PROBE_STAGE).rst
 
 flow: reports
 

@@ -133,6 +133,8 @@ export ECO ?= 1
 export ECO_REPAIR_SETUP ?= 1
 export ECO_SETUP_SEQUENCE ?= sizeup,swap,buffer
 export ECO_ANTENNA_ROUNDS ?= 2
+# The delay chains of the clock tree take this buffer in the closing stage, all but each chain's last.
+export CHAIN_BUFFER := sg13g2_buf_2
 
 # EXTRACTION
 # The platform's OpenRCX rules at nominal RC, scaled by 1.12 and 0.88 for the slow and fast corners, which sign-off

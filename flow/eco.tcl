@@ -37,6 +37,11 @@ global_route -start_incremental -allow_congestion
 # extracted ones are read again over it, and only changed nets stay on estimates.
 estimate_parasitics -global_routing
 foreach corner $corners { read_spef -corner $corner $out.$corner.spef }
+# DELAY CHAINS
+# Smaller buffers in the tree's delay chains, which toggle at idle; the nets that change loads are routed again below.
+source [file dirname [info script]]/clock_chains.tcl
+set rewired [shrink_clock_delay_chains $::env(CHAIN_BUFFER)]
+
 set before_repair [instance_names]
 repair_design
 size_repair_buffers $before_repair $::env(REPAIR_SIZE_SLACK)
@@ -86,6 +91,9 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
     dict set touched [$net getName] $net
   }
+}
+foreach net $rewired {
+  if {![catch {$net getName} name]} { dict set touched $name $net }
 }
 dict for {name net} $touched {
   set wire [$net getWire]
