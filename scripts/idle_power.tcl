@@ -68,3 +68,34 @@ foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
 dict for {origin count} $origins {
   puts "origin $origin $count"
 }
+
+# POWER BY KIND OF CELL
+# Clock tree buffers by the tree builder's names (delay chains, branch buffers, dummy loads, long-wire buffers), clock
+# gates, registers, SRAMs and the rest, so that the record can say where the power of a window goes.
+set kinds [dict create]
+set scene [sta::cmd_scene]
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  if {[string match delaybuf_* $name]} {
+    set kind delay_buffers
+  } elseif {[string match clkload* $name]} {
+    set kind clock_dummy_loads
+  } elseif {[string match clkbuf_* $name]} {
+    set kind clock_buffers
+  } elseif {[string match *lgcp* $master]} {
+    set kind clock_gates
+  } elseif {[string match *dfrb* $master]} {
+    set kind registers
+  } elseif {[string match RM_* $master]} {
+    set kind srams
+  } else {
+    set kind other
+  }
+  if {![dict exists $kinds $kind]} { dict set kinds $kind 0.0 }
+  dict set kinds $kind [expr {[dict get $kinds $kind] + [lindex [sta::instance_power $cell $scene] 3]}]
+  dict incr counts $kind
+}
+dict for {kind power} $kinds {
+  puts [format "kind %-18s %7d cells %9.4f mW" $kind [dict get $counts $kind] [expr {$power * 1e3}]]
+}
