@@ -25,6 +25,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# DELAY CHAINS
+# Smaller buffers in the tree's delay chains, which toggle at idle; the nets that change loads are routed again below.
+# This edits the netlist directly, so it comes before the incremental route and the estimates, which would otherwise
+# stop with EST-0104 (inconsistent parasitics state, first start of G11b).
+source [file dirname [info script]]/clock_chains.tcl
+set rewired [shrink_clock_delay_chains $::env(CHAIN_BUFFER)]
+
 # ELECTRICAL REPAIR
 # Routed wires of some nets are far longer than placement estimated, so slew, capacitance and fanout are repaired on
 # the extracted ones.
@@ -37,11 +44,6 @@ global_route -start_incremental -allow_congestion
 # extracted ones are read again over it, and only changed nets stay on estimates.
 estimate_parasitics -global_routing
 foreach corner $corners { read_spef -corner $corner $out.$corner.spef }
-# DELAY CHAINS
-# Smaller buffers in the tree's delay chains, which toggle at idle; the nets that change loads are routed again below.
-source [file dirname [info script]]/clock_chains.tcl
-set rewired [shrink_clock_delay_chains $::env(CHAIN_BUFFER)]
-
 set before_repair [instance_names]
 repair_design
 size_repair_buffers $before_repair $::env(REPAIR_SIZE_SLACK)
