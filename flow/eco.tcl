@@ -112,10 +112,9 @@ detailed_route -output_drc $out.drc.rpt -droute_end_iter $::env(DROUTE_END_ITER)
 for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   set violations [check_antennas]
   puts "antenna round $round: $violations nets over the ratio"
-  # Antenna repair routes its diodes' nets globally again and, unless overflow is allowed, marks their guides as
-  # congested, which detailed routing then refuses (DRT-0352, G11b).
-  grt::set_allow_congestion 1
-  if {$violations == 0 || ![repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)]} { break }
+  # Antenna repair routes its diodes' nets globally again and, unless told to allow overflow, marks their guides as
+  # congested, which detailed routing then refuses (DRT-0352, G11b and G13, also with the router's own flag set).
+  if {$violations == 0 || ![repair_antennas -ratio_margin $::env(ANTENNA_MARGIN) -allow_congestion]} { break }
   check_placement
   detailed_route -output_drc $out.drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 }
