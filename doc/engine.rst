@@ -85,9 +85,11 @@ off-diagonal sum of 2^21 or more in magnitude gives -1, and since a doubled sum 
 nothing of it. The eigen decomposition is scale invariant, so the rotations see every pixel at full scale and the error
 relative to the pixel's own trace no longer depends on its brightness.
 
-The dispatcher does this on its head entry. A head entry is offered to a start at the earliest in the cycle after it
-loads, so the dispatcher forms ``n`` and the nine terms times ``2^(n+1)`` in that cycle and registers them as
-``start_terms``. The factor ``2^(n+1)`` keeps the low bit of a diagonal sum at ``n = -1``, and the engine's read only
+The dispatcher forms ``n + 1`` from each window's sums in the cycle the window arrives and keeps it with the window in
+its queue. A head entry is offered to a start at the earliest in the cycle after it loads, so the dispatcher shifts
+the nine terms by the ``n + 1`` that loaded with the head in that cycle and registers them, times ``2^(n+1)``, as
+``start_terms``. The search for ``n`` and the shift thus fall in two cycles; in one (run G10s) they missed setup by
+up to 2.57 ns. The factor ``2^(n+1)`` keeps the low bit of a diagonal sum at ``n = -1``, and the engine's read only
 appends three zero bits to reach the T word. The engine never needs ``n`` itself, because its eigenvalues leave at the
 normalized scale (see Output).
 

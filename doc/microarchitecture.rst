@@ -202,7 +202,8 @@ same spacing, so collection is an OR of the engines' result strobes. The dispatc
 ``pixel_input`` as a credit. It passes the window trace sum ``T11 + T22 + T33`` (24 bits) and the four window flags as
 the tag ``{trace[23:0], last, first, saturation, border}``. The trace and the normalized terms (``start_terms``, as the
 rotation engine note defines them) are formed from the head registers while the head waits and registered at the end
-of that cycle, so they are ready in the earliest cycle that can start the entry.
+of that cycle, so they are ready in the earliest cycle that can start the entry. The normalizing shift of each window
+is formed as the window arrives and queued beside it, so that cycle only shifts.
 
 Each context turns over in 126 cycles, so an engine takes a pixel every 63 cycles, and the block one every ``63 / E``
 cycles on average.

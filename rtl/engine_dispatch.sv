@@ -53,10 +53,41 @@ module engine_dispatch #(
   assign head_from_input = head_free && ring_empty && window_valid;
   assign ring_push = window_valid && !head_from_input;
 
+  // NORMALIZATION SHIFT
+  // The shift of every window is formed from its sums as it arrives and queued beside it (see START NORMALIZATION),
+  // so that the cycle after the head loads has only the shift itself to do.
+  localparam int TERM_BITS = 23;
+
+  function automatic logic [4:0] shift_of(input logic [197:0] sums);
+    logic [TERM_BITS-1:0] significant;
+    logic [TERM_BITS-1:0] doubled;
+    significant = '0;
+    for (int t = 0; t < 9; t++) begin
+      if (t < 3) begin
+        significant |= {1'b0, sums[22*t +: 22]};
+      end else begin
+        doubled = {sums[22*t +: 22], 1'b0};
+        significant |= {doubled[TERM_BITS-2:0] ^ {(TERM_BITS-1){doubled[TERM_BITS-1]}}, 1'b0};
+      end
+    end
+    shift_of = 5'(TERM_BITS - 1);
+    for (int b = 0; b < TERM_BITS; b++) begin
+      if (significant[b]) begin
+        shift_of = 5'(TERM_BITS - 1 - b);
+      end
+    end
+  endfunction
+
+  logic [4:0] input_shift;
+  logic [4:0] ring_shift [7];
+
+  assign input_shift = shift_of(window_sums);
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 7; slot++) begin
       if (ring_push && ring_write[slot]) begin
         ring[slot] <= {window_flags, window_sums};
+        ring_shift[slot] <= input_shift;
       end
     end
   end
@@ -143,6 +174,26 @@ module engine_dispatch #(
 
   assign head = entry_head[201:0];
 
+  // The head's shift loads with the head, in one copy for each term, so that no copy selects more than one term's
+  // shifter. Synthesis would merge identical copies, hence the keep.
+  logic [8:0][4:0] head_shift;
+  logic [4:0]      queued_shift;
+
+  always_comb begin
+    queued_shift = '0;
+    for (int entry = 0; entry < 7; entry++) begin
+      queued_shift = queued_shift | ({5{ring_read[entry]}} & ring_shift[entry]);
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (head_from_ring) begin
+      head_shift <= {9{queued_shift}};
+    end else if (head_from_input) begin
+      head_shift <= {9{input_shift}};
+    end
+  end
+
   // The trace is summed from the head registers a cycle after they load, so
   // a new head is first offered to a start in the following cycle.
   logic [23:0] trace;
@@ -155,34 +206,16 @@ module engine_dispatch #(
 
   // START NORMALIZATION
   // Every term moves left by the same n + 1, the most that keeps the largest inside its format. The off-diagonal
-  // sums are doubled first, since they arrive at half the diagonal scale. Like the trace, the terms are formed from
-  // the head registers and are ready when the head is first offered to a start.
-  localparam int TERM_BITS = 23;
-
+  // sums are doubled first, since they arrive at half the diagonal scale. The shift was formed when the window arrived
+  // and loads with the head; like the trace, the terms are formed from the head registers and are ready when the head
+  // is first offered to a start.
   logic [TERM_BITS-1:0] entry_term [9];
-  logic [TERM_BITS-1:0] significant;
-  logic [4:0]           normalize_shift;  // n + 1
   logic [206:0]         normalized;
 
   always_comb begin
-    significant = '0;
     for (int t = 0; t < 9; t++) begin
-      if (t < 3) begin
-        entry_term[t] = {1'b0, head[22*t +: 22]};
-        significant |= entry_term[t];
-      end else begin
-        entry_term[t] = {head[22*t +: 22], 1'b0};
-        significant |= {entry_term[t][TERM_BITS-2:0] ^ {(TERM_BITS-1){entry_term[t][TERM_BITS-1]}}, 1'b0};
-      end
-    end
-    normalize_shift = 5'(TERM_BITS - 1);
-    for (int b = 0; b < TERM_BITS; b++) begin
-      if (significant[b]) begin
-        normalize_shift = 5'(TERM_BITS - 1 - b);
-      end
-    end
-    for (int t = 0; t < 9; t++) begin
-      normalized[TERM_BITS*t +: TERM_BITS] = entry_term[t] << normalize_shift;
+      entry_term[t] = (t < 3) ? {1'b0, head[22*t +: 22]} : {head[22*t +: 22], 1'b0};
+      normalized[TERM_BITS*t +: TERM_BITS] = entry_term[t] << head_shift[t];
     end
   end
 
