@@ -50,6 +50,8 @@ export ROOT_AREA_DENSITY := 70
 # Units whose cells may join the channels, and the revisions in which they do.
 export CHANNEL_UNITS := u_line_buffer u_boxcar
 export CHANNEL_LOGIC_VARIANTS ?= base narrow
+# Capture registers of the column adders split between two macro rows stand at the mouths (trial G12, off).
+export CAPTURE_AT_MOUTH ?= 0
 # Revisions whose partial blockages are removed after global placement.
 export PLACEMENT_ONLY_BLOCKAGES ?= narrow
 export TRACK_PITCH_X := 0.48

@@ -308,12 +308,37 @@ if variant in common.words(env["CHANNEL_LOGIC_VARIANTS"]):
                     known |= ahead
                     pending.append(driver)
 
+    # With CAPTURE_AT_MOUTH, a capture register that feeds a block fed from two rows (the column adders of terms 2
+    # and 5, named by their first two levels of hierarchy) stays with that block at the mouth. Its long wire is then
+    # the macro's two-cycle read path; in the channel, it was the one-cycle path into the adder (G10s: -3.13 ns from a
+    # capture register 1,300 um from its adder). Trial G12 met setup better after the tree but left 3,607 global-route
+    # overflows in the channels, so the setting is off.
+    def block_of(inst):
+        parts = inst.getName().replace("\\", "").split(".")
+        return ".".join(parts[:2]) if len(parts) > 2 else None
+
+    block_rows = {}
+    for inst in block.getInsts():
+        if in_units(inst) and block_of(inst) is not None:
+            block_rows.setdefault(block_of(inst), set()).update(read_rows.get(inst.getId(), set()))
+    split_blocks = {name for name, rows in block_rows.items() if len(rows) > 1}
+    with_split_block = set()
+    for inst in block.getInsts():
+        if env["CAPTURE_AT_MOUTH"] != "1" or not in_units(inst) or not inst.getMaster().isSequential():
+            continue
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if not iterm.isOutputSignal() or net is None or net.getSigType() != "SIGNAL":
+                continue
+            if any(other.isInputSignal() and block_of(other.getInst()) in split_blocks for other in net.getITerms()):
+                with_split_block.add(inst.getId())
+
     row_cells = [[] for _ in channels]
     for cell, touched in neighbours.values():
         if cell.getGroup() is not None:
             row_cells[macro_row[next(iter(touched))]].append(cell.getName())
     for inst in block.getInsts():
-        if inst.getGroup() is not None or not in_units(inst):
+        if inst.getGroup() is not None or not in_units(inst) or inst.getId() in with_split_block:
             continue
         fed = reach_rows.get(inst.getId(), set())
         feeds = write_rows.get(inst.getId(), set())
@@ -482,6 +507,8 @@ figures = {
 }
 if variant in common.words(env["CHANNEL_LOGIC_VARIANTS"]):
     figures["channel_logic_cells"] = channel_logic
+    figures["split_blocks"] = sorted(split_blocks)
+    figures["capture_registers_at_mouths"] = len(with_split_block)
 print(json.dumps({key: value for key, value in figures.items() if key not in ("macros", "channels")}, indent=1))
 with open(env["FLOORPLAN_JSON"], "w") as handle:
     json.dump(figures, handle, indent=1)
