@@ -5,7 +5,7 @@ One row for each run that decided something, failed ones too. Timing is at the s
 wires and ideal clocks until the clock tree exists. Records: first synthesis (S1), trial placement (P1 to P7), floorplan trial (F1 to F5), the engine alone (its own
 record), placement after the datapath pipelining (P8 to P10, R1, R2), the clock tree trial (C1 to C5), the first
 full pass (G1), the second pass (G2, C6, G3, N1, N2, the DRC of G1 and an ECO trial), the third pass (G3w, E1 to E3, C7,
-C8, G4, G4w), the fourth pass (G5, G6, S2, E4 to E6, G6w), the fifth pass (G7, G8, G8a to G8c), the narrow floorplan (N3 to N12, B, C9, N13 to N16), the sixth pass (G8e, P13 to P16, G9a, G9b, G9) and the seventh pass (G10a, G10, G10s; N17 to N19 in the narrow floorplan record). G1's, G3w's, G4w's, G6w's, G8e's and G10s's setup and hold are sign-off's figures on the extracted layout (hold is the worst of both
+C8, G4, G4w), the fourth pass (G5, G6, S2, E4 to E6, G6w), the fifth pass (G7, G8, G8a to G8c), the narrow floorplan (N3 to N12, B, C9, N13 to N16), the sixth pass (G8e, P13 to P16, G9a, G9b, G9), the seventh pass (G10a, G10, G10s; N17 to N19 in the narrow floorplan record) and the eighth pass (G11 to G13, H1, H2). G1's, G3w's, G4w's, G6w's, G8e's and G10s's setup and hold are sign-off's figures on the extracted layout (hold is the worst of both
 modes and all corners). Other routed rows give the flow's own extraction at the slow corner.
 
 ====  ===========================================================================  ================  =======  ==========  =======  ========  ===  ==========================
@@ -87,6 +87,13 @@ N19   ``make VARIANT=narrow`` at d4eab3d (N16 floorplan, SRAM clock fix)        
 G10a  ``make`` at b4b3a80 from an empty build folder, routed at ten threads        routed            ..       ..          ..       ..        13   ..
 G10   G10a's placement, delay buffers before the SRAM clock pins taken out         closing stage     -3.34    -455        -0.37    22        4    4,293,374 um2 (design)
 G10s  whole sign-off run on G10's final database                                   sign-off          -3.13    -352        -0.188   ..        0    2,262,320 um2 (cells)
+G11   closing stage with setup repair (087af69) on G10's routed database           failed, GRT-0232  ..       ..          ..       ..        ..   ..
+G11b  G11 with the delay chains (f4aca12); setup figure after setup repair         failed, DRT-0352  -2.37    -295        ..       ..        ..   ..
+G13   dispatcher shift at arrival (7e16313), ``make`` from synthesis; routed       routed            -2.94    -181        -0.42    212       54   ..
+G12   ``CAPTURE_AT_MOUTH``, ``make`` from synthesis at 2eec9af, after the tree     global route,     -1.13    -50.5       -0.08    3,607     ..   ..
+                                                                                   refused
+H1    closing-stage trial on G10's route: setup, extraction again, hold            closing (trial)   -2.70    ..          -0.18    ..        ..   ..
+H2    closing-stage trial on G10's route: hold first, then setup repair            failed, RSZ-0074  ..       ..          0.05     ..        ..   ..
 ====  ===========================================================================  ================  =======  ==========  =======  ========  ===  ==========================
 
 Hold figures of the P rows are before any hold repair, those of the C rows after it (both corners). DRC is not run before routing. C1 and C2 are on the netlist before pipelining, so their setup figures are not comparable with C4. The overflow of

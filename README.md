@@ -52,7 +52,11 @@ runs table and each run's record are in `runs/`.
 
 ## State
 
-Figures here come from the runs that the runs table names. Release 1.0 is commit fec8af6.
+Figures here come from the runs that the runs table names. Release 1.0 is commit fec8af6. The code of this state
+is commit d6cebe1; the routed and signed-off figures above are still those of G10 and G10s (the RTL of commit
+01cf227, the flow of commit 6fc8fbd). The eighth pass (record in `runs/`) changed the closing stage, the
+dispatcher's RTL and the floorplan's options; its runs G11, G11b and G13 have not yet reached a final database with
+the changed closing stage, so none of its changes has a sign-off figure.
 
 Closed:
 
@@ -69,26 +73,46 @@ Closed:
 * Hand-off views for the base revision: `make views` builds the GDS, the LEF abstract, both netlists, the DEF,
   Liberty and SPEF for the slow, typical and fast corners and the SDC of both modes.
 
+Changed in the eighth pass, not yet judged by sign-off:
+
+* The closing stage repairs setup on the extracted wires, sizing, swapping pins and rebuffering, with the global
+  routes as the estimate of the nets it changes. On G10's routed database one pass moved the flow's worst slack from
+  -3.34 to -2.37 ns.
+* The closing stage shrinks the clock tree's delay chains to `sg13g2_buf_2` and keeps each chain's arrival. On G10's
+  final database, read by hand with the idle-power check's script and idle activity, idle power fell from 13.60 to
+  9.89 mW (the delay buffers from 4.96 to 1.28 mW) and setup TNS from -466 to -362 ns. The check itself has not run
+  on a database with the change.
+* The dispatcher forms each window's normalizing shift as the window arrives (commit 7e16313). After the tree, G13
+  reads -1.30 ns and -42.4 ns TNS against G10's -1.36 and -134.7; routed, before the closing stage, -2.94 ns and
+  -181 ns against -3.34 and -455.
+* `make timing-probe` writes the clock arrival by unit, the failing paths with their skew and wire-driven share, and
+  estimated against extracted wire capacitance (the figures of the eighth pass's record).
+
 Open (each in `signoff/pending`):
 
-* Setup (G10s -3.13 ns). The worst paths start at line-buffer registers in the channels whose outputs drive long
-  wires to the boxcar's column adders (a 0.375 pF load, 1.9 ns on the register alone), then the dispatcher's
-  normalization and the configuration read. The flow reads -1.36 ns after the tree and -3.34 ns routed, so its
-  estimates and its repair miss what routing adds, and the closing stage does not repair setup.
-* Hold (G10s -0.188 ns fast at 39 endpoints), clock slew (528 ps at 67 pins of the line buffer's clock), 61 slew
-  and 64 capacitance misses (hold buffers driving long wires) and 8 antenna nets.
-* Idle power (own check on G10): 13.60 mW at idle is 19.3% of the workload, against 15%. The clock network that
-  stays on at idle takes 10.9 mW of it.
+* Setup (G10s -3.13 ns). The worst paths were the line buffer's capture registers in the channels driving long
+  wires to the boxcar's column adders of terms 2 and 5, the dispatcher's start normalization and the configuration
+  read, with clock skew between the units' branches (232 of 562 failing endpoints would meet setup without it). The
+  rotation engine's loop is the worst class after the tree in G13 (-1.30 ns). Placing the capture registers at the
+  mouths (G12, setting `CAPTURE_AT_MOUTH`) met setup better after the tree but left 3,607 global-route overflows.
+* Hold (G10s -0.188 ns fast at 39 endpoints). After setup repair on the global-route estimate, hold repair stops after
+  one buffer (trial H1: -0.18 ns read over the extraction); repaired first, hold takes 532 buffers but setup repair
+  then stops with RSZ-0074 (trial H2).
+* Clock slew (528 ps at 67 pins of the line buffer's clock), 61 slew and 64 capacitance misses and 8 antenna nets
+  (G10s).
+* Idle power (own check on G10): 13.60 mW at idle is 19.3% of the workload, against 15%.
 * The `narrow` revision starts at 61.2% with this netlist and does not route: seven runs (N13 to N19) on three
   floorplans of its south-east corner left at best 20,674 global-route overflows, and the flow refuses detailed
-  routing above 2,000. It has no final database, views or sign-off run.
+  routing above 2,000. It has no final database, views or sign-off run. Nothing was tried on it in the eighth pass.
 * Size and rate: one engine, so the pixel rate is half the requirements' estimate.
 
 Known weaknesses: the CI run of commit b4b3a80 failed the mutant check's run with no mutant on, which could not be
 repeated here (record of the seventh pass); mutant survivors that the bench note explains; the gated-clock checker is
 bound by `tb/run.sh` and is outside sign-off's bench; the carry-save reduction modules repeat the same layer-count
-functions; the flow's estimates are not matched to sign-off's extraction on the worst paths; the runs repeat exactly
-only at the thread counts that their records give.
+functions; on the critical nets the flow's placement estimate is 30 to 50% under the extraction for one net in ten,
+though within 10% on average; the closing stage with the default repair sequence stopped with GRT-0183 on G13's routed
+database; two syntheses of the same inputs wrote netlists whose internal net names differ, so stages after
+synthesis rerun when synthesis does; the runs repeat exactly only at the thread counts that their records give.
 
 ## Release 1.0
 
@@ -128,7 +152,7 @@ from the floorplan of the frozen netlist:
 | `tests/faults/` | faulty inputs for the project's own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | synthesis (Yosys), floorplan, pins and scan (Python on OpenDB), power grid, placement, clock tree, routing, ECO, final database and views (OpenROAD Tcl), GDS (KLayout) |
-| `scripts/` | the project's own checks: floorplan and scan targets, scan shift, four-state reset, idle power |
+| `scripts/` | the project's own checks: floorplan and scan targets, scan shift, four-state reset, idle power; the timing probe for the run records |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification and notes (reStructuredText) |
 | `runs/` | run table and records |
@@ -151,6 +175,7 @@ GNU make, and the ihp-sg13g2 kit under `$PDK_ROOT`.
     make signoff SIGNOFF_FLAGS=--record   # the same, writing the run's figures to runs/signoff.csv
     make gds ECO=0               # without the closing stage on the routed database (on by default)
     make own-checks              # scan shift, four-state reset, idle power and floorplan, each with its faulty input
+    make timing-probe            # clock arrival by unit, failing paths with skew, estimate against extraction
 
 `make ci` runs the model tests, `signoff run signoff/klodzko.toml --only lock,design,bench,mutants,coverage`, the flow through
 global placement with its checks, and `signoff run --early` on the placed database.
