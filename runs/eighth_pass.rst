@@ -169,4 +169,16 @@ with ``ECO_SETUP_SEQUENCE=sizeup,swap`` on the command line, which changes fewer
 -1.16 ns and -201 ns TNS on the flow's view (256 cells sized up, 295 pin swaps), hold from -0.485 to +0.044 ns with
 three resized cells, and its first detailed route ended at 81 markers after ten iterations; it then stopped with
 DRT-0352 in the first antenna round (444 nets over the ratio), before commit a54681d. It was started again at commit
-a54681d.
+a54681d with the same sequence and was in its first detailed route when this record was written; G13 has no final
+database, sign-off run or own checks yet.
+
+Noticed and left
+----------------
+
+* ``flow/clock_chains.tcl`` takes a buffer out of a chain with the same six lines as the clock tree stage's removal
+  of the delay buffers before the SRAM clock pins. Sharing them would change the tree stage's script, and with it
+  every stage after it, for no change in the result.
+* Two syntheses of the same inputs wrote netlists whose internal net names differ (``u_boxcar._71_`` against
+  ``u_boxcar._36_``), so a rerun of synthesis reruns every later stage.
+* The delay chains are only the larger part of the idle clock power: the tree's other buffers draw 5.57 mW in G10's
+  idle window, most of them above the root gates.
