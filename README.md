@@ -53,7 +53,7 @@ runs table and each run's record are in `runs/`.
 ## State
 
 Figures here come from the runs that the runs table names. Release 1.0 is commit fec8af6. The code of this state
-is commit d6cebe1; the routed and signed-off figures above are still those of G10 and G10s (the RTL of commit
+is commit d6cebe1 (later commits change only the records); the routed and signed-off figures above are still those of G10 and G10s (the RTL of commit
 01cf227, the flow of commit 6fc8fbd). The eighth pass (record in `runs/`) changed the closing stage, the
 dispatcher's RTL and the floorplan's options; its runs G11, G11b and G13 have not yet reached a final database with
 the changed closing stage, so none of its changes has a sign-off figure.
