@@ -169,8 +169,10 @@ with ``ECO_SETUP_SEQUENCE=sizeup,swap`` on the command line, which changes fewer
 -1.16 ns and -201 ns TNS on the flow's view (256 cells sized up, 295 pin swaps), hold from -0.485 to +0.044 ns with
 three resized cells, and its first detailed route ended at 81 markers after ten iterations; it then stopped with
 DRT-0352 in the first antenna round (444 nets over the ratio), before commit a54681d. It was started again at commit
-a54681d with the same sequence and was in its first detailed route when this record was written; G13 has no final
-database, sign-off run or own checks yet.
+a54681d with the same sequence. With antenna repair's own ``-allow_congestion`` it got past the point where G11b and
+the previous start had stopped: the first antenna round found 444 nets over the ratio, inserted 868 diodes, and its
+detailed route was running (2,687 violations after its second iteration) when this record was written. G13 has no
+final database, sign-off run or own checks yet.
 
 Noticed and left
 ----------------
