@@ -82,6 +82,12 @@ export PLACE_TIMING_DRIVEN ?= 0
 export PLACE_REPAIR_TIMING ?= 1
 export PLACE_REPAIR_SEQUENCE ?= unbuffer,sizeup,swap,buffer
 export PLACE_MAX_PHI_COEF := 1.01
+# Global placement stops at this overflow; 0.05 in place of 0.1 took the setup slack after the tree from -1.23 to -1.33 ns
+# for a few fewer full bins (T2).
+export PLACE_OVERFLOW ?= 0.1
+# Routability-driven placement widens the cells where its own global route is crowded: after the tree -0.98 ns and
+# -36.3 ns TNS, and no global-route overflow, against -1.23, -68.8 and 27 overflows without it (T3 against T1).
+export PLACE_ROUTABILITY ?= 1
 export CELL_PAD := 0
 # Metal3 keeps more of its tracks than Metal2: the first routed runs overflowed horizontally, on Metal3 and Metal5,
 # in the dense register rows along the south edge.
@@ -105,7 +111,10 @@ export CTS_BUFFER_DISTANCE := 250
 # The tree builder buffers the long wires from the root gates before it balances the branches, so that its latency
 # estimate includes those buffers (run C7: 252 delay buffers in place of 340, latency 4.17 ns in place of 6.07).
 # -balance_levels is obsolete in this OpenROAD and did nothing.
-export CTS_OPTIONS := -repair_clock_nets
+# Left to itself, the tree builder takes the root buffer for every leaf: 3,308 sg13g2_buf_16 in G13, 150,051 um2 or
+# 8% of the logic region's cell area, and the largest part of the idle power. Leaves of eight sinks take
+# sg13g2_buf_4 (T4: 89,229 um2 of clock buffers, a tenth fewer bins at 0.9 and more after the tree).
+export CTS_OPTIONS := -repair_clock_nets -sink_clustering_buffer sg13g2_buf_4
 export REPAIR_SETUP_SEQUENCE ?= unbuffer,sizeup,swap
 export REPAIR_SETUP_PASSES ?= 3
 export CTS_REPAIR_SETUP ?= 1

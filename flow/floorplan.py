@@ -182,12 +182,17 @@ channel_boxes = [(margin_x, low + halo, macro_east + halo, high - halo) for low,
 
 # Partial blockages in front of each channel mouth cap the density where the channel nets enter the logic region.
 # They stay out of the fenced channels themselves, since the placer diverges (GPL-0305) with both on one area.
+# Where they last through legalization, which reads them as hard, they are hard from the start. As partial ones, the
+# cells that global placement put there were pushed out to their edges and packed the rows around the third mouth
+# full (G13: 229 markers left there after the closing stage).
 mouth_depth = float(env["MOUTH_DEPTH"])
 channel_density = float(env["CHANNEL_DENSITY"])
+placement_only = variant in common.words(env["PLACEMENT_ONLY_BLOCKAGES"])
 for _, low, east, high in channel_boxes:
     box = (east, low, east + mouth_depth, high)
     blockage = odb.dbBlockage_create(block, *[to_dbu(value) for value in box])
-    blockage.setMaxDensity(channel_density)
+    if placement_only:
+        blockage.setMaxDensity(channel_density)
 
 # CHANNEL FENCE
 # The SRAMs block both vertical signal layers (Metal2 and Metal4), so a net between two channels has to leave

@@ -42,8 +42,9 @@ if {$channel_logic} {
 # Timing-driven placement stops with RSZ-2008 inside its virtual repair on the one-engine netlist, so it is an option.
 set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
 # The fenced channels diverged (GPL-0307) at the default step limit, so the step is held a little smaller.
-global_placement {*}$timing_driven -density $::env(PLACE_DENSITY) -max_phi_coef $::env(PLACE_MAX_PHI_COEF) \
-  -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
+set routability [expr {$::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}]
+global_placement {*}$timing_driven {*}$routability -density $::env(PLACE_DENSITY) -max_phi_coef $::env(PLACE_MAX_PHI_COEF) \
+  -overflow $::env(PLACE_OVERFLOW) -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
 # PARTIAL BLOCKAGES
 # Legalization reads a partial blockage as a hard one, so in base the channel mouths stay empty. The logic region
