@@ -30,16 +30,21 @@ split_wide_clock_buffers
 # they clocked the SRAMs 1.46 ns after the registers that write them, and the SRAMs need up to 1.02 ns of hold on
 # their data and mask inputs at the slow corner (2,172 hold misses after routing). The SRAMs are read over two
 # cycles and written from registers a buffer away, so they are clocked early instead: every delay buffer whose
-# buffers lead only to SRAM clock pins is taken out. The tree's dummy loads, buffers with no load, count as leading
-# nowhere.
+# buffers lead only to SRAM clock pins is taken out. The tree's dummy loads, buffers or inverters with no load, count
+# as leading nowhere. Under sg13g2_buf_4 leaves the dummy loads are inverters, which G15 read as real loads, so its
+# chains stayed and clocked the SRAMs 1.2 ns after their write registers (23 hold misses at the slow corner).
 proc leads_to_macros_only {inst} {
-  set net [[$inst findITerm X] getNet]
+  set net "NULL"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+  }
   if {$net eq "NULL"} { return 1 }
   foreach iterm [$net getITerms] {
     set load [$iterm getInst]
     if {$load eq $inst || [[$load getMaster] isBlock]} { continue }
-    set buffer [expr {[$load findITerm A] ne "NULL" && [$load findITerm X] ne "NULL"}]
-    if {$buffer && [leads_to_macros_only $load]} { continue }
+    set inputs [llength [lsearch -all [lmap pin [$load getITerms] { $pin isInputSignal }] 1]]
+    set outputs [llength [lsearch -all [lmap pin [$load getITerms] { $pin isOutputSignal }] 1]]
+    if {$inputs == 1 && $outputs == 1 && [leads_to_macros_only $load]} { continue }
     return 0
   }
   return 1
