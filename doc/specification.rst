@@ -115,9 +115,11 @@ and parameter-unit gates are shut in exactly the cycles in which ``freeze`` is h
 unit may get one edge more than it needs after it goes idle, and the parameter unit is clocked while an engine is
 active. Assertions in the RTL check the cover and the freeze rule in every cycle out of reset.
 
-The tree below each root gate is built by the clock tree stage with sg13g2_buf_16 buffers, leaf clusters of at most
-eight sinks and delay buffers that balance every branch to the deepest one, which is the line buffer and boxcar branch
-with its 14 SRAM clock pins. Run G8 after the tree, at the slow corner with estimated wires:
+The tree below each root gate is built by the clock tree stage with leaf clusters of at most eight sinks under
+sg13g2_buf_4, sg13g2_buf_16 on the levels above them, and delay buffers that balance every branch to the deepest one,
+which is the line buffer and boxcar branch with its 14 SRAM clock pins. Until commit 90b8ff4 the leaves took
+sg13g2_buf_16 too, the clock buffers covered 8% of the logic region's cell area, and the table below (run G8 after the
+tree, at the slow corner with estimated wires) is from that tree:
 
 ===========================  ======  ==============  ========  ======
 Branch (from)                Sinks   Latency ns      Mean ns   Stages
@@ -222,8 +224,10 @@ into its own row's channel before legalization. The pocket of rows beside the 51
 fence and kept empty, since its cells could reach the lower channels only across the macros. The logic region is then
 placed at a density of 0.74 in ``base`` and 0.89 in ``narrow``, and the channels at about 44%.
 
-Partial blockages cap the density at the channel mouths (40%) for global placement. Legalization reads them as hard
-blockages, so in ``base`` the mouths stay empty. In ``narrow`` the ``core_clk`` pin, which keeps its base position,
+Global placement is routability-driven. In ``base`` the channel mouths are hard blockages from the floorplan on. They
+were partial (40%) until commit 90b8ff4, and legalization, which reads a partial blockage as a hard one, pushed the
+cells that global placement had put there to the mouths' edges and packed those rows full. In ``narrow`` the mouths
+are partial blockages for global placement only. There the ``core_clk`` pin, which keeps its base position,
 lies about 270 um from the east edge, so a second partial blockage (70%) keeps room at the root for the first levels
 of the clock tree. The logic region of ``narrow`` cannot spare the mouths or the root area, so there both blockages
 are removed after global placement.

@@ -366,3 +366,26 @@ A channel can take cells only where their nets stay in it, since its one exit to
 netlist ``narrow`` has no floorplan of this kind that routes; its overflow is bound by the netlist's area, 9.6% over
 the cell area at which the strip was frozen. N20's figure stands as the best on this netlist. Detailed routing,
 the closing stage and sign-off were not run on ``narrow``.
+
+The tenth pass's placement and tree
+-----------------------------------
+
+N27 is ``make VARIANT=narrow`` at commit 90b8ff4 on G13's netlist, up to global routing: the floorplan of N20 with
+routability-driven global placement and ``sg13g2_buf_4`` at the tree's leaves (the mouths stay partial in
+``narrow``). The logic region stood at 0.80 after placement and 0.86 after the tree, and the tree stage ended at
+-1.21 ns and -35.4 ns TNS (N20: -1.96 and -104). Global routing overflowed on 5,529 edges against N20's 48,872, and
+5,383 of them lie in the south-east corner east of x 2,200 um and below y 700 um, where the configuration
+registers and the parameter unit stand beside the root clock gates and the partial root area. The rest of the logic
+region routes. Global-route setup read -3.91 ns (N20: -9.07). The flow still refuses detailed routing above 2,000
+overflows, so ``narrow`` has no routed database from N27.
+
+N28 took the root area's partial blockage out, on the reading that it squeezed the corner's cells together. It made
+the corner far worse: 71,316 overflows, 63,791 of them in the same corner, and -10.11 ns at global route (after the
+tree -1.47 ns). The root area keeps the corner routable, and the overflow left in N27 is the room that it still
+lacks.
+
+N29 kept the root area and capped it at 50% in place of 70%. The corner's overflow stayed where it was (5,103), but
+the cells that left the root area raised the rest of the logic region past its room: 77,899 overflows in all, and
+-2.32 ns after the tree. Together with N28 this puts N27's 70% at the balance between the corner and the rest of
+the region. N27's 5,529 overflows stand as the best ``narrow`` figure on this netlist, still above the flow's limit
+of 2,000 for detailed routing.

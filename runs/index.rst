@@ -5,7 +5,7 @@ One row for each run that decided something, failed ones too. Timing is at the s
 wires and ideal clocks until the clock tree exists. Records: first synthesis (S1), trial placement (P1 to P7), floorplan trial (F1 to F5), the engine alone (its own
 record), placement after the datapath pipelining (P8 to P10, R1, R2), the clock tree trial (C1 to C5), the first
 full pass (G1), the second pass (G2, C6, G3, N1, N2, the DRC of G1 and an ECO trial), the third pass (G3w, E1 to E3, C7,
-C8, G4, G4w), the fourth pass (G5, G6, S2, E4 to E6, G6w), the fifth pass (G7, G8, G8a to G8c), the narrow floorplan (N3 to N12, B, C9, N13 to N16), the sixth pass (G8e, P13 to P16, G9a, G9b, G9), the seventh pass (G10a, G10, G10s; N17 to N19 in the narrow floorplan record), the eighth pass (G11 to G13, H1, H2) and the ninth pass (G13s, G13c, G14; N20 to N26 in the narrow floorplan record). G1's, G3w's, G4w's, G6w's, G8e's, G10s's and G13s's setup and hold are sign-off's figures on the extracted layout (hold is the worst of both
+C8, G4, G4w), the fourth pass (G5, G6, S2, E4 to E6, G6w), the fifth pass (G7, G8, G8a to G8c), the narrow floorplan (N3 to N12, B, C9, N13 to N16), the sixth pass (G8e, P13 to P16, G9a, G9b, G9), the seventh pass (G10a, G10, G10s; N17 to N19 in the narrow floorplan record), the eighth pass (G11 to G13, H1, H2), the ninth pass (G13s, G13c, G14; N20 to N26 in the narrow floorplan record) and the tenth pass (T1 to T6, G15, G15s; N27 to N29 in the narrow floorplan record). G1's, G3w's, G4w's, G6w's, G8e's, G10s's, G13s's and G15s's setup and hold are sign-off's figures on the extracted layout (hold is the worst of both
 modes and all corners). Other routed rows give the flow's own extraction at the slow corner.
 
 ====  ===========================================================================  ================  =======  ==========  =======  ========  ===  ==========================
@@ -97,6 +97,14 @@ H2    closing-stage trial on G10's route: hold first, then setup repair         
 G13s  closing stage (fc076e2) on G13's route, then the whole sign-off run          sign-off          -2.76    -183        -0.179   212       229  2,259,390 um2 (cells)
 G13c  G13s's closing database, the markers' 56 nets routed again                   stopped, 85       ..       ..          ..       ..        85   ..
 G14   G13, the column adders of terms 2 and 5 padded by a site in legalization     routed            -1.27    -51.8       -0.10    244       65   ..
+T1    G13's netlist (faadbc6), channel mouths hard from the floorplan on           global route      -1.23    -68.8       -0.04    27        ..   ..
+T2    T1, global placement to an overflow of 0.05                                  global route      -1.33    -72.5       -0.00    82        ..   ..
+T3    T1, routability-driven global placement                                      global route      -0.98    -36.3       -0.06    0         ..   ..
+T4    T1's placement, sg13g2_buf_4 at the tree's leaves                            global route      -1.34    -71.2       -0.11    27        ..   ..
+T5    T4, tree buffers from sg13g2_buf_4 and sg13g2_buf_8 only                     global route      -1.34    -70.6       -0.11    28        ..   ..
+T6    T3's placement, sg13g2_buf_4 at the tree's leaves (commit 90b8ff4)           global route      -0.99    -39.6       -0.09    179       ..   ..
+G15   T6 routed at 90b8ff4, then the closing stage; routed database before it      closing stage     -1.18    -44.4       -0.63    179       0    ..
+G15s  whole sign-off run on G15's final database                                   sign-off          -1.04    -54.2       -0.150   ..        0    2,205,860 um2 (cells)
 N20   ``narrow`` on G13's netlist, floorplan of N19 (fc076e2), after the tree      global route      -1.96    -104        -0.11    48,872    ..   ..
 N21   N20, dispatcher and two-row cells in the channels with no row                failed, DPL-0017  ..       ..          ..       ..        ..   ..
 N22   N21, each of those cells in its neighbours' row                              failed, DPL-0017  -10.50   -6,058      ..       ..        ..   ..
@@ -104,6 +112,9 @@ N23   N20, the whole dispatcher in the top channel, after the tree              
 N24   N23, the top channel and the pocket a fence of their own                     failed, GPL-0307  ..       ..          ..       ..        ..   ..
 N25   N20, the top channel and the pocket open to the logic region                 failed, DPL-0017  ..       ..          ..       ..        ..   ..
 N26   N25, a one-micron fence box over the top macro, after the tree               global route      -2.13    -85         -0.31    68,784    ..   ..
+N27   ``narrow`` at 90b8ff4 on G13's netlist, after the tree                       global route      -1.21    -35.4       -0.01    5,529     ..   ..
+N28   N27 without the root area's partial blockage, after the tree                 global route      -1.47    -63.9       -0.08    71,316    ..   ..
+N29   N27 with the root area capped at 50%, after the tree                         global route      -2.32    -102        -0.14    77,899    ..   ..
 ====  ===========================================================================  ================  =======  ==========  =======  ========  ===  ==========================
 
 Hold figures of the P rows are before any hold repair, those of the C rows after it (both corners). DRC is not run before routing. C1 and C2 are on the netlist before pipelining, so their setup figures are not comparable with C4. The overflow of
@@ -111,3 +122,4 @@ P14, N13 and N15 is the placement report's estimate; that of G9, P15, P16 and N1
 stage, with the setup and hold of G9, P16 and N16 at that point. P15's are from the routed database before its closing
 stage, and its DRC count is the detailed router's. G10's setup and hold are from its routed database before the
 closing stage, its overflow is global route's and its DRC count the closing stage's last detailed route.
+The T rows give setup and hold after the tree and global route's overflow.
