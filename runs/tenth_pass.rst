@@ -129,3 +129,7 @@ Idle share             15.6%           14.0%
 =====================  ==============  ==============
 
 The smaller leaves took 6.0 mW off the clock network in the workload and 1.9 mW at idle.
+
+The idle-power check's faulty input fails as expected (261.5%), and the floorplan check passes (eight chains, seven
+of 1,733 core flops and one of 79) and finds every listed fault. ``make signoff`` exits with an error, from the
+sign-off run's verdict.
