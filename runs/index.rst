@@ -5,7 +5,7 @@ One row for each run that decided something, failed ones too. Timing is at the s
 wires and ideal clocks until the clock tree exists. Records: first synthesis (S1), trial placement (P1 to P7), floorplan trial (F1 to F5), the engine alone (its own
 record), placement after the datapath pipelining (P8 to P10, R1, R2), the clock tree trial (C1 to C5), the first
 full pass (G1), the second pass (G2, C6, G3, N1, N2, the DRC of G1 and an ECO trial), the third pass (G3w, E1 to E3, C7,
-C8, G4, G4w), the fourth pass (G5, G6, S2, E4 to E6, G6w), the fifth pass (G7, G8, G8a to G8c), the narrow floorplan (N3 to N12, B, C9, N13 to N16), the sixth pass (G8e, P13 to P16, G9a, G9b, G9), the seventh pass (G10a, G10, G10s; N17 to N19 in the narrow floorplan record), the eighth pass (G11 to G13, H1, H2), the ninth pass (G13s, G13c, G14; N20 to N26 in the narrow floorplan record) and the tenth pass (T1 to T6, G15, G15s; N27 to N29 in the narrow floorplan record). G1's, G3w's, G4w's, G6w's, G8e's, G10s's, G13s's and G15s's setup and hold are sign-off's figures on the extracted layout (hold is the worst of both
+C8, G4, G4w), the fourth pass (G5, G6, S2, E4 to E6, G6w), the fifth pass (G7, G8, G8a to G8c), the narrow floorplan (N3 to N12, B, C9, N13 to N16), the sixth pass (G8e, P13 to P16, G9a, G9b, G9), the seventh pass (G10a, G10, G10s; N17 to N19 in the narrow floorplan record), the eighth pass (G11 to G13, H1, H2), the ninth pass (G13s, G13c, G14; N20 to N26 in the narrow floorplan record) and the tenth pass (T1 to T6, G15, G15s, G16, G16s; N27 to N29 in the narrow floorplan record). G1's, G3w's, G4w's, G6w's, G8e's, G10s's, G13s's, G15s's and G16s's setup and hold are sign-off's figures on the extracted layout (hold is the worst of both
 modes and all corners). Other routed rows give the flow's own extraction at the slow corner.
 
 ====  ===========================================================================  ================  =======  ==========  =======  ========  ===  ==========================
@@ -105,6 +105,8 @@ T5    T4, tree buffers from sg13g2_buf_4 and sg13g2_buf_8 only                  
 T6    T3's placement, sg13g2_buf_4 at the tree's leaves (commit 90b8ff4)           global route      -0.99    -39.6       -0.09    179       ..   ..
 G15   T6 routed at 90b8ff4, then the closing stage; routed database before it      closing stage     -1.18    -44.4       -0.63    179       0    ..
 G15s  whole sign-off run on G15's final database                                   sign-off          -1.04    -54.2       -0.150   ..        0    2,205,860 um2 (cells)
+G16   G15's placement, tree and later stages of 3b0557b; before closing stage      closing stage     -1.13    -37.7       -0.33    175       0    ..
+G16s  whole sign-off run on G16's final database                                   sign-off          -0.85    -46.1       0.031    ..        0    2,198,360 um2 (cells)
 N20   ``narrow`` on G13's netlist, floorplan of N19 (fc076e2), after the tree      global route      -1.96    -104        -0.11    48,872    ..   ..
 N21   N20, dispatcher and two-row cells in the channels with no row                failed, DPL-0017  ..       ..          ..       ..        ..   ..
 N22   N21, each of those cells in its neighbours' row                              failed, DPL-0017  -10.50   -6,058      ..       ..        ..   ..

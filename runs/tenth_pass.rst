@@ -133,3 +133,58 @@ The smaller leaves took 6.0 mW off the clock network in the workload and 1.9 mW 
 The idle-power check's faulty input fails as expected (261.5%), and the floorplan check passes (eight chains, seven
 of 1,733 core flops and one of 79) and finds every listed fault. ``make signoff`` exits with an error, from the
 sign-off run's verdict.
+
+G16 and G16s
+------------
+
+G16 is ``make`` at commit 3b0557b from G15's placement (T3's), the tree stage and everything after it built again
+with the corrected check for delay chains; G16s is the whole ``make signoff SIGNOFF_VARIANTS=base
+SIGNOFF_FLAGS=--record`` on it, in a working copy of commit b4dec43, which differs from 3b0557b only in records and
+the pending list.
+
+* The tree stage took out 59 delay buffers before the SRAM clock pins (G15: 28) and ended at -0.99 ns, -41.3 ns TNS,
+  with hold met on the flow's view and 672 hold buffers (G15: 1,273 after routing).
+* Global routing left 175 overflows, detailed routing none after nine iterations, in 25 minutes.
+* Before the closing stage the extracted database read -1.13 ns, -37.7 ns TNS and hold -0.33 ns. The closing stage
+  sized 124 cells, swapped 186 pins, inserted 28 repair and 524 hold buffers, routed 917 changed cells on 1,725 nets
+  again, and repaired antennas in two rounds (453 and 33 nets over the ratio, 868 and 76 diodes), after which its
+  last check found one net. Every detailed route ended without a marker. It took 37 minutes.
+
+=============================  ==============================  ==============================
+Figure (sign-off)              G15s                            G16s
+=============================  ==============================  ==============================
+Setup, slow                    -1.04 ns, 217 ends, -54.2 ns    -0.85 ns, 149 ends, -46.1 ns
+Hold, all corners              -0.150 ns slow (23), fast (1)   met (worst +0.031 ns, fast)
+Antenna nets over the ratio    none                            1 (ratio 326)
+Slew / capacitance, slow       53 / 65 pins                    25 / 61 pins
+Clock slew, typical            230 ps at 39 pins               234 ps at 30 pins
+Port register skew, slow       0.631 ns                        0.611 ns
+Power, workload                55.03 mW                        54.96 mW
+Routing, DRC, LVS              pass                            pass
+=============================  ==============================  ==============================
+
+Its verdict::
+
+    PASS  drc          3 of 3 items passed, 2877 s
+    FAIL  antenna      0 of 1 items passed, 102 s
+            fail nets: 1 nets break an antenna rule: u_boxcar.sums[105] on Metal3 at hold31029/A (ratio 325.88, at most
+              200.00)
+    SIGNOFF FAIL klodzko-base (not signed off): 25 passed; failed: antenna; open: slack, clocks, electrical
+
+Hold passes at every corner and in both modes, so the SRAM misses of G15s were the delay chains alone. The one
+antenna net is ``u_boxcar.sums[105]`` on Metal3 at a hold buffer's input (``hold31029/A``, ratio 325.9 against
+200), the net that the closing stage's last check reported; the stage stops after ``ECO_ANTENNA_ROUNDS`` (two)
+repair rounds.
+
+Setup now misses in four classes: the ``prod_ready`` input into the product output's data registers (-0.85 ns, 64
+endpoints), the rotation engine's phase loop (-0.79 ns) and angle loop (-0.33 ns), and the boxcar's sums into the
+dispatcher's shift (-0.45 ns, 40 endpoints). On the ``prod_ready`` path two hold buffers of the delay-gate kind
+(``hold31018``, ``hold30084``) add 1.49 ns at the slow corner; without them it would meet by about 0.6 ns. Hold
+repair put them there against the input's minimum budget, and sign-off's hold at those registers was not read for
+this record.
+
+The own checks on G16's final database all pass, and each faulty input fails as expected: scan shift (8 chains,
+12,210 flops), the four-state reset simulation, the floorplan check, and idle power::
+
+    PASS idle_power: idle 8.323 mW is 14.0% of workload 59.469 mW (standard cells, typical corner, 6_final.odb less
+      150465 fill cells, 6_final.typ.spef, propagated clocks, limit 15%)

@@ -7,59 +7,60 @@ anisotropy, mean alpha, span and one of 16 H/A/alpha classes as a 64-bit product
 on IHP SG13G2 at 120 MHz with 14 single-port SRAMs, in two revisions (`base`, and `narrow` with an east strip given to
 the product formatter) from one netlist.
 
-**It is not signed off.** The latest sign-off run, G15s, on the RTL of commit 7e16313 with the flow of commit
-90b8ff4, ended SIGNOFF FAIL. Routing, DRC, LVS and antennas passed every item of their own and failed only because
-the pending rows of the run before were still listed, so they are closed. Setup misses by 1.04 ns at 217 endpoints,
-hold by 0.15 ns at 23 SRAM inputs at the slow corner, and clock slew, port register skew and electrical misses stay
-open. The idle-power check passes for the first time (14.0% against 15%). Release 1.0 (see below) hands over the earlier run G10, whose sign-off run G10s ended SIGNOFF OPEN.
-The `narrow` revision does not route and has no final database. See "State" below.
+**It is not signed off.** The latest sign-off run, G16s, on the RTL of commit 7e16313 with the flow of commit 3b0557b,
+ended SIGNOFF FAIL on one antenna net, with setup, clocks and electrical open. Hold, routing, LVS and DRC pass, and so
+do the own checks (scan shift, four-state reset, idle power at 14.0% and the floorplan check). Setup misses by 0.85 ns
+at 149 endpoints; the antenna net, clock slew, port register skew and electrical misses stay open. Release 1.0 (see
+below) hands over the earlier run G10, whose sign-off run G10s ended SIGNOFF OPEN. The `narrow` revision does not
+route and has no final database. See "State" below.
 
-![Routed base revision, run G15](runs/route_base.png)
+![Routed base revision, run G16](runs/route_base.png)
 
 ## Targets and results
 
-Sign-off figures are from the whole `signoff run` of each run, G15s recorded in `runs/signoff.csv`. G15s is
-`make signoff SIGNOFF_VARIANTS=base SIGNOFF_FLAGS=--record` at commit 90b8ff4 on G13's synthesized netlist (RTL of
-commit 7e16313). The stages up to global routing ran in a working copy of commit 1500dec holding the changes of
-90b8ff4, with its settings given on the command line, and their signatures are unchanged at 90b8ff4. G10s is the run of release 1.0 (RTL of commit 01cf227, flow of commit
-6fc8fbd, recorded at commit fec8af6). The `narrow` column gives the flow's own figures of N27, `make VARIANT=narrow`
-at commit 90b8ff4 on the same netlist, up to global routing, at the slow corner. The runs table and each run's record
-are in `runs/`.
+Sign-off figures are from the whole `signoff run` of each run, G16s recorded in `runs/signoff.csv`. G16s is
+`make signoff SIGNOFF_VARIANTS=base SIGNOFF_FLAGS=--record` on G13's synthesized netlist (RTL of commit 7e16313) and
+G15's placement, with the clock tree and all later stages of commit 3b0557b; the run itself was made in a working
+copy of commit b4dec43, which differs from 3b0557b only in records and the pending list. G15's placement comes from
+a working copy of commit 1500dec holding the changes of 90b8ff4, with its settings given on the command line, and its
+signatures are unchanged at 90b8ff4. G10s is the run of release 1.0 (RTL of commit 01cf227, flow of commit 6fc8fbd,
+recorded at commit fec8af6). The `narrow` column gives the flow's own figures of N27, `make VARIANT=narrow` at commit
+90b8ff4 on the same netlist up to global routing, at the slow corner. The runs table and each run's record are in
+`runs/`.
 
-| Target | Specification | `base`, G15s (sign-off) | `base`, G10s (release 1.0) | `narrow`, N27 (flow figures) |
+| Target | Specification | `base`, G16s (sign-off) | `base`, G10s (release 1.0) | `narrow`, N27 (flow figures) |
 | --- | --- | --- | --- | --- |
-| Core clock, setup | 8.33 ns at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | -1.04 ns, 217 of 26,417 endpoints, -54.2 ns TNS; worst the rotation engine's loop, then the `prod_ready` budget and the boxcar's sums into the dispatcher's shift (missed) | -3.13 ns, 429 endpoints, -352 ns TNS (missed) | -1.21 ns after the tree, -3.91 ns at global route (missed) |
-| Hold | 50 ps uncertainty, slow and fast | -0.150 ns slow at 23 SRAM mask and data inputs, -0.131 ns fast at one scan input (missed) | -0.188 ns fast at 39 endpoints (missed) | -0.01 ns after the tree |
+| Core clock, setup | 8.33 ns at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | -0.85 ns, 149 of 26,416 endpoints, -46.1 ns TNS; worst the `prod_ready` input into the product output, then the rotation engine's loop and the boxcar's sums into the dispatcher's shift (missed) | -3.13 ns, 429 endpoints, -352 ns TNS (missed) | -1.21 ns after the tree, -3.91 ns at global route (missed) |
+| Hold | 50 ps uncertainty, slow and fast | pass (worst +0.031 ns, fast) | -0.188 ns fast at 39 endpoints (missed) | -0.01 ns after the tree |
 | Recovery | as setup | pass | pass | not judged |
 | Engine rate (locked goal) | at most 64 cycles a pixel for each engine | 63 | 63 | same netlist |
 | Pixel rate | 3.75 Mpixel/s estimated with two engines | 1.90 Mpixel/s, one engine by the cell-count rule | same | same |
-| Cells before scan | estimate 95,000 (corrected); ceiling 190,000 | 109,198 as sign-off counts them | 108,840 | same netlist as G15s |
+| Cells before scan | estimate 95,000 (corrected); ceiling 190,000 | 109,198 as sign-off counts them | 108,840 | same netlist as G16s |
 | Outline | 1.4:1, fixed at RTL freeze | die 2846.40 x 2022.30 um, as frozen | same | 2661.60 x 2022.30 um |
 | Starting utilization | 50% at RTL freeze (`narrow` 56%) | 54.84% | 54.63% | 61.4% (missed) |
 | `narrow` strip | 4% of the area, east | | | 184.80 um as frozen; global route overflows (missed) |
 | Scan | eight chains, balanced within one flop | 7 chains of 1,733 core flops and one of 79 register-port flops (own checks) | 7 chains of 1,721 or 1,722 and one of 79 | same netlist |
-| Clock slew | 150 ps | 230 ps at 39 of 12,210 pins, typical corner (missed) | 528 ps at 67 pins (missed) | not judged |
-| Port register skew | 0.5 ns | 0.631 ns, 129 of 352 `core_clk` port registers over (missed) | pass | not judged |
-| Power | workload figure, typical corner | 55.03 mW (pass) | 65.33 mW (pass) | not judged |
+| Clock slew | 150 ps | 234 ps at 30 of 12,210 pins, typical corner (missed) | 528 ps at 67 pins (missed) | not judged |
+| Port register skew | 0.5 ns | 0.611 ns, 129 of 352 `core_clk` port registers over (missed) | pass | not judged |
+| Power | workload figure, typical corner | 54.96 mW (pass) | 65.33 mW (pass) | not judged |
 | Static IR drop | at most 3% per rail | pass | pass | not judged |
-| Idle power | at most 15% of the workload, standard cells | 14.0% (8.36 of 59.53 mW, own check; pass) | 19.3% (own check on G10; missed) | not judged |
+| Idle power | at most 15% of the workload, standard cells | 14.0% (8.32 of 59.47 mW, own check; pass) | 19.3% (own check on G10; missed) | not judged |
 | Scan shift | every chain shifts | pass (own check) | pass | not judged |
 | Four-state reset | no unknown control output after reset | pass (own check) | pass | same netlist |
 | Testbench, coverage, mutants | every run passes; 90%; 85% of 30 and 70% of 20 | pass (survivors 28, 94, 101, 106) | pass | same RTL |
-| Global routing | no overflow, Metal1 to Metal5 | 179 overflows in the flow, 160 of them Metal1 in one channel | 22 overflows in the flow | 5,529, 5,383 in the south-east corner (missed) |
+| Global routing | no overflow, Metal1 to Metal5 | 175 overflows in the flow | 22 overflows in the flow | 5,529, 5,383 in the south-east corner (missed) |
 | Detailed routing | no violation | none routed, none after the closing stage (pass) | 4 after the closing stage | not run |
-| Antennas | no net over the ratio | pass | 8 nets, worst 552 (missed) | not judged |
-| Electrical | slew, capacitance, fanout 8 | 53 slew and 65 capacitance misses at the slow corner (missed) | 61 and 64 (missed) | not judged |
+| Antennas | no net over the ratio | 1 net, ratio 326 (missed) | 8 nets, worst 552 (missed) | not judged |
+| Electrical | slew, capacitance, fanout 8 | 25 slew and 61 capacitance misses at the slow corner (missed) | 61 and 64 (missed) | not judged |
 | LVS, DRC | no short, open or marker | pass | pass | not judged |
 | Equivalence | final netlist against the synthesized netlist and the RTL | pass | pass | not judged |
-| Sign-off run | SIGNOFF PASS | SIGNOFF FAIL (routing, antenna, DRC and LVS on stale pending rows only; open: slack, clocks, electrical) | SIGNOFF OPEN | not run |
+| Sign-off run | SIGNOFF PASS | SIGNOFF FAIL (antenna; open: slack, clocks, electrical) | SIGNOFF OPEN | not run |
 
 ## State
 
 Figures here come from the runs that the runs table names. Release 1.0 is commit fec8af6. The code of this state is
-commit 3b0557b; the sign-off figures above come from G15s at commit 90b8ff4. Commit 3b0557b changes only the clock
-tree stage's check for delay chains before the SRAM clock pins, which G15s showed wrong; no run of it has been
-recorded here.
+commit 3b0557b, and the sign-off figures above come from G16s, made with that code. G15s (commit 90b8ff4, the
+tenth pass's record) is the run before it.
 
 Closed:
 
@@ -68,33 +69,34 @@ Closed:
 * The RTL revisions after the first full pass (commit 7137ece), the staged configuration read (commit 01cf227) and
   the dispatcher's shift formed as each window arrives (commit 7e16313). Recovery passes sign-off, since every unit
   takes the core reset from its own retiming flop.
-* Routing, DRC, LVS and antennas of the base revision (G15s). The channel mouths are hard blockages in `base`,
-  global placement is routability-driven, and the clock tree's leaves take `sg13g2_buf_4` (commit 90b8ff4, trials
-  T1 to T6 in the tenth pass's record). Detailed routing ends without a marker, and so does each detailed route of
-  the closing stage, which now takes 44 minutes in place of two hours.
+* Routing, DRC and LVS of the base revision (G15s, G16s). The channel mouths are hard blockages in `base`, global
+  placement is routability-driven, and the clock tree's leaves take `sg13g2_buf_4` (commit 90b8ff4, trials T1 to T6
+  in the tenth pass's record). Detailed routing ends without a marker, and so does each detailed route of the
+  closing stage, which now takes under 45 minutes in place of two hours.
+* Hold at every corner and in both modes (G16s). The clock tree stage takes the delay chains before the SRAM clock
+  pins out again, with inverter dummy loads counted as leading nowhere (commit 3b0557b).
+* Idle power (own check): 14.0% of the workload on G15 (8.36 of 59.53 mW, G13s 15.6%) and on G16 (8.32 of 59.47 mW).
 * The closing stage runs on the routed database and keeps every wire that it does not change. It repairs slew and
   capacitance, setup by sizing and pin swaps on the extracted wires, and hold; it shrinks the clock tree's delay
-  chains, and repairs antennas in rounds (G15: 1,002 changed cells on 1,895 nets, 574 hold buffers, 1,040 diodes).
-* Idle power (own check on G15): 8.36 mW at idle is 14.0% of the workload's 59.53 mW, against 15%. The clock network
-  draws 5.65 mW of it (G13s: 7.53 of 10.26 mW, 15.6%).
-* Equivalence of the final netlist with the RTL and with the synthesized netlist passes (G15s), as do IR drop,
+  chains, and repairs antennas in rounds (G16: 917 changed cells on 1,725 nets, 524 hold buffers, 944 diodes).
+* Equivalence of the final netlist with the RTL and with the synthesized netlist passes (G16s), as do IR drop,
   the power grid, macros, crossings, constraints, power and the netlist simulation.
 * Hand-off views for the base revision: `make views` builds the GDS, the LEF abstract, both netlists, the DEF,
   Liberty and SPEF for the slow, typical and fast corners and the SDC of both modes.
 
 Open (each in `signoff/pending`):
 
-* Setup (G15s -1.04 ns, 217 endpoints; G13s -2.76 ns; G10s -3.13 ns). The worst paths are the rotation engine's
-  loop, whose capturing register is clocked 0.6 ns before the launching one, then the `prod_ready` input's budget
-  into the product output (-0.71 ns) and the boxcar's window sums into the dispatcher's queued shift (-0.55 ns).
-  Attempts so far: the rotation engine's redundant arithmetic (commit 7137ece), the staged configuration read
-  (01cf227), the dispatcher's shift at arrival (7e16313), setup repair in the closing stage, capture registers at
-  the mouths (G12), and the placement and tree of commit 90b8ff4.
-* Hold (G15s -0.150 ns slow at 23 SRAM mask and data inputs, -0.131 ns fast at one scan input). The SRAM misses come
-  from delay chains before the SRAM clock pins that the clock tree stage should have taken out; commit 3b0557b fixes
-  that check, and no sign-off run has been made of it yet.
-* Clock slew (230 ps at 39 pins of the line buffer's clock), port register skew (0.631 ns against 0.5 ns, new in
-  G15s), and 53 slew and 65 capacitance misses (G15s).
+* Setup (G16s -0.85 ns, 149 endpoints; G15s -1.04; G13s -2.76; G10s -3.13). Four classes miss: the `prod_ready`
+  input into the product output's data registers (-0.85 ns), where two hold delay cells add 1.49 ns; the rotation
+  engine's phase loop (-0.79 ns), whose capturing register is clocked before the launching one, and its angle loop
+  (-0.33 ns); and the boxcar's window sums into the dispatcher's queued shift (-0.45 ns). Attempts so far: the
+  rotation engine's redundant arithmetic (commit 7137ece), the staged configuration read (01cf227), the
+  dispatcher's shift at arrival (7e16313), setup repair in the closing stage, capture registers at the mouths (G12),
+  and the placement and tree of commits 90b8ff4 and 3b0557b.
+* One antenna net (G16s: `u_boxcar.sums[105]`, ratio 326), left after the closing stage's two antenna rounds; G15s
+  had none.
+* Clock slew (234 ps at 30 pins of the line buffer's clock), port register skew (0.611 ns against 0.5 ns, since
+  G15s), and 25 slew and 61 capacitance misses (G16s).
 * The `narrow` revision starts at 61.4% with this netlist and does not route. With the flow of commit 90b8ff4, N27
   left 5,529 global-route overflows (N20: 48,872), 5,383 of them in the south-east corner, where the configuration
   registers and the parameter unit stand beside the root area; taking the root area out (N28) or capping it lower
