@@ -164,6 +164,9 @@ export PORT_SKEW_SKIP := core_clk reg_clk core_rst_n reg_rst_n scan_mode scan_en
 # the 0.13 ns between this stage's and sign-off's hold on G19's scan_in[4] path asked for, 11,344 endpoints fell
 # under the margin and the repair had not ended after 20 minutes (E20's first start).
 export ECO_HOLD_MARGIN := 0.1
+# Endpoints that hold repair leaves under its margin get this delay cell where setup has this much to spare (ns).
+export HOLD_PAD_CELL := sg13g2_dlygate4sd3_1
+export HOLD_PAD_SETUP := 1.0
 # Margins of the closing stage's slew and capacitance repair, which estimates from global routes. After the tree
 # stage's margins, G19 had two slew and one capacitance miss left, up to 6% over their limits. With these margins
 # E20 mended the two slew misses, and the SRAM output u_sram_2 A_DOUT[49] stayed at 67.6 fF against 64 fF.

@@ -69,6 +69,7 @@ if {$::env(ECO_REPAIR_SETUP)} {
     -setup_margin $::env(SETUP_MARGIN)
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+pad_hold_endpoints $::env(ECO_HOLD_MARGIN) $::env(HOLD_PAD_CELL) $::env(HOLD_PAD_SETUP)
 split_channel_nets
 split_wide_buffers
 

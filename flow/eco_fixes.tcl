@@ -214,3 +214,29 @@ proc rebuffer_chains {min} {
   }
   return $names
 }
+
+# HOLD PADS
+# Hold repair leaves some endpoints under its margin that it cannot mend (RSZ-0064). On E21 one of them was the scan
+# input into u_boxcar.sums[2], at +0.097 ns here and -0.120 ns at sign-off. Each such endpoint with setup slack to
+# spare gets a delay cell of its own ahead of the pin, placed at the endpoint, so that the long wire keeps its driver.
+proc pad_hold_endpoints {margin cell setup_spare} {
+  # The paths go stale with the first insertion, so names and slacks are read first.
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  set padded 0
+  foreach {name slack} $ends {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_max] < $setup_spare} {
+      puts "hold pad: $name left, setup slack [format %.3f [get_property $pin slack_max]] ns"
+      continue
+    }
+    set location [lmap value [[[sta::sta_to_db_pin $pin] getInst] getLocation] { ord::dbu_to_microns $value }]
+    insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $name] \
+      -location $location -buffer_name hold_pad_$padded -net_name hold_pad_${padded}_net
+    puts "hold pad: $name at [format %.3f $slack] ns"
+    incr padded
+  }
+  puts "hold pads: $padded delay cells"
+}
