@@ -167,6 +167,9 @@ export ECO_HOLD_MARGIN := 0.1
 # Endpoints that hold repair leaves under its margin get this delay cell where setup has this much to spare (ns).
 export HOLD_PAD_CELL := sg13g2_dlygate4sd3_1
 export HOLD_PAD_SETUP := 1.0
+# SRAM outputs over three quarters of their Liberty limit of 0.064 pF on the extracted wires get a buffer (pF).
+export MACRO_OUTPUT_LOAD := 0.048
+export MACRO_OUTPUT_BUFFER := sg13g2_buf_4
 # Margins of the closing stage's slew and capacitance repair, which estimates from global routes. After the tree
 # stage's margins, G19 had two slew and one capacitance miss left, up to 6% over their limits. With these margins
 # E20 mended the two slew misses, and the SRAM output u_sram_2 A_DOUT[49] stayed at 67.6 fF against 64 fF.

@@ -57,6 +57,8 @@ puts "rebuffer chains: [llength $chains] buffers taken out"
 if {[llength $chains]} { remove_buffers {*}$chains }
 set before_repair [instance_names]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+# After repair_design, since insert_buffer ahead of it stopped in the legalizer (pointOffMacro).
+buffer_macro_outputs $::env(MACRO_OUTPUT_LOAD) $::env(MACRO_OUTPUT_BUFFER)
 size_repair_buffers $before_repair $::env(REPAIR_SIZE_SLACK)
 split_wide_clock_buffers
 

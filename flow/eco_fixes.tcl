@@ -240,3 +240,65 @@ proc pad_hold_endpoints {margin cell setup_spare} {
   }
   puts "hold pads: $padded delay cells"
 }
+
+# SRAM OUTPUTS
+# Repair buffers a net by its own estimate of the wire, which on the SRAM output u_sram_2 A_DOUT[49] lay more than 40%
+# under the extraction, so E21 left that output at 67.6 fF against its limit of 64 fF. A macro output whose extracted
+# load at the slow corner is over the given limit gets a buffer a third of the way to its loads.
+proc buffer_macro_outputs {limit cell} {
+  set block [ord::get_db_block]
+  set slow [sta::find_scene slow]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set net [get_nets -of_objects $pin]
+      # Farads from the parasitics, the limit in pF.
+      set load [expr {[$net capacitance $slow max] * 1e12}]
+      if {$load > $limit} { lappend found $pin $net $load }
+    }
+  }
+
+  # Target points
+  set targets {}
+  foreach {pin net load} $found {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {![llength $loads] || [llength [get_ports -quiet -of_objects $net]]} { continue }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] valid x0 y0
+    set x 0
+    set y 0
+    foreach other $loads {
+      lassign [[sta::sta_to_db_pin $other] getAvgXY] valid xl yl
+      set x [expr {$x + $xl / double([llength $loads])}]
+      set y [expr {$y + $yl / double([llength $loads])}]
+    }
+    lappend targets [list $pin $net $load $loads [expr {$x0 + ($x - $x0) / 3.0}] [expr {$y0 + ($y - $y0) / 3.0}]]
+  }
+
+  # The buffer goes to the origin of the standard cell nearest each target point. A point on or beside a macro sent
+  # the legalizer in insert_buffer into a floating-point exception (pointOffMacro), as in E17.
+  set nearest [lmap target $targets { list "" 1e12 }]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED LOCKED}} { continue }
+    lassign [$inst getLocation] xi yi
+    set index 0
+    foreach target $targets {
+      set distance [expr {abs($xi - [lindex $target 4]) + abs($yi - [lindex $target 5])}]
+      if {$distance < [lindex $nearest $index 1]} { lset nearest $index [list [list $xi $yi] $distance] }
+      incr index
+    }
+  }
+
+  set count 0
+  foreach target $targets closest $nearest {
+    lassign $target pin net load loads
+    set location [lmap value [lindex $closest 0] { ord::dbu_to_microns $value }]
+    insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins $loads -location $location \
+      -buffer_name macro_output_$count -net_name macro_output_${count}_net
+    puts "macro output: [get_full_name $pin] at [format %.1f [expr {$load * 1e3}]] fF, buffer at $location"
+    incr count
+  }
+  puts "macro outputs: $count buffers"
+}
