@@ -14,10 +14,16 @@ export STD_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export MACRO_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
 export SLOW_STD_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SLOW_MACRO_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
-export SLOW_LIBS := $(SLOW_STD_LIB) $(SLOW_MACRO_LIBS)
-export FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+# Timing after synthesis reads the standard-cell Liberty that sign-off reads, the flow platform's copy of the kit
+# (revision 0.1.3), and the kit's own (0.1.4) only where there is no such copy. With 0.1.4 the flow read E22's worst
+# path 0.31 ns slower than sign-off on the same parasitics, and with 0.1.3 exactly as sign-off did. Synthesis keeps
+# 0.1.4, so that the frozen netlist stays as it is.
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+timing_lib = $(firstword $(wildcard $(PLATFORM_LIB)/sg13g2_stdcell_$(1).lib) $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib)
+export SLOW_LIBS := $(call timing_lib,slow_1p08V_125C) $(SLOW_MACRO_LIBS)
+export FAST_LIBS := $(call timing_lib,fast_1p32V_m40C) \
   $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
-export TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+export TYP_LIBS := $(call timing_lib,typ_1p20V_25C) \
   $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 export GDS_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
 export KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt

@@ -6,7 +6,7 @@ CHECK_ODB ?= $(BUILD_DIR)/6_final.odb
 CHECK_CHAINS ?= $(CHAINS_JSON)
 CHECK_NETLIST ?= $(SYNTH_NETLIST)
 
-TYPICAL_STD_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TYPICAL_STD_LIB := $(firstword $(TYP_LIBS))
 TYPICAL_MACRO_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog
 
