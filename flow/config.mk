@@ -160,8 +160,9 @@ export ECO ?= 1
 # GRT-0183 (heap underflow, on a boxcar net); sizing and pin swaps alone took G13 from -2.82 to -1.16 ns (flow view).
 export ECO_REPAIR_SETUP ?= 1
 export ECO_SETUP_SEQUENCE ?= sizeup,swap
-# G16 left one net over the ratio after two rounds and G19 one after three. The rounds stop once none is left.
-export ECO_ANTENNA_ROUNDS ?= 5
+# G16 left one net over the ratio after two rounds, G19 one after three and E24 one after five (392, 27, 4, 2 and 1
+# nets). The rounds stop once none is left.
+export ECO_ANTENNA_ROUNDS ?= 8
 # Port registers are held within this much of their mean clock arrival (sign-off allows 0.5 ns), which leaves room
 # for the rerouted clock nets. Constant and asynchronous inputs and the clocks are no port paths.
 export PORT_SKEW_TARGET := 0.3

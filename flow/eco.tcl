@@ -63,6 +63,11 @@ size_repair_buffers $before_repair $::env(REPAIR_SIZE_SLACK)
 split_wide_clock_buffers
 
 # SETUP AND HOLD
+# The trim moved clock arrivals, so the port budgets' reference register is chosen again from the new tree. With the
+# choice made before the trim, E24's hold repair read scan_in[4] into u_boxcar.sums[2]/SCD above its margin, where a
+# session on the final database read -0.161 ns and sign-off -0.120 ns.
+read_flow_constraints
+set_propagated_clock [all_clocks]
 # Setup repair sizes, swaps pins and buffers on the extracted wires; on G10's routed database its single pass took
 # under three minutes and moved the worst slack from -3.34 to between -2.42 (changed nets on estimates) and -2.74 ns
 # (the split nets' old wires read again).
