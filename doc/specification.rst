@@ -204,8 +204,13 @@ all ports in shift          10 ns           40 ns         29.75 ns
 Both links use skid buffers, so no port has a combinational path to another, and each budget covers one register and
 its wire to the pin. The budgets count from the register whose clock arrival is nearest the mean, which the
 constraints choose when they are read, so the flow reads them only once wires are loaded: placement estimates in the
-tree stage, the extraction in the closing stage and in the final timing report. The SRAM read access (6.45 ns at the slow corner) is captured two cycles after the read with the
-macro idle between, as a two-cycle path.
+tree stage, the extraction in the closing stage and in the final timing report. The closing stage reads them again
+after its skew trim has moved the arrivals, ahead of its setup and hold repair. The SRAM read access (6.45 ns at the
+slow corner) is captured two cycles after the read with the macro idle between, as a two-cycle path.
+
+Every stage after synthesis times with the standard-cell Liberty that sign-off reads, the flow platform's copy of the
+kit (revision 0.1.3). The kit's own revision 0.1.4 is about 3.5% slower on the rotation engine's data paths at the
+slow corner, and synthesis keeps it, so that the frozen netlist stays as it is.
 
 Floorplan
 ---------

@@ -7,59 +7,60 @@ anisotropy, mean alpha, span and one of 16 H/A/alpha classes as a 64-bit product
 on IHP SG13G2 at 120 MHz with 14 single-port SRAMs, in two revisions (`base`, and `narrow` with an east strip given to
 the product formatter) from one netlist.
 
-**It is not signed off.** The latest sign-off run, E21s, on the RTL of commit 7e16313 with the flow of commit
-2f2f6dc, ended SIGNOFF OPEN (open: slack, electrical). Clock slew, port register skew, antennas, routing, LVS, DRC
-and every other check pass, and so do the own checks (scan shift, four-state reset, idle power and the floorplan
-check). Setup misses by 0.46 ns at 21 endpoints, 20 of them in the rotation engine's phase loop; hold misses by
-0.12 ns at one scan input path at the fast corner; one SRAM output is 3.6 fF over its capacitance limit. Release 1.0
-(see below) hands over the earlier run G10, whose sign-off run G10s ended SIGNOFF OPEN. The `narrow` revision does
-not route and has no final database. See "State" below.
+**It is not signed off.** The latest sign-off run, E25s, on the RTL of commit 7e16313 with the flow of commit
+366955e, ended SIGNOFF OPEN with setup alone open. Hold, clock slew, port register skew, the electrical limits,
+antennas, routing, LVS, DRC and every other check pass, and so do the own checks (scan shift, four-state reset, idle
+power and the floorplan check). Setup misses by 0.51 ns at 48 endpoints, 44 of them in the rotation engine's loops;
+it stands as missed after three different attempts, with its best figure of -0.457 ns (E21s). Release 1.0 (see
+below) hands over the earlier run G10, whose sign-off run G10s ended SIGNOFF OPEN. The `narrow` revision does not
+route and has no final database. See "State" below.
 
-![Routed base revision, run E21](runs/route_base.png)
+![Routed base revision, run E25](runs/route_base.png)
 
 ## Targets and results
 
-Sign-off figures are from the whole `signoff run` of each run, E21s recorded in `runs/signoff.csv`. E21s is
-`make signoff SIGNOFF_VARIANTS=base SIGNOFF_FLAGS=--record` on E21, made in a working copy of commit 2f2f6dc: G13's
-synthesized netlist (RTL of commit 7e16313) and G15's placement, with the tree, routing and closing stages of commit
-2f2f6dc. E21's stages before the closing stage are G19's. E19s (flow of 9aa7d13) is the recorded run before it. G10s
-is the run of release 1.0 (RTL of commit 01cf227, flow of commit 6fc8fbd, recorded at commit fec8af6). The `narrow`
-column gives the flow's own figures of N27, `make VARIANT=narrow` at commit 90b8ff4 on the same netlist up to global
-routing, at the slow corner. The runs table and each run's record are in `runs/`.
+Sign-off figures are from the whole `signoff run` of each run, E25s recorded in `runs/signoff.csv`. E25s is
+`make signoff SIGNOFF_VARIANTS=base SIGNOFF_FLAGS=--record THREADS=8` on E25, made in a working copy of commit
+366955e: G13's synthesized netlist (RTL of commit 7e16313) and G15's placement, with G19's tree and routing stages
+(flow of commit 2f2f6dc) and the closing and final stages of commit 366955e. E23s (flow of 4df3181) and E21s (flow of
+2f2f6dc) are recorded runs before it; E21s holds the best setup figure. G10s is the run of release 1.0 (RTL of commit
+01cf227, flow of commit 6fc8fbd, recorded at commit fec8af6). The `narrow` column gives the flow's own figures of N27,
+`make VARIANT=narrow` at commit 90b8ff4 on the same netlist up to global routing, at the slow corner. The runs table
+and each run's record are in `runs/`.
 
-| Target | Specification | `base`, E21s (sign-off) | `base`, E19s (sign-off) | `base`, G10s (release 1.0) | `narrow`, N27 (flow figures) |
+| Target | Specification | `base`, E25s (sign-off) | `base`, E21s (sign-off) | `base`, G10s (release 1.0) | `narrow`, N27 (flow figures) |
 | --- | --- | --- | --- | --- | --- |
-| Core clock, setup | 8.33 ns at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | -0.46 ns, 21 of 26,418 endpoints, -5.53 ns TNS; 20 in the rotation engine's phase loop (-0.46 ns), one from the line buffer into the boxcar (-0.04 ns); the dispatcher's shift meets it (missed) | -0.77 ns, 44 of 26,417 endpoints, -8.57 ns TNS; worst the rotation engine's phase loop (-0.77 ns, 21 endpoints), then the boxcar's sums into the dispatcher's shift (-0.14 ns, 22) and `prod_ready` (-0.0002 ns, 1) (missed) | -3.13 ns, 429 endpoints, -352 ns TNS (missed) | -1.21 ns after the tree, -3.91 ns at global route (missed) |
-| Hold | 50 ps uncertainty, slow and fast | -0.120 ns at 1 endpoint, fast (`scan_in[4]` into a scan input; missed) | -0.033 ns at 2 endpoints, fast (missed) | -0.188 ns fast at 39 endpoints (missed) | -0.01 ns after the tree |
+| Core clock, setup | 8.33 ns at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | -0.51 ns, 48 of 26,418 endpoints, -7.29 ns TNS; 44 in the rotation engine's phase and angle loops (-0.51 ns), four in the dispatcher's shift (-0.07 ns) (missed after three attempts; best -0.457 ns, E21s) | -0.46 ns, 21 of 26,418 endpoints, -5.53 ns TNS; 20 in the rotation engine's phase loop (-0.46 ns), one from the line buffer into the boxcar (-0.04 ns); the dispatcher's shift meets it (missed) | -3.13 ns, 429 endpoints, -352 ns TNS (missed) | -1.21 ns after the tree, -3.91 ns at global route (missed) |
+| Hold | 50 ps uncertainty, slow and fast | +0.028 ns, every mode and corner (pass) | -0.120 ns at 1 endpoint, fast (`scan_in[4]` into a scan input; missed) | -0.188 ns fast at 39 endpoints (missed) | -0.01 ns after the tree |
 | Recovery | as setup | pass | pass | pass | not judged |
 | Engine rate (locked goal) | at most 64 cycles a pixel for each engine | 63 | 63 | 63 | same netlist |
 | Pixel rate | 3.75 Mpixel/s estimated with two engines | 1.90 Mpixel/s, one engine by the cell-count rule | 1.90 Mpixel/s, one engine by the cell-count rule | same | same |
 | Cells before scan | estimate 95,000 (corrected); ceiling 190,000 | 109,198 as sign-off counts them | 109,198 as sign-off counts them | 108,840 | same netlist as G16s |
 | Outline | 1.4:1, fixed at RTL freeze | die 2846.40 x 2022.30 um, as frozen | die 2846.40 x 2022.30 um, as frozen | same | 2661.60 x 2022.30 um |
 | Starting utilization | 50% at RTL freeze (`narrow` 56%) | 54.84% | 54.84% | 54.63% | 61.4% (missed) |
-| `narrow` strip | 4% of the area, east |  | | | 184.80 um as frozen; global route overflows (missed) |
+| `narrow` strip | 4% of the area, east | | | | 184.80 um as frozen; global route overflows (missed) |
 | Scan | eight chains, balanced within one flop | 7 chains of 1,733 core flops and one of 79 register-port flops (own checks) | 7 chains of 1,733 core flops and one of 79 register-port flops (own checks) | 7 chains of 1,721 or 1,722 and one of 79 | same netlist |
-| Clock slew | 150 ps | 126 ps, none of 12,210 pins over, typical corner (pass) | 233 ps at 32 of 12,210 pins, typical corner (missed) | 528 ps at 67 pins (missed) | not judged |
-| Port register skew | 0.5 ns | 0.360 ns, none of 352 `core_clk` port registers over (pass) | 0.595 ns, 105 of 352 `core_clk` port registers over (missed) | pass | not judged |
-| Power | workload figure, typical corner | 55.76 mW (pass) | 54.99 mW (pass) | 65.33 mW (pass) | not judged |
-| Static IR drop | at most 3% per rail | pass | pass | pass | not judged |
-| Idle power | at most 15% of the workload, standard cells | 13.9% (8.36 of 60.36 mW, own check; pass) | 13.9% (8.25 of 59.51 mW, own check; pass) | 19.3% (own check on G10; missed) | not judged |
+| Clock slew | 150 ps | 139 ps, none of 12,210 pins over, typical corner (pass) | 126 ps, none of 12,210 pins over, typical corner (pass) | 528 ps at 67 pins (missed) | not judged |
+| Port register skew | 0.5 ns | 0.288 ns, none of 352 `core_clk` port registers over (pass) | 0.360 ns, none of 352 `core_clk` port registers over (pass) | pass | not judged |
+| Power | workload figure, typical corner | 55.72 mW (pass) | 55.76 mW (pass) | 65.33 mW (pass) | not judged |
+| Static IR drop | at most 3% per rail | 0.057% (pass) | pass | pass | not judged |
+| Idle power | at most 15% of the workload, standard cells | 14.1% (8.29 of 58.71 mW, own check; pass) | 13.9% (8.36 of 60.36 mW, own check; pass) | 19.3% (own check on G10; missed) | not judged |
 | Scan shift | every chain shifts | pass (own check) | pass (own check) | pass | not judged |
 | Four-state reset | no unknown control output after reset | pass (own check) | pass (own check) | pass | same netlist |
 | Testbench, coverage, mutants | every run passes; 90%; 85% of 30 and 70% of 20 | pass (survivors 28, 94, 101, 106) | pass (survivors 28, 94, 101, 106) | pass | same RTL |
-| Global routing | no overflow, Metal1 to Metal5 | 48 overflows in the flow (G19) | 46 overflows in the flow (G17) | 22 overflows in the flow | 5,529, 5,383 in the south-east corner (missed) |
-| Detailed routing | no violation | none after detailed routing (G19) and after the closing stage (pass) | 4 after detailed routing (G17), none after the closing stage (pass) | 4 after the closing stage | not run |
+| Global routing | no overflow, Metal1 to Metal5 | 48 overflows in the flow (G19) | 48 overflows in the flow (G19) | 22 overflows in the flow | 5,529, 5,383 in the south-east corner (missed) |
+| Detailed routing | no violation | none after detailed routing (G19) and after the closing stage (pass) | none after detailed routing (G19) and after the closing stage (pass) | 4 after the closing stage | not run |
 | Antennas | no net over the ratio | none (pass) | none (pass) | 8 nets, worst 552 (missed) | not judged |
-| Electrical | slew, capacitance, fanout 8 | no slew miss, one capacitance miss at the slow corner, an SRAM output at 67.6 fF against 64 fF (missed) | 21 slew and 59 capacitance misses at the slow corner (missed) | 61 and 64 (missed) | not judged |
+| Electrical | slew, capacitance, fanout 8 | none at any corner (pass) | no slew miss, one capacitance miss at the slow corner, an SRAM output at 67.6 fF against 64 fF (missed) | 61 and 64 (missed) | not judged |
 | LVS, DRC | no short, open or marker | pass | pass | pass | not judged |
 | Equivalence | final netlist against the synthesized netlist and the RTL | pass | pass | pass | not judged |
-| Sign-off run | SIGNOFF PASS | SIGNOFF OPEN (open: slack, electrical) | SIGNOFF OPEN (open: slack, clocks, electrical) | SIGNOFF OPEN | not run |
+| Sign-off run | SIGNOFF PASS | SIGNOFF OPEN (open: slack) | SIGNOFF OPEN (open: slack, electrical) | SIGNOFF OPEN | not run |
 
 ## State
 
 Figures here come from the runs that the runs table names. Release 1.0 is commit fec8af6. The sign-off figures above
-come from E21s. The code of this state is commit 2f2f6dc, whose flow is that of E21; the stages before E21's closing
-stage are G19's, made by the same flow.
+come from E25s. The code of this state is commit 366955e, whose closing and final stages are those of E25; the stages
+before E25's closing stage are G19's (flow of commit 2f2f6dc, timed with the kit's own standard-cell Liberty).
 
 Closed:
 
@@ -68,18 +69,26 @@ Closed:
 * The RTL revisions after the first full pass (commit 7137ece), the staged configuration read (commit 01cf227) and
   the dispatcher's shift formed as each window arrives (commit 7e16313). Recovery passes sign-off, since every unit
   takes the core reset from its own retiming flop.
-* Routing, DRC and LVS of the base revision (G15s to E21s). The channel mouths are hard blockages in `base`,
+* Routing, DRC and LVS of the base revision (G15s to E25s). The channel mouths are hard blockages in `base`,
   global placement is routability-driven, and the clock tree's leaves take `sg13g2_buf_4` (commit 90b8ff4).
-* Clock slew and port register skew (E21s: 126 ps and 0.360 ns; E19s 233 ps and 0.595 ns). The tree stage gives
-  every register or clock gate more than 300 um from its driving buffer a leaf buffer near it, and so does the
-  routing stage after its channel split. The closing stage's skew trim gives the buffer ahead of a removed chain end
-  that end's cell and keeps delay buffers that feed another channel from inside one (commit 2f2f6dc).
-* Antennas (E19s, E21s): the closing stage's antenna rounds, up to five, leave no net over the ratio.
-* Idle power (own check): 13.9% (8.36 of 60.36 mW, own check; pass)STATE
+* Clock slew and port register skew (E25s: 139 ps and 0.288 ns). The tree stage gives every register or clock gate
+  more than 300 um from its driving buffer a leaf buffer near it, and so does the routing stage after its channel
+  split. The closing stage's skew trim gives the buffer ahead of a removed chain end that end's cell and keeps delay
+  buffers that feed another channel from inside one (commit 2f2f6dc).
+* Hold (E25s: +0.028 ns). The closing stage reads the constraints again after its skew trim, so that the port
+  budgets count from a register chosen on the trimmed tree, and its hold repair then reaches the scan input path that
+  E21s missed by 0.120 ns (commit 366955e). An endpoint that hold repair still leaves under its margin gets a delay
+  cell of its own (commit 1315b71; none was needed in E25).
+* Electrical limits (E23s, E25s): every macro output whose extracted load is over three quarters of its limit gets a
+  buffer after the closing stage's repair (commit 4df3181).
+* Antennas (E19s to E25s): up to eight antenna rounds in the closing stage leave no net over the ratio.
+* Timing after synthesis reads the standard-cell Liberty that sign-off reads (commit 26d007d). The flow's slack on
+  the worst path now equals sign-off's on the same parasitics, where it was 0.31 ns worse.
+* Idle power (own check): 14.1% (8.29 of 58.71 mW, E25).
 * The closing stage runs on the routed database and keeps every wire that it does not change. It repairs slew and
   capacitance with margins, setup by sizing and pin swaps on the extracted wires, and hold; it shrinks the clock
-  tree's delay chains, trims port register skew, and repairs antennas in rounds.
-* Equivalence of the final netlist with the RTL and with the synthesized netlist passes (E21s), as do IR drop,
+  tree's delay chains, trims port register skew, buffers macro outputs and repairs antennas in rounds.
+* Equivalence of the final netlist with the RTL and with the synthesized netlist passes (E25s), as do IR drop,
   the power grid, macros, crossings, constraints, power and the netlist simulation.
 * Hand-off views for the base revision: `make views` builds the GDS, the LEF abstract, both netlists, the DEF,
   Liberty and SPEF for the slow, typical and fast corners (each corner in a session of its own) and the SDC of
@@ -87,22 +96,16 @@ Closed:
 
 Open (each in `signoff/pending`):
 
-* Setup (E21s -0.46 ns, 21 endpoints, -5.53 ns TNS; E19s -0.77 ns, 44, -8.57 ns; G16s -0.85 ns, 149, -46.1 ns;
-  G10s -3.13 ns). Twenty of the endpoints are the rotation engine's phase loop, whose data path is the
-  arithmetic's: 7.7 ns at the slow corner in G16s. Sizing the placement stage's fanout buffers on slow paths in the
-  tree stage took the loop from -0.77 to -0.46 ns, and the dispatcher's shift now meets setup. One line-buffer path
-  into the boxcar misses by 0.04 ns. Attempts so far: the rotation engine's redundant arithmetic (commit 7137ece),
-  the staged configuration read (01cf227), the dispatcher's shift at arrival (7e16313), setup repair in the closing
-  stage, capture registers at the mouths (G12), the placement and tree of commits 90b8ff4 and 3b0557b, buffering and
-  cloning in the tree stage's repair (4286028), the rebuffer chains' removal (9aa7d13) and the sizing of placement
-  buffers (2f2f6dc).
-* Hold: -0.120 ns at the fast corner at one endpoint, `scan_in[4]` into the scan input of `u_boxcar.sums[2]`
-  (E21s). The closing stage's hold repair reads that path at +0.097 ns and leaves it (RSZ-0064); a margin of 0.2 ns
-  put 11,344 endpoints under it and did not end in 20 minutes (E20's first start). A delay cell ahead of that pin
-  is the next step; it has not been run in the closing stage.
-* Electrical: one capacitance miss, the SRAM output `u_sram_2` `A_DOUT[49]` at 67.6 fF against 64 fF (E21s; E19s
-  had 21 slew and 59 capacitance misses). The closing stage's repair works on global-route estimates, which lie more
-  than 40% under the extraction on that net.
+* Setup, missed after three different attempts (E25s -0.51 ns, 48 endpoints, -7.29 ns TNS; best E21s -0.457 ns, 21
+  endpoints; G10s -3.13 ns). Of E25s's endpoints, 44 are in the rotation engine's phase and angle loops, whose data
+  path is 24 cells of the arithmetic (8.05 ns at the slow corner in E22s), and four in the dispatcher's shift
+  (-0.07 ns). Attempts: the rotation engine's redundant arithmetic (commit 7137ece), the staged configuration read
+  (01cf227), the dispatcher's shift at arrival (7e16313), capture registers at the mouths (G12), the placement and
+  tree of commits 90b8ff4 and 3b0557b, buffering and cloning in the tree stage's repair (4286028), the rebuffer
+  chains' removal (9aa7d13), the sizing of placement buffers (2f2f6dc), and in the closing stage sizing on a
+  pessimistic view (E23), on the true one (E25) and with a margin of 0.3 ns (E26, -0.553 ns, not kept). Sizing the
+  launching registers gained 0.03 ns in a probe. What limits it is the loop's logic depth at 120 MHz; the next step
+  is an RTL change in the loop's direction logic.
 * The `narrow` revision starts at 61.4% with this netlist and does not route. With the flow of commit 90b8ff4, N27
   left 5,529 global-route overflows (N20: 48,872), 5,383 of them in the south-east corner, where the configuration
   registers and the parameter unit (82% cell density between x 2,200 and 2,700 um and y 0 and 700 um) stand beside
@@ -117,17 +120,20 @@ bound by `tb/run.sh` and is outside sign-off's bench; the carry-save reduction m
 functions; on the critical nets the flow's placement estimate is 30 to 50% under the extraction for one net in ten,
 though within 10% on average; the closing stage's hold repair table reports no buffers while it inserts them; the
 closing stage with rebuffering stopped with GRT-0183 on G13's routed database, so rebuffering is left out; the
-closing stage cannot add buffers of its own or size registers before its incremental route (E17); two syntheses of
-the same inputs wrote netlists whose internal net names differ, so stages after synthesis rerun when synthesis does;
-the runs repeat exactly only at the thread counts that their records give; global placement with its routability
-mode is chaotic in `narrow`, where a small change of the root area moved the overflow by an order of magnitude (N27
-to N29); the flow's hold on port paths differs from sign-off's in both directions by up to 0.13 ns, since sign-off
-picks the reference register of the port budgets at each corner alone (G19); G18's 458 shorts were read as the cost
-of its far clock loads, but they lay where E20's trim made its shorts, and G18's database was gone before this was
-checked; the closing stage's extraction depends on the date of `flow/config.mk`, and a SPEF carries the date of its writing, so
-an edit of that file reruns the closing stage (E21s's first start, stopped; its database was kept, since only the
-SPEF's date had changed); the placement report's trial global route stopped with GRT-0229 (an edge usage of 65535) on the netlist of
-one synthesis in the CI replay of commit 9aa7d13, and its figures then read "not measured".
+closing stage can insert buffers only after its `repair_design`, since `insert_buffer` ahead of it stops in the
+legalizer (`pointOffMacro`, E17 and this pass); two syntheses of the same inputs wrote netlists whose internal net
+names differ, so stages after synthesis rerun when synthesis does, and the netlist's rule also reruns synthesis when
+`flow/cell_table.py` is newer than the netlist (a fresh working copy over an old build); the runs repeat exactly only
+at the thread counts that their records give; global placement with its routability mode is chaotic in `narrow`,
+where a small change of the root area moved the overflow by an order of magnitude (N27 to N29); the port budgets'
+reference register is chosen with both corners loaded in the flow and at each corner alone in sign-off, which left
+up to 0.04 ns between their hold on port paths after the closing stage's second reading (E24's final database);
+G18's 458 shorts were read as the cost of its far clock loads, but they lay where E20's trim made its shorts, and
+G18's database was gone before this was checked; the closing stage's extraction depends on the date of
+`flow/config.mk`, and a SPEF carries the date of its writing, so an edit of that file reruns the closing stage; the
+stages before the closing stage do not sign their Liberty lists, so a change of them does not rerun those stages;
+the placement report's trial global route stopped with GRT-0229 (an edge usage of 65535) on the netlist of one
+synthesis in the CI replay of commit 9aa7d13, and its figures then read "not measured".
 
 ## Release 1.0
 
@@ -149,7 +155,7 @@ from the floorplan of the frozen netlist:
 | --- | --- | --- |
 | Scan-inserted cell area | 1,740,944 um2 | 1,740,944 um2 |
 | Free area (core less macros and halos) | 3,481,552 um2 | 3,109,228 um2 |
-| Starting utilization | 50.005% | 54.84% | 55.993% |
+| Starting utilization | 50.005% | 55.993% |
 | Die width x height | 2846.40 x 2022.30 um | 2661.60 x 2022.30 um |
 | Die area | 5,756,275 um2 | 5,382,554 um2 |
 | Core width x height | 2838.72 x 2014.74 um | 2653.92 x 2014.74 um |
