@@ -52,12 +52,16 @@ $(SYNTH_DIR)/1_synth.sig: $(RTL_FILES) flow/synth.tcl $(ABC_SCRIPT) FORCE
 	$(call signature,TOP ENGINES ABC_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF CLOCK_GATE_MIN_FLOPS DONT_USE_CELLS \
 	  SLOW_STD_LIB SLOW_MACRO_LIBS)
 
-$(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/1_synth.sig flow/cell_table.py
+$(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/1_synth.sig
 	$(call run,$(SYNTH_DIR)/logs/1_synth.log,SYNTH_OUT=$@ yosys -c flow/synth.tcl)
-	@python3 flow/cell_table.py --liberty $(SLOW_STD_LIB) $(SYNTH_STAT) -o $(SYNTH_DIR)/1_synth.units.rst
-	@cat $(SYNTH_DIR)/1_synth.units.rst
 
-synth: $(SYNTH_DIR)/1_synth.v
+# The unit table has a rule of its own, since a newer table script would otherwise run synthesis again, and two
+# syntheses of the same inputs have named internal nets differently.
+$(SYNTH_DIR)/1_synth.units.rst: $(SYNTH_STAT) flow/cell_table.py
+	@python3 flow/cell_table.py --liberty $(SLOW_STD_LIB) $(SYNTH_STAT) -o $@
+	@cat $@
+
+synth: $(SYNTH_DIR)/1_synth.units.rst
 
 # Synthesis writes the unit statistics beside the netlist.
 $(SYNTH_STAT): $(SYNTH_DIR)/1_synth.v
@@ -116,7 +120,7 @@ scan: $(SCAN_ODB)
 # GLOBAL PLACEMENT AND SCAN CHAINS
 $(BUILD_DIR)/5_1_gpl.sig: $(SCAN_ODB) flow/place.tcl flow/common.tcl flow/rc.tcl $(FUNC_SDC) FORCE
 	$(call signature,PLACE_DENSITY REPAIR_DONT_USE PORT_BUFFER PLACE_TIMING_DRIVEN CHANNEL_LOGIC_VARIANTS PLACEMENT_ONLY_BLOCKAGES PLACE_REPAIR_TIMING PLACE_REPAIR_SEQUENCE REPAIR_SETUP_PASSES PLACE_MAX_PHI_COEF PLACE_OVERFLOW PLACE_ROUTABILITY CELL_PAD SIGNAL_LAYERS \
-	  ROUTING_ADJUSTMENT)
+	  ROUTING_ADJUSTMENT SLOW_LIBS)
 
 $(GPL_ODB): $(BUILD_DIR)/5_1_gpl.sig
 	$(call run,$(LOG_DIR)/5_1_gpl.log,$(OPENROAD) flow/place.tcl)
@@ -138,7 +142,7 @@ export CTS_ODB := $(BUILD_DIR)/6_cts.odb
 $(BUILD_DIR)/6_cts.sig: $(PLACE_ODB) flow/cts.tcl flow/clock_sinks.tcl flow/common.tcl flow/rc.tcl $(FUNC_SDC) FORCE
 	$(call signature,CTS_ROOT_BUFFER REPAIR_DONT_USE CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_CLUSTER_SIZE CTS_MACRO_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_OPTIONS \
 	  CLOCK_SINK_REACH CLOCK_SINK_BUFFER REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN REPAIR_SIZE_SLACK REPAIR_SETUP_SEQUENCE REPAIR_SETUP_PASSES \
-	  CTS_REPAIR_SETUP SETUP_MARGIN HOLD_MARGIN SIGNAL_LAYERS)
+	  CTS_REPAIR_SETUP SETUP_MARGIN HOLD_MARGIN SIGNAL_LAYERS SLOW_LIBS FAST_LIBS)
 
 $(CTS_ODB): $(BUILD_DIR)/6_cts.sig
 	$(call run,$(LOG_DIR)/6_cts.log,CORNERS="slow fast" $(OPENROAD) flow/cts.tcl)
@@ -151,7 +155,7 @@ export ROUTE_ODB := $(BUILD_DIR)/7_route.odb
 
 $(BUILD_DIR)/7_1_grt.sig: $(CTS_ODB) flow/route.tcl flow/clock_sinks.tcl flow/common.tcl flow/rc.tcl $(FUNC_SDC) FORCE
 	$(call signature,SIGNAL_LAYERS REPAIR_DONT_USE ROUTING_ADJUSTMENT CONGESTION_ITERATIONS ANTENNA_MARGIN ROUTE_ANTENNA_REPAIR \
-	  ROUTE_REPAIR_HOLD HOLD_MARGIN FILL_CELLS CLOCK_SINK_REACH CLOCK_SINK_BUFFER CTS_CLUSTER_SIZE)
+	  ROUTE_REPAIR_HOLD HOLD_MARGIN FILL_CELLS CLOCK_SINK_REACH CLOCK_SINK_BUFFER CTS_CLUSTER_SIZE SLOW_LIBS FAST_LIBS)
 
 $(GRT_ODB): $(BUILD_DIR)/7_1_grt.sig
 	$(call run,$(LOG_DIR)/7_1_grt.log,CORNERS="slow fast" $(OPENROAD) flow/route.tcl)
@@ -175,7 +179,12 @@ route: $(ROUTE_ODB)
 export ECO_ODB := $(BUILD_DIR)/7_3_eco.odb
 EXTRACT = $(OPENROAD) flow/extract.tcl
 
-$(BUILD_DIR)/7_3_eco.%.spef: $(ROUTE_ODB) flow/extract.tcl flow/config.mk
+# Extraction reruns when its script or rules change, not when another setting does, since a SPEF carries the date
+# of its writing and the closing stage's signature its checksum.
+$(BUILD_DIR)/extract.sig: flow/extract.tcl flow/common.tcl FORCE
+	$(call signature,RCX_RULES)
+
+$(BUILD_DIR)/7_3_eco.%.spef: $(ROUTE_ODB) $(BUILD_DIR)/extract.sig
 	$(call run,$(LOG_DIR)/7_3_extract_$*.log,EXTRACT_ODB=$< EXTRACT_CORNER=$* EXTRACT_SPEF=$@ $(EXTRACT))
 
 $(BUILD_DIR)/7_3_eco.sig: $(ROUTE_ODB) $(BUILD_DIR)/7_3_eco.slow.spef $(BUILD_DIR)/7_3_eco.fast.spef flow/eco.tcl \
@@ -201,7 +210,7 @@ $(FINAL_ODB): $(BUILD_DIR)/6_final.sig
 	@mkdir -p -m 700 $(BUILD_DIR)/qt
 	$(call run,$(LOG_DIR)/8_final.log,QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(BUILD_DIR)/qt $(OPENROAD) flow/final.tcl)
 
-$(BUILD_DIR)/6_final.%.spef: $(FINAL_ODB) flow/extract.tcl flow/config.mk
+$(BUILD_DIR)/6_final.%.spef: $(FINAL_ODB) $(BUILD_DIR)/extract.sig
 	$(call run,$(LOG_DIR)/8_extract_$*.log,EXTRACT_ODB=$< EXTRACT_CORNER=$* EXTRACT_SPEF=$@ $(EXTRACT))
 
 $(BUILD_DIR)/6_final.timing.log: $(FINAL_ODB) $(BUILD_DIR)/6_final.slow.spef $(BUILD_DIR)/6_final.fast.spef flow/timing.tcl
@@ -230,7 +239,7 @@ views: gds $(foreach suffix,def v pg.v lef,$(BUILD_DIR)/6_final.$(suffix)) \
 # REPORTS
 # The picture needs Qt without a display, and Qt wants a runtime folder of its own.
 $(BUILD_DIR)/5_place.%.sig: $(PLACE_ODB) flow/report.tcl flow/common.tcl flow/rc.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
-	$(call signature,SIGNAL_LAYERS REPAIR_DONT_USE ROUTING_ADJUSTMENT CONGESTION_ITERATIONS IMAGE_WIDTH)
+	$(call signature,SIGNAL_LAYERS REPAIR_DONT_USE ROUTING_ADJUSTMENT CONGESTION_ITERATIONS IMAGE_WIDTH SLOW_LIBS)
 
 $(BUILD_DIR)/5_place.%.json: $(BUILD_DIR)/5_place.%.sig
 	@mkdir -p -m 700 $(BUILD_DIR)/qt
@@ -252,7 +261,7 @@ timing-probe: $(BUILD_DIR)/$(PROBE_STAGE).odb $(if $(filter 6_final,$(PROBE_STAG
 	  $(OPENROAD) scripts/timing_probe.tcl)
 	@python3 scripts/timing_probe.py $(BUILD_DIR)/probe/$(PROBE_STAGE) | tee $(BUILD_DIR)/probe/$(PROBE_STAGE).rst
 
-flow: reports
+flow: synth reports
 
 # CHECKS
 # The narrow outline is held to the base outline's pins.

@@ -59,8 +59,9 @@ and each run's record are in `runs/`.
 ## State
 
 Figures here come from the runs that the runs table names. Release 1.0 is commit fec8af6. The sign-off figures above
-come from E25s. The code of this state is commit 366955e, whose closing and final stages are those of E25; the stages
-before E25's closing stage are G19's (flow of commit 2f2f6dc, timed with the kit's own standard-cell Liberty).
+come from E25s. The flow of this state is that of commit 366955e, whose closing and final stages made E25, and its
+Makefile has since only changed when stages rerun (units table, extraction and Liberty lists). The stages before
+E25's closing stage are G19's (flow of commit 2f2f6dc, timed with the kit's own standard-cell Liberty).
 
 Closed:
 
@@ -122,17 +123,16 @@ though within 10% on average; the closing stage's hold repair table reports no b
 closing stage with rebuffering stopped with GRT-0183 on G13's routed database, so rebuffering is left out; the
 closing stage can insert buffers only after its `repair_design`, since `insert_buffer` ahead of it stops in the
 legalizer (`pointOffMacro`, E17 and this pass); two syntheses of the same inputs wrote netlists whose internal net
-names differ, so stages after synthesis rerun when synthesis does, and the netlist's rule also reruns synthesis when
-`flow/cell_table.py` is newer than the netlist (a fresh working copy over an old build); the runs repeat exactly only
+names differ, so stages after synthesis rerun when synthesis does (a fresh working copy over an old build did so
+before the unit table got a rule of its own, E23's first start); the runs repeat exactly only
 at the thread counts that their records give; global placement with its routability mode is chaotic in `narrow`,
 where a small change of the root area moved the overflow by an order of magnitude (N27 to N29); the port budgets'
 reference register is chosen with both corners loaded in the flow and at each corner alone in sign-off, which left
 up to 0.04 ns between their hold on port paths after the closing stage's second reading (E24's final database);
 G18's 458 shorts were read as the cost of its far clock loads, but they lay where E20's trim made its shorts, and
-G18's database was gone before this was checked; the closing stage's extraction depends on the date of
-`flow/config.mk`, and a SPEF carries the date of its writing, so an edit of that file reruns the closing stage; the
-stages before the closing stage do not sign their Liberty lists, so a change of them does not rerun those stages;
-the placement report's trial global route stopped with GRT-0229 (an edge usage of 65535) on the netlist of one
+G18's database was gone before this was checked; every stage from placement on signs its Liberty lists, so the
+next full run remakes every stage on the platform's Liberty, where E25's stages before the closing stage were made on
+the kit's; the placement report's trial global route stopped with GRT-0229 (an edge usage of 65535) on the netlist of one
 synthesis in the CI replay of commit 9aa7d13, and its figures then read "not measured".
 
 ## Release 1.0
