@@ -114,6 +114,9 @@ Open (each in `signoff/pending`):
   east of the logic region stands at 87 to 89% cell density after N27's tree. The flow refuses detailed routing
   above 2,000. It has no final database, views or sign-off run.
 * Size and rate: one engine, so the pixel rate is half the requirements' estimate.
+* A whole `make signoff` from a clean checkout on this flow has not been run. E25s reused G19's stages up to
+  routing, made on the kit's Liberty; a clean run remakes every stage on the platform's Liberty and takes several
+  hours.
 
 Known weaknesses: the CI run of commit b4b3a80 failed the mutant check's run with no mutant on, which could not be
 repeated here (record of the seventh pass); mutant survivors that the bench note explains; the gated-clock checker is
