@@ -153,6 +153,20 @@ E23's first start reran synthesis, since the netlist's rule depends on the date 
 fresh working copy was newer than the copied build. The new netlist's internal net names differed from G13's, as
 those of two syntheses have before; the run was stopped in the floorplan stage and the build restored from E22's.
 
+G20
+---
+
+**G20** is ``make signoff SIGNOFF_VARIANTS=base SIGNOFF_FLAGS=--record THREADS=8`` in a clean clone of commit
+ae69c62, so every stage was made anew on the platform's Liberty. Its synthesized netlist differs from G13's (73,807 lines of
+``diff``, the first of them internal net names). Global routing left 135 overflows (G19: 48), detailed routing 202 markers (G19: none), and the closing
+stage's last detailed route 760 markers, with its antenna rounds ending at no net (399, 30, 3, 0). Before the
+closing stage the flow read -0.72 ns and -15.0 ns TNS, against -0.88 and -24.7 ns for G19's routed database on the
+same Liberty. The sign-off run was still running when this record was written; its classes up to slack read
+electrical, antenna and equivalence passing and setup at -0.882 ns at 194 endpoints (-51.05 ns TNS), the worst in
+``u_config_regs`` (``request_settled`` into ``cfg_rdata[2]``), then the rotation engine's angle loop (57 endpoints
+into ``angle_final_x``), the dispatcher's shift (43) and the product output (30). So a whole run on this flow does
+not yet reach E25's result, and the routing markers of its closing stage are not explained.
+
 Not checked: the stages before the closing stage were timed with the kit's Liberty in G19 and still do not sign
 their Liberty lists, so a change of them does not rerun those stages; E22s and E23s ran their own checks on the
 kit's typical Liberty and E25s on the platform's.

@@ -114,9 +114,10 @@ Open (each in `signoff/pending`):
   east of the logic region stands at 87 to 89% cell density after N27's tree. The flow refuses detailed routing
   above 2,000. It has no final database, views or sign-off run.
 * Size and rate: one engine, so the pixel rate is half the requirements' estimate.
-* A whole `make signoff` from a clean checkout on this flow has not been run. E25s reused G19's stages up to
-  routing, made on the kit's Liberty; a clean run remakes every stage on the platform's Liberty and takes several
-  hours.
+* A whole `make signoff` from a clean checkout on this flow has not given a result as good as E25s. E25s reused
+  G19's stages up to routing, made on the kit's Liberty. G20, a clean clone of commit ae69c62 with every stage made
+  anew, left 760 routing markers after its closing stage and setup at -0.88 ns at 194 endpoints (thirteenth pass
+  record); its sign-off run had not ended when that record was written.
 
 Known weaknesses: the CI run of commit b4b3a80 failed the mutant check's run with no mutant on, which could not be
 repeated here (record of the seventh pass); mutant survivors that the bench note explains; the gated-clock checker is
