@@ -320,6 +320,8 @@ signoff-early: $(PLACE_ODB)
 ci: model-test signoff-function
 	$(MAKE) VARIANT=base ci-flow-base
 	$(MAKE) VARIANT=base signoff-early
+	$(MAKE) VARIANT=base held-words held-words-fault
+	$(MAKE) VARIANT=base scan-enable scan-enable-fault SCAN_ENABLE_ODB=build/klodzko-base/5_place.odb
 
 # SIGN-OFF
 # The whole run from a clean checkout: every stage to GDS and the views, the sign-off command, then the project's
@@ -344,12 +346,13 @@ signoff:
 	exit $$status
 
 # OWN CHECKS
-# Scan shift through every chain, four-state reset simulation and idle power, each with its faulty input.
+# Scan shift through every chain, four-state reset simulation, idle power, staging reads with late held words and
+# the timing of scan_en, each with its faulty input.
 include scripts/checks.mk
 
 .PHONY: own-checks
 own-checks: scan-shift scan-shift-fault reset-xsim reset-xsim-fault idle-power idle-power-fault check-floorplan \
-  check-floorplan-fault
+  check-floorplan-fault held-words held-words-fault scan-enable scan-enable-fault
 
 # CLEAN
 clean-flow:

@@ -77,6 +77,12 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # less than the synchronizer's two cycles, and has no hold check.
 set_max_delay -ignore_clock_latency 8.33 -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# The core's decode registers sample the held address at the edge where the synchronized request rises, one core
+# period after the first stage took the request, and the staging read uses that sample. Bounded to half a period,
+# the address settles at least 4.165 ns before it, less the skews of the two clocks. Write data and the write flag
+# are used from samples a cycle or more later.
+set held_address [get_cells u_register_port.cfg_addr*]
+set_max_delay -ignore_clock_latency 4.165 -from $held_address -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 8.33 -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 

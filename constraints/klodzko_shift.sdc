@@ -11,10 +11,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# Scan shift: scan_mode bypasses the reset synchronizers and scan_en holds every flop on its scan input and every
-# clock gate open.
+# Scan shift: scan_mode bypasses the reset synchronizers. scan_en is left free, so that its paths to the scan enable
+# of every flop and clock gate are timed as an input at the shift clock.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 # With scan_mode at 1 the resets reach the flops without their synchronizers. They are held inactive through the
 # whole of a shift and change only while the clocks are stopped, so they are constants here.
 set_case_analysis 1 [get_ports core_rst_n]
@@ -46,6 +45,9 @@ set_input_delay {*}$register -max 10.0 $register_inputs
 set_input_delay {*}$register -min 0.0 $register_inputs
 set_output_delay {*}$register -max 10.0 $register_outputs
 set_output_delay {*}$register -min 0.0 $register_outputs
+# scan_en also reaches the scan enables of chain 7, so it has the same budget on reg_clk.
+set_input_delay {*}$register -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$register -min 0.0 -add_delay [get_ports scan_en]
 
 # CLOCK CROSSINGS
 # No chain crosses between the clocks, and no functional path is captured while scan_en is 1. Each crossing is

@@ -48,11 +48,12 @@ proc check_supply_pins {} {
 
 # FLOW CONSTRAINTS
 # The flow times the functional mode with scan_en left free, so that the scan chains' shift paths get hold repair.
-# The shift mode times scan_en itself at the shift clock, so here its paths are not timed.
+# scan_en changes only at the 40 ns shift clock, where the shift mode times it, so its setup is not repaired at the
+# core period. Its hold check does not depend on the period and is repaired here.
 proc read_flow_constraints {} {
   read_constraints $::env(FUNC_SDC)
   unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 
   # Fanout and wire repair inserts the weakest buffer it may use, and G8's reset and configuration read nets came
   # out as chains of sg13g2_buf_1 driving 0.2 pF each, 1.1 ns a stage. Repair starts at sg13g2_buf_2.

@@ -1,5 +1,6 @@
 # PROJECT CHECKS
-.PHONY: scan-shift scan-shift-fault reset-xsim reset-xsim-fault idle-power idle-power-fault
+.PHONY: scan-shift scan-shift-fault reset-xsim reset-xsim-fault idle-power idle-power-fault held-words held-words-fault \
+  scan-enable scan-enable-fault
 
 CHECKS_DIR := build/checks/$(VARIANT)
 CHECK_ODB ?= $(BUILD_DIR)/6_final.odb
@@ -71,3 +72,40 @@ idle-power-fault: $(POWER_DESIGN) $(filter %.spef,$(POWER_PARASITICS))
 	$(call expect_failure,$(IDLE_POWER) --clock-gate-model tests/faults/clock_gate_open.sv \
 	  --idle-plusarg +open_clock_gates --out $(CHECKS_DIR)/idle_power_fault,$(CHECKS_DIR)/idle_power_fault.log,\
 	  tests/faults/idle_power_expected.txt)
+
+# HELD WORDS
+# Staging reads with each held word reaching the core as late as the functional constraints allow, plus an allowance
+# for the skews of both clock trees, taken larger than the spread of clock arrival over either tree's registers.
+HELD_WORDS_SKEW := 2.0
+HELD_WORDS = python3 scripts/held_words.py --netlist $(SYNTH_NETLIST) --liberty $(SLOW_LIBS) --skew $(HELD_WORDS_SKEW)
+
+held-words: $(SYNTH_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	$(HELD_WORDS) --sdc $(FUNC_SDC) --out $(CHECKS_DIR)/held_words 2>&1 | tee $(CHECKS_DIR)/held_words.log
+
+# The same reads with the held address bounded to one core period, like the other words.
+held-words-fault: $(SYNTH_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/held_words_fault
+	python3 tests/faults/held_words_fault.py $(FUNC_SDC) $(CHECKS_DIR)/held_words_fault/func.sdc
+	$(call expect_failure,$(HELD_WORDS) --sdc $(CHECKS_DIR)/held_words_fault/func.sdc \
+	  --out $(CHECKS_DIR)/held_words_fault,$(CHECKS_DIR)/held_words_fault.log,tests/faults/held_words_expected.txt)
+
+# SCAN ENABLE
+# The shift mode must time scan_en to the scan enable of every scan flop and clock gate. The final database is read
+# with both corners' extraction, a placed one (SCAN_ENABLE_ODB=$(PLACE_ODB)) on estimates.
+SCAN_ENABLE_ODB ?= $(CHECK_ODB)
+SCAN_ENABLE_SPEF := $(if $(filter %/6_final.odb,$(SCAN_ENABLE_ODB)),$(basename $(SCAN_ENABLE_ODB)))
+SCAN_ENABLE_INPUTS := $(SCAN_ENABLE_ODB) $(if $(SCAN_ENABLE_SPEF),$(SCAN_ENABLE_SPEF).slow.spef $(SCAN_ENABLE_SPEF).fast.spef)
+SCAN_ENABLE = CORNERS="slow fast" SCAN_ENABLE_ODB=$(SCAN_ENABLE_ODB) SCAN_ENABLE_SPEF_STEM=$(SCAN_ENABLE_SPEF) \
+  $(OPENROAD) scripts/scan_enable.tcl
+
+scan-enable: $(SCAN_ENABLE_INPUTS)
+	@mkdir -p $(CHECKS_DIR)
+	SCAN_ENABLE_SDC=$(SHIFT_SDC) $(SCAN_ENABLE) 2>&1 | tee $(CHECKS_DIR)/scan_enable.log
+
+# The shift constraints with scan_en held at 1, so that it starts no path.
+scan-enable-fault: $(SCAN_ENABLE_INPUTS)
+	@mkdir -p $(CHECKS_DIR)/scan_enable_fault
+	{ cat $(SHIFT_SDC); echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(CHECKS_DIR)/scan_enable_fault/shift.sdc
+	$(call expect_failure,SCAN_ENABLE_SDC=$(CHECKS_DIR)/scan_enable_fault/shift.sdc $(SCAN_ENABLE),\
+	  $(CHECKS_DIR)/scan_enable_fault.log,tests/faults/scan_enable_expected.txt)

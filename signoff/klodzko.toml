@@ -60,14 +60,15 @@ to = ["u_clock_reset.u_reg_reset.first_stage_reg"]
 modes = ["func"]
 reason = "asynchronous reset port, asserted and released through its own two-flop synchronizer"
 
-# The core samples these words every cycle and acts on its copies only once the synchronized request is high, two
-# or more core cycles after the words last changed, so a sample taken while they change is never used. The staging
-# read selects its word from the copies a cycle ahead of the access, from a sample still taken a core cycle or more
-# after the change, since the crossing is bounded to one core period.
+# The core samples these words every cycle and acts on its copies only after the synchronized request has risen.
+# The staging read selects its word from the address copy taken at the edge where that request rises, one core
+# period after the first stage took it. The address is bounded to half a core period, so that copy is taken at least
+# 4.165 ns after the address settled, less the skews of the two clocks. The copies of the write flag and data are
+# used a cycle or more later, within the crossing's bound of one core period.
 [[crossing]]
 scheme = "other"
 from = ["u_register_port.cfg_write_reg", "u_register_port.cfg_addr[*]_reg", "u_register_port.cfg_wdata[*]_reg"]
-reason = "held while the request level is high; copies sampled every cycle are used only after the synchronized request"
+reason = "held while the request level is high; the address, bounded to half a core period, is used from the copy taken as the synchronized request rises, and the other words from later copies"
 
 [[crossing]]
 scheme = "qualified"
