@@ -164,11 +164,13 @@ $(BUILD_DIR)/7_route.sig: $(GRT_ODB) flow/droute.tcl flow/common.tcl FORCE
 	$(call signature,SIGNAL_LAYERS DROUTE_END_ITER DROUTE_THREADS)
 
 # Detailed routing starts only where global routing left few overflows. From 3,331 it had 19,206 markers left after
-# an hour (G9), from 657 it ended at 62 (P15).
+# an hour (G9), from 657 it ended at 62 (P15). The count is the global route's last congestion table in its log, since
+# the router writes no congestion report file when nothing overflows.
 $(ROUTE_ODB): $(BUILD_DIR)/7_route.sig
-	@awk -v limit=$(ROUTE_OVERFLOW_LIMIT) '/comment: capacity/ { split($$NF, field, ":"); total += field[2] } \
-	  END { if (total > limit) { printf "global route left %d overflows, over %d: not routed\n", total, limit; exit 1 } }' \
-	  $(BUILD_DIR)/7_route.congestion.rpt
+	@awk -v limit=$(ROUTE_OVERFLOW_LIMIT) '/Final congestion report/ { table = 1 } table && /^Total/ { total = $$NF; seen = 1; table = 0 } \
+	  END { if (!seen) { print "no congestion table in the global route log: not routed"; exit 1 } \
+	  if (total > limit) { printf "global route left %d overflows, over %d: not routed\n", total, limit; exit 1 } \
+	  printf "global route left %d overflows\n", total }' $(LOG_DIR)/7_1_grt.log
 	$(call run,$(LOG_DIR)/7_2_droute.log,$(OPENROAD) flow/droute.tcl)
 
 route: $(ROUTE_ODB)
