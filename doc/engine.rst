@@ -325,11 +325,19 @@ From these tables we take the following.
   3.6e-7 of the trace at worst, and the ``V`` errors 8.0 LSB at worst and 2.38 rms, against 1.69, 2.4e-7, 8.8 and 2.37
   now.
 
-The engine's error budget follows from the first table. Every eigenvalue lies within half an output LSB plus 2.4e-7
-of the trace, ``|V_1i|`` within 8.8 LSB of Q1.16 wherever every eigenvalue gap exceeds 1% of the trace, and the row
-norm within 7.4e-5 of one. Where a gap is smaller, ``V`` and hence mean alpha are not defined by the spectrum, and the
-model is the reference. The model tests hold the engine to 3e-7 of the trace and 10 LSB on known-eigenvalue matrices,
-and to 2 codes of entropy, anisotropy and alpha against floating point for traces from 20 to 40,000.
+The first table gives the largest errors over its sets, and they are not bounds for other matrices. Over these sets
+every eigenvalue lies within half an output LSB plus 2.4e-7 of the trace, ``|V_1i|`` within 8.8 LSB of Q1.16 wherever
+every eigenvalue gap exceeds 1% of the trace, and the row norm within 7.4e-5 of one. Outside them the sums (17, 15, 0,
+2, 8, 0, -1, -1, 0) give an eigenvalue 4.5e-7 of the trace beyond half an output LSB, and the sums (2572, 2521, 2661,
+-104, 30, -139, -476, -358, -547), whose eigenvalue gaps are 19% and 24% of the trace, give ``|V_1i|`` 16.6 LSB off.
+Where a gap is below 1% of the trace, ``V`` and hence mean alpha are not defined by the spectrum, and the model is the
+reference.
+
+The model tests draw matrices as a random unitary times three eigenvalues taken uniformly from [0, 1) and scaled by a
+factor drawn from a range. They hold the engine to 3e-7 of the trace and 10 LSB on 300 matrices with factors from 1e5
+to 4e6, and to 2 codes of entropy, anisotropy and alpha against floating point on 500 matrices with factors from 20 to
+400, 400 to 4000 and 4000 to 40,000 each, alpha only where every gap exceeds 1% of the trace. Windows dominated by one
+scatterer lie outside these sets, and the model note (Error against floating point) gives their errors.
 
 ``python3 model/precision_study.py --count 4000`` reproduces the tables in about ten seconds.
 

@@ -84,7 +84,7 @@ Products
 
 Every pixel taken into a scene gives exactly one product, in raster order, so a scene of ``R`` lines gives ``512 R``
 products. The product of the pixel in line ``r`` and column ``c`` describes the 7x7 window centred on it, and leaves
-after the pixel of line ``r + 3`` and column ``c + 3`` has been taken, or during the drain described below.
+after the pixel of line ``r + 3`` and column ``min(c + 3, 511)`` has been taken, or during the drain described below.
 ``prod_first`` is high on the product of line 0 column 0 and ``prod_last`` on the product of the last line's column
 511.
 
@@ -93,7 +93,9 @@ first line or after its last) and columns outside 0 to 511 count as zero, and th
 
 The next scene can enter while the last three lines of the previous one drain. When no pixel is offered after
 ``pix_last``, the block drains the tail on its own, and ``pix_ready`` may stay low for up to three lines of internal
-slots while it does.
+slots while it does. The block handles one column of a line in a slot. A slot lasts at least 16 ``core_clk`` cycles, and
+one that gives a product lasts ``63 / ENGINES`` cycles on average while ``prod_ready`` is high, so three lines of slots
+that give products take about 96,800 cycles with one engine.
 
 Product word
 ------------
@@ -134,14 +136,17 @@ The arithmetic that gives each field is in the datapath section of the specifica
 Link protocol
 -------------
 
-``pix_ready`` is low while ``core_rst_n`` is asserted or synchronized reset is still active, and while the ``RUN`` bit is
-0. The host may change ``pix_data`` and the flags freely while ``pix_valid`` is low, and must hold them while
-``pix_valid`` is high and ``pix_ready`` is low. The same holds for ``prod_valid``: once raised it stays high with the
-word unchanged until taken. ``prod_valid`` is low during a core reset. While ``prod_valid`` is low ``prod_data``,
-``prod_first`` and ``prod_last`` hold their last values (0 after reset).
+``pix_ready`` is low while the ``RUN`` bit is 0. What both links do at a core reset is given under Resets. The host
+may change ``pix_data`` and the flags freely while ``pix_valid`` is low, and must hold them while ``pix_valid`` is high
+and ``pix_ready`` is low. The same holds for ``prod_valid``: once raised it stays high with the word unchanged until
+taken. While ``prod_valid`` is low ``prod_data``, ``prod_first`` and ``prod_last`` hold their last values (0 after
+reset).
 
-The sustained rate is one pixel per ``64 / ENGINES`` core cycles or better. Back-pressure on ``prod_ready`` stops the
-product path, then the window path, then ``pix_ready``, with no loss.
+In a sustained stream a pixel enters every ``63 / ENGINES`` core cycles on average. A scene's first three lines, for
+which no product is yet due, enter at one pixel every 16 cycles, and the input buffer can take two pixels in
+consecutive cycles. Back-pressure on ``prod_ready`` stops the product path, then the window path, then ``pix_ready``,
+with no loss. How many pixels the block takes after ``prod_ready`` falls and before ``pix_ready`` falls depends on what
+is in flight and is not specified.
 
 Register port
 -------------
@@ -149,13 +154,15 @@ Register port
 An access is a four-phase handshake on ``reg_clk``. The host sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and
 raises ``reg_req`` in the same or a later cycle, and holds all three stable while ``reg_req`` is high. The block takes
 the access at the first ``reg_clk`` edge at which ``reg_req`` is high, performs it in the core domain and raises
-``reg_ack``. For a read, ``reg_rdata`` is valid from the cycle ``reg_ack`` rises until it falls. The host then lowers
-``reg_req``, and the block lowers ``reg_ack``. The host raises ``reg_req`` again only after it has seen ``reg_ack`` low.
-``reg_ack`` falls only after ``reg_req`` has fallen.
+``reg_ack``. After a port reset it may take the access later (see Resets). For a read, ``reg_rdata`` is valid from the
+cycle ``reg_ack`` rises until it falls. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The host
+raises ``reg_req`` again only after it has seen ``reg_ack`` low. ``reg_ack`` falls only after ``reg_req`` has fallen.
 
-An access takes about three ``reg_clk`` cycles and eight ``core_clk`` cycles each way. Every access, writes to
-``COMMIT`` included, is performed and acknowledged in that time whatever the pixel and product traffic. No access
-waits for the pipeline.
+At the rated clocks ``reg_ack`` rises within five ``reg_clk`` cycles of the ``reg_clk`` edge that takes the access, and
+falls within five cycles of the first ``reg_clk`` edge at which ``reg_req`` is low. The core performs the access three
+``core_clk`` edges after the one at which its synchronizer's first stage takes the request. Every access, writes to
+``COMMIT`` included, is performed and acknowledged in that time whatever the pixel and product traffic. No access waits
+for the pipeline.
 
 An access to an address that is not in the map sets ``ADDRESS_ERROR``. A read of it returns 0, and a write changes
 nothing. A write to a read-only register is ignored and is not an error. A write to a staging register while staging is
@@ -222,7 +229,12 @@ Bit  Name                 Type  Set when                                        
 ===  ===================  ====  ===================================================================  ================
 
 ``status_error`` is the OR of ``STATUS`` bits 9 to 13. ``status_busy`` and ``BUSY`` are high while any pixel taken into
-a scene has not yet left as a product.
+a scene has not yet left as a product. They change at the ``core_clk`` edge after the transfer that changes them, and a
+sticky bit is set at the edge after the transfer of the pixel that sets it.
+
+An event and a write of 1 to its bit can meet. The event is cleared by the write when its pixel is taken before
+``reg_req`` of the write rises, and stays set when its pixel is taken after ``reg_ack`` rises. In between either can be
+seen, and an event that sets the bit at the same ``core_clk`` edge as the clear leaves it set.
 
 Configuration
 -------------
@@ -287,26 +299,30 @@ Reset              Minimum length                  Reason
 
 A core reset alone clears every pixel and product in flight, closes any open scene, returns every configuration bank
 to its reset value, clears ``RUN`` and sets ``CONFIG_LOST``. ``pix_ready`` and ``prod_valid`` are low from at most three
-``core_clk`` edges after ``core_rst_n`` falls until ``RUN`` is set again.
+``core_clk`` edges after ``core_rst_n`` falls until ``RUN`` is set again. A pixel taken in those edges is cleared with
+everything in flight.
 
 A register access whose ``reg_req`` is still high when the core reset ends is not performed after it. It is
 acknowledged as usual, a read returning 0, and ``ACCESS_DROPPED`` is set, so the host repeats the access. This holds
 for an access that arrived during the reset and for one that was performed before the reset but not yet acknowledged,
 whose effect the reset has undone. An access that arrives during the reset is acknowledged only after the reset
-ends. At the edges of the reset:
+ends. At the edges of the reset the time that counts is the ``reg_clk`` edge at which the block takes the access, which
+after a port reset can be later than the first edge with ``reg_req`` high:
 
-* An access whose ``reg_req`` is high at a ``reg_clk`` edge more than one ``core_clk`` cycle before ``core_rst_n``
-  rises, and that has not been acknowledged by then, is always dropped.
-* An access whose ``reg_req`` first rises more than three ``core_clk`` cycles after ``core_rst_n`` rises is always
-  performed.
+* An access taken at a ``reg_clk`` edge more than one ``core_clk`` cycle before ``core_rst_n`` rises, and not
+  acknowledged by then, is always dropped.
+* An access taken more than three ``core_clk`` cycles after ``core_rst_n`` rises is always performed.
 * An access in between is either performed or dropped.
-* An access that was acknowledged before the reset ended and whose ``reg_req`` is still high when it ends may set
-  ``ACCESS_DROPPED`` as well. Nothing else changes.
+* An access that was acknowledged before the reset ended, and whose ``reg_req`` falls less than one ``reg_clk`` cycle
+  before the third ``core_clk`` edge after ``core_rst_n`` rises or later, may set ``ACCESS_DROPPED`` as well. Nothing
+  else changes.
 
 A register port reset alone clears ``reg_ack`` within two ``reg_clk`` edges and abandons the access in flight. That
-access is either performed once or not at all; which one is free, and the host must read back to find out. After the
-reset ends no new request is taken until the core has finished the abandoned one, so the first access after the reset
-may wait a few cycles longer than usual.
+access is either performed once or not at all, and the host must read back to find out which. When a core reset ends
+while the core still sees the abandoned request, it can also set ``ACCESS_DROPPED``. ``reg_req`` must be low when
+``reg_rst_n`` rises, because a request still high then is taken again and the abandoned access would be performed
+twice. After the reset ends no new request is taken until the core has finished the abandoned one, so the first access
+after the reset may wait a few cycles longer than usual.
 
 The first access after either reset ends, and the first pixel after a core reset (once ``RUN`` is set), behave as in
 normal operation.

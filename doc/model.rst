@@ -84,17 +84,42 @@ whose class differs from the class of the reference values.
 ==========  ==========  =============  =============  ============  ===========  ========
 rms         Compared    Entropy        Anisotropy     Alpha         Span         Class
 ==========  ==========  =============  =============  ============  ===========  ========
-1000        chain       128.2 / -52.8  209.2 / 91.2   48.7 / -0.1   7.5 / -5.1   161
-1000        back end    5.9 / -0.6     9.9 / -0.4     2.1 / -0.5    1.0 / -0.5   5
-4000        chain       9.0 / -4.0     14.2 / 5.4     3.7 / -0.4    7.5 / -5.2   12
-4000        back end    1.4 / -0.6     1.4 / -0.5     1.3 / -0.4    1.0 / -0.5   0
-16000       chain       1.6 / -0.8     1.2 / -0.1     1.6 / -0.4    7.7 / -5.2   1
-16000       back end    1.3 / -0.6     1.0 / -0.5     1.5 / -0.4    1.0 / -0.5   0
+1000        chain       128.2 / -52.7  208.7 / 91.1   49.7 / -0.0   7.5 / -5.1   162
+1000        back end    1.4 / -0.6     1.0 / -0.5     1.3 / -0.5    1.0 / -0.5   0
+4000        chain       9.0 / -4.0     14.3 / 5.4     3.7 / -0.4    7.5 / -5.2   12
+4000        back end    1.3 / -0.6     1.0 / -0.5     1.5 / -0.5    1.0 / -0.5   0
+16000       chain       1.6 / -0.8     1.2 / -0.1     1.6 / -0.5    7.7 / -5.2   1
+16000       back end    1.3 / -0.6     1.0 / -0.5     1.5 / -0.5    1.0 / -0.5   0
 ==========  ==========  =============  =============  ============  ===========  ========
 
-The engine and parameter unit alone stay within 1.5 LSB of exact arithmetic on the 12-bit fields from an rms magnitude
-of 4000 up. At 1000 the window sums are small enough that rounding the eigenvalues to whole sum units shows, mainly in
-anisotropy. The span error of the back end is only the floor of the field.
+On these scenes the engine and parameter unit alone stay within 1.5 LSB of exact arithmetic on the 12-bit fields at
+every level, and no window changes class. The span error of the back end is only the floor of the field.
+
+Windows dominated by one scatterer are less accurate, because alpha near zero and anisotropy between two small
+eigenvalues are badly conditioned. We measured them with ``precision_summary`` on eight lines of surface speckle with
+``HH = s + d``, ``VV = s - d`` and ``HV = VH = v``, where ``s``, ``d`` and ``v`` are independent complex Gaussian
+samples, ``s`` at an rms of 12000 per part and ``d`` and ``v`` at a fixed fraction of it, with reset coefficients and
+thresholds and three random seeds. The back end then gives these largest errors in LSB:
+
+==================  =========  ==========  =======  ================
+``d``, ``v`` of s   Entropy    Anisotropy  Alpha    Class changes
+==================  =========  ==========  =======  ================
+0.3%                0.0        0.0         16.4     0
+1%                  1.3        98.1        14.7     14 to 17
+3%                  1.4        2.7         19.4     0
+10%                 1.6        1.1         15.0     0
+30%                 1.4        1.0         4.4      0 or 1
+==================  =========  ==========  =======  ================
+
+Alpha near zero goes as ``sqrt(1 - |v|^2)`` (parameter note, Accuracy), so a small error of ``|V_11|`` moves it by
+many codes. A window with sums ``T11 = 287106``, ``T22 = 0``, ``T33 = 10211`` and no off-diagonal sum has the unit
+vectors as eigenvectors and a mean alpha of exactly 10211 / 297317 of 90 degrees, 140.67 codes, but ``V_11`` leaves
+the engine as (-65326, 5238), about 1e-5 short of one in its square, and the product gives 148. The anisotropy error
+comes from the two smaller eigenvalues, whose error is the engine's error relative to the trace. At 1% they lie near
+3e-5 and 6e-5 of the trace, and their ratio is off by up to 98 codes. At 0.3% the front end floors the diagonal terms of
+``d`` and ``v`` to zero in every pixel, both smaller eigenvalues of the sums are then at most zero, and anisotropy is 0
+in the product and the reference alike. No requirement sets these figures, and the chain's errors, which the front end
+dominates, are larger.
 
 The front end is the larger source. The shift by 17 floors every diagonal term of every pixel, which drops half an LSB
 from each on average, so the span reads low by about 5 LSB and the small eigenvalues shrink, which lowers entropy and
