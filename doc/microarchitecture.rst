@@ -272,8 +272,10 @@ Configuration and register port
 -------------------------------
 
 ``register_port`` holds the access words on ``reg_clk`` and passes the request level to the core through ``sync_2ff``.
-``config_regs`` decodes the held address into registers one cycle after the synchronized request rises, performs the
-access in the next cycle and raises ``cfg_done``, which returns through a second ``sync_2ff`` and raises ``reg_ack``.
+``config_regs`` decodes the held address into registers every cycle. The staging read selects its word from the
+decode taken at the edge where the synchronized request rises, and the access is performed two cycles after that edge,
+with the decode of the cycle before. It raises ``cfg_done``, which returns through a second ``sync_2ff`` and raises
+``reg_ack``.
 Neither synchronizer is cleared by the reset of its own domain. ``config_regs`` leaves a core reset with
 ``request_stale`` set, and the flag clears the first time the synchronized request is low. A request that was already
 high when the reset ended is therefore acknowledged without being performed, with read data 0 and ``ACCESS_DROPPED``

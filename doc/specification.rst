@@ -15,8 +15,9 @@ have their own notes, and the reference model is described in the model note.
 Rate
 ----
 
-A pixel enters at most every ``64 / ENGINES`` core cycles. Each rotation engine holds two matrix contexts and runs a
-fixed three sweeps of three rotations on each pixel, one rotation every 14 cycles per context, so a context turns over
+In a sustained stream a pixel enters every ``63 / ENGINES`` core cycles on average. A scene's first three lines, for
+which no product is yet due, enter at one pixel every 16 cycles. Each rotation engine holds two matrix contexts and runs
+a fixed three sweeps of three rotations on each pixel, one rotation every 14 cycles per context, so a context turns over
 in 126 cycles and an engine takes a pixel every 63 cycles. With two engines the block takes one pixel every 31.5 cycles
 on average, 3.81 Mpixel/s at 120 MHz, against the 3.75 Mpixel/s that the rate asks for. Every unit ahead of the engines
 is sized for 16 cycles a pixel, so ``ENGINES`` alone sets the rate.
@@ -158,9 +159,10 @@ at the last two buffers (0.49 ns of common-path credit), so depth costs the loop
 
 The two clocks meet only in ``register_port``. The request level and the done level cross through two-flop
 synchronizers, which the reset of the receiving domain does not clear, so each shows the true level of the other side
-across a reset. Address, write data and read data cross as words held stable while the qualifying level is high, so
-they need no synchronizer of their own. Their paths are bounded by a maximum delay of one ``core_clk`` period in the
-constraints.
+across a reset. Address, write data and read data cross as words held stable while the qualifying level is high, so they
+need no synchronizer of their own. Their paths are bounded by a maximum delay of one ``core_clk`` period in the
+constraints, and the address by half a period, because the staging read uses the copy of it that the core takes at the
+edge where the synchronized request rises.
 
 Resets
 ------
