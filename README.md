@@ -7,19 +7,24 @@ anisotropy, mean alpha, span and one of 16 H/A/alpha classes as a 64-bit product
 on IHP SG13G2 at 120 MHz with 14 single-port SRAMs, in two revisions (`base`, and `narrow` with an east strip given to
 the product formatter) from one netlist.
 
-**It is not signed off.** The latest sign-off run, E25s, on the RTL of commit 7e16313 with the flow of commit
-366955e, ended SIGNOFF OPEN with setup alone open. Hold, clock slew, port register skew, the electrical limits,
+**It is not signed off.** The latest layout, G21, is a whole run from an empty build of commit 1757655 (RTL of
+commit 7e16313, constraints of commit e4528fe). Its sign-off classes run alone (G21q) leave setup open (-0.90 ns)
+and fail one capacitance and one clock slew pin, with routing, antennas and hold passing; its whole recorded
+sign-off run G21s had not ended at this commit. The last whole recorded sign-off run, E25s, on the RTL of commit
+7e16313 with the flow of commit 366955e, ended SIGNOFF OPEN with setup alone open. Hold, clock slew, port register skew, the electrical limits,
 antennas, routing, LVS, DRC and every other check pass, and so do the own checks (scan shift, four-state reset, idle
 power and the floorplan check). Setup misses by 0.51 ns at 48 endpoints, 44 of them in the rotation engine's loops;
 it stands as missed after three different attempts, with its best figure of -0.457 ns (E21s). Release 1.0 (see
 below) hands over the earlier run G10, whose sign-off run G10s ended SIGNOFF OPEN. The `narrow` revision does not
 route and has no final database. See "State" below.
 
-![Routed base revision, run E25](runs/route_base.png)
+![Routed base revision, run G21](runs/route_base.png)
 
 ## Targets and results
 
-Sign-off figures are from the whole `signoff run` of each run, E25s recorded in `runs/signoff.csv`. E25s is
+Sign-off figures are from the whole `signoff run` of each run, E25s recorded in `runs/signoff.csv`, except G21q,
+which ran the classes slack, clocks, electrical, antenna and routing alone on G21's final database (a blank cell
+was not run there). E25s is
 `make signoff SIGNOFF_VARIANTS=base SIGNOFF_FLAGS=--record THREADS=8` on E25, made in a working copy of commit
 366955e: G13's synthesized netlist (RTL of commit 7e16313) and G15's placement, with G19's tree and routing stages
 (flow of commit 2f2f6dc) and the closing and final stages of commit 366955e. E23s (flow of 4df3181) and E21s (flow of
@@ -28,40 +33,40 @@ Sign-off figures are from the whole `signoff run` of each run, E25s recorded in 
 `make VARIANT=narrow` at commit 90b8ff4 on the same netlist up to global routing, at the slow corner. The runs table
 and each run's record are in `runs/`.
 
-| Target | Specification | `base`, E25s (sign-off) | `base`, E21s (sign-off) | `base`, G10s (release 1.0) | `narrow`, N27 (flow figures) |
-| --- | --- | --- | --- | --- | --- |
-| Core clock, setup | 8.33 ns at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | -0.51 ns, 48 of 26,418 endpoints, -7.29 ns TNS; 44 in the rotation engine's phase and angle loops (-0.51 ns), four in the dispatcher's shift (-0.07 ns) (missed after three attempts; best -0.457 ns, E21s) | -0.46 ns, 21 of 26,418 endpoints, -5.53 ns TNS; 20 in the rotation engine's phase loop (-0.46 ns), one from the line buffer into the boxcar (-0.04 ns); the dispatcher's shift meets it (missed) | -3.13 ns, 429 endpoints, -352 ns TNS (missed) | -1.21 ns after the tree, -3.91 ns at global route (missed) |
-| Hold | 50 ps uncertainty, slow and fast | +0.028 ns, every mode and corner (pass) | -0.120 ns at 1 endpoint, fast (`scan_in[4]` into a scan input; missed) | -0.188 ns fast at 39 endpoints (missed) | -0.01 ns after the tree |
-| Recovery | as setup | pass | pass | pass | not judged |
-| Engine rate (locked goal) | at most 64 cycles a pixel for each engine | 63 | 63 | 63 | same netlist |
-| Pixel rate | 3.75 Mpixel/s estimated with two engines | 1.90 Mpixel/s, one engine by the cell-count rule | 1.90 Mpixel/s, one engine by the cell-count rule | same | same |
-| Cells before scan | estimate 95,000 (corrected); ceiling 190,000 | 109,198 as sign-off counts them | 109,198 as sign-off counts them | 108,840 | same netlist as G16s |
-| Outline | 1.4:1, fixed at RTL freeze | die 2846.40 x 2022.30 um, as frozen | die 2846.40 x 2022.30 um, as frozen | same | 2661.60 x 2022.30 um |
-| Starting utilization | 50% at RTL freeze (`narrow` 56%) | 54.84% | 54.84% | 54.63% | 61.4% (missed) |
-| `narrow` strip | 4% of the area, east | | | | 184.80 um as frozen; global route overflows (missed) |
-| Scan | eight chains, balanced within one flop | 7 chains of 1,733 core flops and one of 79 register-port flops (own checks) | 7 chains of 1,733 core flops and one of 79 register-port flops (own checks) | 7 chains of 1,721 or 1,722 and one of 79 | same netlist |
-| Clock slew | 150 ps | 139 ps, none of 12,210 pins over, typical corner (pass) | 126 ps, none of 12,210 pins over, typical corner (pass) | 528 ps at 67 pins (missed) | not judged |
-| Port register skew | 0.5 ns | 0.288 ns, none of 352 `core_clk` port registers over (pass) | 0.360 ns, none of 352 `core_clk` port registers over (pass) | pass | not judged |
-| Power | workload figure, typical corner | 55.72 mW (pass) | 55.76 mW (pass) | 65.33 mW (pass) | not judged |
-| Static IR drop | at most 3% per rail | 0.057% (pass) | pass | pass | not judged |
-| Idle power | at most 15% of the workload, standard cells | 14.1% (8.29 of 58.71 mW, own check; pass) | 13.9% (8.36 of 60.36 mW, own check; pass) | 19.3% (own check on G10; missed) | not judged |
-| Scan shift | every chain shifts | pass (own check) | pass (own check) | pass | not judged |
-| Four-state reset | no unknown control output after reset | pass (own check) | pass (own check) | pass | same netlist |
-| Testbench, coverage, mutants | every run passes; 90%; 85% of 30 and 70% of 20 | pass (survivors 28, 94, 101, 106) | pass (survivors 28, 94, 101, 106) | pass | same RTL |
-| Global routing | no overflow, Metal1 to Metal5 | 48 overflows in the flow (G19) | 48 overflows in the flow (G19) | 22 overflows in the flow | 5,529, 5,383 in the south-east corner (missed) |
-| Detailed routing | no violation | none after detailed routing (G19) and after the closing stage (pass) | none after detailed routing (G19) and after the closing stage (pass) | 4 after the closing stage | not run |
-| Antennas | no net over the ratio | none (pass) | none (pass) | 8 nets, worst 552 (missed) | not judged |
-| Electrical | slew, capacitance, fanout 8 | none at any corner (pass) | no slew miss, one capacitance miss at the slow corner, an SRAM output at 67.6 fF against 64 fF (missed) | 61 and 64 (missed) | not judged |
-| LVS, DRC | no short, open or marker | pass | pass | pass | not judged |
-| Equivalence | final netlist against the synthesized netlist and the RTL | pass | pass | pass | not judged |
-| Sign-off run | SIGNOFF PASS | SIGNOFF OPEN (open: slack) | SIGNOFF OPEN (open: slack, electrical) | SIGNOFF OPEN | not run |
+| Target | Specification | `base`, G21q (sign-off classes) | `base`, E25s (sign-off) | `base`, E21s (sign-off) | `base`, G10s (release 1.0) | `narrow`, N27 (flow figures) |
+| --- | --- | --- | --- | --- | --- | --- |
+| Core clock, setup | 8.33 ns at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | -0.90 ns, 122 of 26,417 endpoints, -23.55 ns TNS, worst in the phase loop (missed after three attempts) | -0.51 ns, 48 of 26,418 endpoints, -7.29 ns TNS; 44 in the rotation engine's phase and angle loops (-0.51 ns), four in the dispatcher's shift (-0.07 ns) (missed after three attempts; best -0.457 ns, E21s) | -0.46 ns, 21 of 26,418 endpoints, -5.53 ns TNS; 20 in the rotation engine's phase loop (-0.46 ns), one from the line buffer into the boxcar (-0.04 ns); the dispatcher's shift meets it (missed) | -3.13 ns, 429 endpoints, -352 ns TNS (missed) | -1.21 ns after the tree, -3.91 ns at global route (missed) |
+| Hold | 50 ps uncertainty, slow and fast | +0.055 ns, every mode and corner (pass) | +0.028 ns, every mode and corner (pass) | -0.120 ns at 1 endpoint, fast (`scan_in[4]` into a scan input; missed) | -0.188 ns fast at 39 endpoints (missed) | -0.01 ns after the tree |
+| Recovery | as setup |  | pass | pass | pass | not judged |
+| Engine rate (locked goal) | at most 64 cycles a pixel for each engine | same RTL | 63 | 63 | 63 | same netlist |
+| Pixel rate | 3.75 Mpixel/s estimated with two engines |  | 1.90 Mpixel/s, one engine by the cell-count rule | 1.90 Mpixel/s, one engine by the cell-count rule | same | same |
+| Cells before scan | estimate 95,000 (corrected); ceiling 190,000 | same netlist | 109,198 as sign-off counts them | 109,198 as sign-off counts them | 108,840 | same netlist as G16s |
+| Outline | 1.4:1, fixed at RTL freeze | die 2846.40 x 2022.30 um, as frozen | die 2846.40 x 2022.30 um, as frozen | die 2846.40 x 2022.30 um, as frozen | same | 2661.60 x 2022.30 um |
+| Starting utilization | 50% at RTL freeze (`narrow` 56%) |  | 54.84% | 54.84% | 54.63% | 61.4% (missed) |
+| `narrow` strip | 4% of the area, east |  |  |  |  | 184.80 um as frozen; global route overflows (missed) |
+| Scan | eight chains, balanced within one flop |  | 7 chains of 1,733 core flops and one of 79 register-port flops (own checks) | 7 chains of 1,733 core flops and one of 79 register-port flops (own checks) | 7 chains of 1,721 or 1,722 and one of 79 | same netlist |
+| Clock slew | 150 ps | 156.94 ps at one of 12,210 pins, typical corner (missed) | 139 ps, none of 12,210 pins over, typical corner (pass) | 126 ps, none of 12,210 pins over, typical corner (pass) | 528 ps at 67 pins (missed) | not judged |
+| Port register skew | 0.5 ns |  | 0.288 ns, none of 352 `core_clk` port registers over (pass) | 0.360 ns, none of 352 `core_clk` port registers over (pass) | pass | not judged |
+| Power | workload figure, typical corner |  | 55.72 mW (pass) | 55.76 mW (pass) | 65.33 mW (pass) | not judged |
+| Static IR drop | at most 3% per rail |  | 0.057% (pass) | pass | pass | not judged |
+| Idle power | at most 15% of the workload, standard cells |  | 14.1% (8.29 of 58.71 mW, own check; pass) | 13.9% (8.36 of 60.36 mW, own check; pass) | 19.3% (own check on G10; missed) | not judged |
+| Scan shift | every chain shifts |  | pass (own check) | pass (own check) | pass | not judged |
+| Four-state reset | no unknown control output after reset |  | pass (own check) | pass (own check) | pass | same netlist |
+| Testbench, coverage, mutants | every run passes; 90%; 85% of 30 and 70% of 20 |  | pass (survivors 28, 94, 101, 106) | pass (survivors 28, 94, 101, 106) | pass | same RTL |
+| Global routing | no overflow, Metal1 to Metal5 | no overflow in the flow (G21) | 48 overflows in the flow (G19) | 48 overflows in the flow (G19) | 22 overflows in the flow | 5,529, 5,383 in the south-east corner (missed) |
+| Detailed routing | no violation | 4 markers after detailed routing, none after the closing stage (pass) | none after detailed routing (G19) and after the closing stage (pass) | none after detailed routing (G19) and after the closing stage (pass) | 4 after the closing stage | not run |
+| Antennas | no net over the ratio | none (pass) | none (pass) | none (pass) | 8 nets, worst 552 (missed) | not judged |
+| Electrical | slew, capacitance, fanout 8 | one capacitance miss at the slow corner, `u_boxcar.sums[20]_reg/Q` at 315.1 fF against 300 fF (missed) | none at any corner (pass) | no slew miss, one capacitance miss at the slow corner, an SRAM output at 67.6 fF against 64 fF (missed) | 61 and 64 (missed) | not judged |
+| LVS, DRC | no short, open or marker |  | pass | pass | pass | not judged |
+| Equivalence | final netlist against the synthesized netlist and the RTL |  | pass | pass | pass | not judged |
+| Sign-off run | SIGNOFF PASS | G21s not ended at this commit; G21q FAIL (failed: clocks, electrical; open: slack) | SIGNOFF OPEN (open: slack) | SIGNOFF OPEN (open: slack, electrical) | SIGNOFF OPEN | not run |
 
 ## State
 
 Figures here come from the runs that the runs table names. Release 1.0 is commit fec8af6. The sign-off figures above
-come from E25s. The flow of this state is that of commit 366955e, whose closing and final stages made E25, and its
-Makefile has since only changed when stages rerun (units table, extraction and Liberty lists). The stages before
-E25's closing stage are G19's (flow of commit 2f2f6dc, timed with the kit's own standard-cell Liberty).
+come from G21q and E25s. G21 was made by the flow of commit 1757655 from an empty build, every stage anew, and the
+commits after it change only documents and records. E25's stages before its closing stage are G19's (flow of commit
+2f2f6dc, timed with the kit's own standard-cell Liberty).
 
 Closed:
 
@@ -94,11 +99,21 @@ Closed:
 * Hand-off views for the base revision: `make views` builds the GDS, the LEF abstract, both netlists, the DEF,
   Liberty and SPEF for the slow, typical and fast corners (each corner in a session of its own) and the SDC of
   both modes.
+* The held address crossing into the core is bounded to half a core period, since the staging read uses the copy
+  that the core takes at the edge where the synchronized request rises (commit e4528fe). The own check `make
+  held-words` simulates staging reads with each held word as late as the constraints allow plus 2 ns of skew, and
+  fails on the constraints without that bound (24 of 27 reads return the previous address's word).
+* `scan_en` is timed in the shift mode on both clocks, for setup and hold, to the scan enable of every scan flop and
+  clock gate, and the flow repairs its hold (commit e4528fe). The own check `make scan-enable` finds those paths at
+  all 12,319 pins and none with `scan_en` held at 1 as before.
+* The notes state the accuracy that the arithmetic has (largest errors over named sets, windows dominated by one
+  scatterer), the register port's latency bounds, the reset and drop rules at each edge, the timing of `STATUS`,
+  the length of a slot and the sustained rate (commits 3b3596c, e2c90c3, daa3ef6).
 
 Open (each in `signoff/pending`):
 
-* Setup, missed after three different attempts (E25s -0.51 ns, 48 endpoints, -7.29 ns TNS; best E21s -0.457 ns, 21
-  endpoints; G10s -3.13 ns). Of E25s's endpoints, 44 are in the rotation engine's phase and angle loops, whose data
+* Setup, missed after three different attempts (G21q -0.90 ns, 122 endpoints, -23.55 ns TNS; E25s -0.51 ns, 48
+  endpoints, -7.29 ns TNS; best E21s -0.457 ns, 21 endpoints; G10s -3.13 ns). Of E25s's endpoints, 44 are in the rotation engine's phase and angle loops, whose data
   path is 24 cells of the arithmetic (8.05 ns at the slow corner in E22s), and four in the dispatcher's shift
   (-0.07 ns). Attempts: the rotation engine's redundant arithmetic (commit 7137ece), the staged configuration read
   (01cf227), the dispatcher's shift at arrival (7e16313), capture registers at the mouths (G12), the placement and
@@ -114,10 +129,15 @@ Open (each in `signoff/pending`):
   east of the logic region stands at 87 to 89% cell density after N27's tree. The flow refuses detailed routing
   above 2,000. It has no final database, views or sign-off run.
 * Size and rate: one engine, so the pixel rate is half the requirements' estimate.
-* A whole `make signoff` from a clean checkout on this flow has not given a result as good as E25s. E25s reused
-  G19's stages up to routing, made on the kit's Liberty. G20, a clean clone of commit ae69c62 with every stage made
-  anew, left 760 routing markers after its closing stage and setup at -0.88 ns at 194 endpoints (thirteenth pass
-  record); its sign-off run had not ended when that record was written.
+* The whole recorded sign-off run G21s on G21, the run from an empty build, had not ended at this commit, so
+  `runs/signoff.csv` still holds E25s. G21 routes clean and meets hold and antennas (G21q), where G20 left 760
+  markers. G21q also fails one capacitance pin (`u_boxcar.sums[20]_reg/Q`, 315.1 fF against 300 fF, probably
+  loaded by an antenna diode that the closing stage's antenna rounds add after its electrical repair) and one clock
+  slew pin (`u_line_buffer.window_copy[23]_reg/CLK`, 156.94 ps against 150 ps at the typical corner, not yet read).
+  Setup is 0.39 ns worse than E25s on G19's placement. The fourteenth pass record has the figures.
+* The integration note does not yet give the measured insertion delay of `scan_en`: the scan-enable check on G21's
+  final database runs among the own checks after G21s. On G21's placed database it reads 1.80 to 6.48 ns (estimates,
+  ideal clocks, slow corner).
 
 Known weaknesses: the CI run of commit b4b3a80 failed the mutant check's run with no mutant on, which could not be
 repeated here (record of the seventh pass); mutant survivors that the bench note explains; the gated-clock checker is
@@ -136,7 +156,7 @@ up to 0.04 ns between their hold on port paths after the closing stage's second 
 G18's 458 shorts were read as the cost of its far clock loads, but they lay where E20's trim made its shorts, and
 G18's database was gone before this was checked; every stage from placement on signs its Liberty lists, so the
 next full run remakes every stage on the platform's Liberty, where E25's stages before the closing stage were made on
-the kit's; the placement report's trial global route stopped with GRT-0229 (an edge usage of 65535) on the netlist of one
+the kit's; the held-word check adds a fixed 2 ns for the skews of both trees and is not compared with a layout's measured clock arrival spread; the closing stage's eight antenna rounds took three hours of G21's run, each route starting from the whole design; the placement report's trial global route stopped with GRT-0229 (an edge usage of 65535) on the netlist of one
 synthesis in the CI replay of commit 9aa7d13, and its figures then read "not measured".
 
 ## Release 1.0
@@ -177,7 +197,7 @@ from the floorplan of the frozen netlist:
 | `tests/faults/` | faulty inputs for the project's own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | synthesis (Yosys), floorplan, pins and scan (Python on OpenDB), power grid, placement, clock tree, routing, ECO, final database and views (OpenROAD Tcl), GDS (KLayout) |
-| `scripts/` | the project's own checks: floorplan and scan targets, scan shift, four-state reset, idle power; the timing probe for the run records |
+| `scripts/` | the project's own checks: floorplan and scan targets, scan shift, four-state reset, idle power, staging reads with late held words, `scan_en` timing; the timing probe for the run records |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification and notes (reStructuredText) |
 | `runs/` | run table and records |
@@ -199,8 +219,10 @@ GNU make, and the ihp-sg13g2 kit under `$PDK_ROOT`.
     make signoff SIGNOFF_VARIANTS=base    # the base revision alone
     make signoff SIGNOFF_FLAGS=--record   # the same, writing the run's figures to runs/signoff.csv
     make gds ECO=0               # without the closing stage on the routed database (on by default)
-    make own-checks              # scan shift, four-state reset, idle power and floorplan, each with its faulty input
+    make own-checks              # scan shift, four-state reset, idle power, floorplan, held words and scan enable,
+                                 # each with its faulty input
     make timing-probe            # clock arrival by unit, failing paths with skew, estimate against extraction
 
 `make ci` runs the model tests, `signoff run signoff/klodzko.toml --only lock,design,bench,mutants,coverage`, the flow through
-global placement with its checks, and `signoff run --early` on the placed database.
+global placement with its checks, `signoff run --early` on the placed database, the held-word check and the
+scan-enable check on the placed database, each with its faulty input.
