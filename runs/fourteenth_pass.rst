@@ -119,8 +119,10 @@ G20's database no longer exists. Three misses are left:
   (``ANTENNA_98``) and a channel buffer. The antenna rounds come after the closing stage's electrical repair, so a net
   that they lengthen or load is not repaired again; this is the probable cause and was not checked against the net's
   wires before and after the rounds.
-* Clock slew of 156.94 ps at one pin, ``u_line_buffer.window_copy[23]_reg/CLK``, at the typical corner. Its branch
-  has not been read.
+* Clock slew of 156.94 ps at one pin, ``u_line_buffer.window_copy[23]_reg/CLK``, at the typical corner. The flop
+  hangs directly on the level-4 net ``clknet_4_14_0_u_line_buffer._991_`` (an sg13g2_buf_16 with 0.33 pF of wire on
+  the flow's typical extraction), which also runs 970 um east to a far-sink buffer (``tree_sink_buffer_53``) and
+  carries an antenna diode (``ANTENNA_575``) beside the flop.
 
 **G21s**, the whole recorded run, was still running when this record was written. Every class that had ended by then
 passed except electrical and clocks (FAIL, as G21q) and slack (OPEN): lock, design, size, placement, bench,

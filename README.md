@@ -133,7 +133,7 @@ Open (each in `signoff/pending`):
   `runs/signoff.csv` still holds E25s. G21 routes clean and meets hold and antennas (G21q), where G20 left 760
   markers. G21q also fails one capacitance pin (`u_boxcar.sums[20]_reg/Q`, 315.1 fF against 300 fF, probably
   loaded by an antenna diode that the closing stage's antenna rounds add after its electrical repair) and one clock
-  slew pin (`u_line_buffer.window_copy[23]_reg/CLK`, 156.94 ps against 150 ps at the typical corner, not yet read).
+  slew pin (`u_line_buffer.window_copy[23]_reg/CLK`, 156.94 ps against 150 ps at the typical corner, on a level-4 clock net that also runs 970 um east and carries an antenna diode).
   Setup is 0.39 ns worse than E25s on G19's placement. The fourteenth pass record has the figures.
 * The integration note does not yet give the measured insertion delay of `scan_en`: the scan-enable check on G21's
   final database runs among the own checks after G21s. On G21's placed database it reads 1.80 to 6.48 ns (estimates,
