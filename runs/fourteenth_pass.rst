@@ -131,5 +131,6 @@ exceptions and sdc. Its DRC, LVS, power, IR drop and
 the own checks on G21's final database had not ended, and ``runs/signoff.csv`` still holds E25s.
 
 Not checked: the scan-enable check on G21's final database, which gives the insertion delay that the integration note
-is to carry, runs among the own checks after the recorded run and had not run; the held-word check's 2 ns allowance
-is not compared with G21's measured clock arrival spread.
+is to carry, runs among the own checks after the recorded run and had not run; sign-off's clock skew figure on G21
+(``clock_skew_ns``, G21q) is 1.297 ns, under the held-word check's 2 ns allowance, but which registers it spans, and
+the skew between the request synchronizer and the decode registers in particular, was not read.

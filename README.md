@@ -46,7 +46,7 @@ and each run's record are in `runs/`.
 | `narrow` strip | 4% of the area, east |  |  |  |  | 184.80 um as frozen; global route overflows (missed) |
 | Scan | eight chains, balanced within one flop |  | 7 chains of 1,733 core flops and one of 79 register-port flops (own checks) | 7 chains of 1,733 core flops and one of 79 register-port flops (own checks) | 7 chains of 1,721 or 1,722 and one of 79 | same netlist |
 | Clock slew | 150 ps | 156.94 ps at one of 12,210 pins, typical corner (missed) | 139 ps, none of 12,210 pins over, typical corner (pass) | 126 ps, none of 12,210 pins over, typical corner (pass) | 528 ps at 67 pins (missed) | not judged |
-| Port register skew | 0.5 ns |  | 0.288 ns, none of 352 `core_clk` port registers over (pass) | 0.360 ns, none of 352 `core_clk` port registers over (pass) | pass | not judged |
+| Port register skew | 0.5 ns | pass at every corner and mode | 0.288 ns, none of 352 `core_clk` port registers over (pass) | 0.360 ns, none of 352 `core_clk` port registers over (pass) | pass | not judged |
 | Power | workload figure, typical corner |  | 55.72 mW (pass) | 55.76 mW (pass) | 65.33 mW (pass) | not judged |
 | Static IR drop | at most 3% per rail |  | 0.057% (pass) | pass | pass | not judged |
 | Idle power | at most 15% of the workload, standard cells |  | 14.1% (8.29 of 58.71 mW, own check; pass) | 13.9% (8.36 of 60.36 mW, own check; pass) | 19.3% (own check on G10; missed) | not judged |
@@ -156,7 +156,7 @@ up to 0.04 ns between their hold on port paths after the closing stage's second 
 G18's 458 shorts were read as the cost of its far clock loads, but they lay where E20's trim made its shorts, and
 G18's database was gone before this was checked; every stage from placement on signs its Liberty lists, so the
 next full run remakes every stage on the platform's Liberty, where E25's stages before the closing stage were made on
-the kit's; the held-word check adds a fixed 2 ns for the skews of both trees and is not compared with a layout's measured clock arrival spread; the closing stage's eight antenna rounds took three hours of G21's run, each route starting from the whole design; the placement report's trial global route stopped with GRT-0229 (an edge usage of 65535) on the netlist of one
+the kit's; the held-word check adds a fixed 2 ns for the skews of both trees, against sign-off's clock skew figure of 1.30 ns on G21, and the skew between the request synchronizer and the decode registers was not read; the closing stage's eight antenna rounds took three hours of G21's run, each route starting from the whole design; the placement report's trial global route stopped with GRT-0229 (an edge usage of 65535) on the netlist of one
 synthesis in the CI replay of commit 9aa7d13, and its figures then read "not measured".
 
 ## Release 1.0
