@@ -126,9 +126,9 @@ G20's database no longer exists. Three misses are left:
 
 **G21s**, the whole recorded run, was still running when this record was written. Every class that had ended by then
 passed except electrical and clocks (FAIL, as G21q) and slack (OPEN): lock, design, size, placement, bench,
-structure, grid, antenna, equivalence, coverage, parasitics, corners, crossings, macros, gatesim, constrained,
-exceptions and sdc. Its DRC, LVS, power, IR drop and
-the own checks on G21's final database had not ended, and ``runs/signoff.csv`` still holds E25s.
+structure, grid, antenna, equivalence, coverage, mutants, rtl, parasitics, corners, crossings, macros, gatesim,
+constrained, exceptions, sdc, power, IR drop, routing and LVS. Its DRC and the classes after it, and the own checks on
+G21's final database, had not ended, and ``runs/signoff.csv`` still holds E25s.
 
 Not checked: the scan-enable check on G21's final database, which gives the insertion delay that the integration note
 is to carry, runs among the own checks after the recorded run and had not run; sign-off's clock skew figure on G21
