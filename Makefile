@@ -39,7 +39,7 @@ define run
 	@$(2) > $(1) 2>&1 || { tail -40 $(1); echo "failed, see $(1)"; exit 1; }
 endef
 
-.PHONY: help synth synth-sweep floorplan pdn scan place cts route eco final gds views reports flow check-floorplan check-floorplan-fault \
+.PHONY: help synth synth-sweep floorplan pdn scan place cts route eco electrical final gds views reports flow check-floorplan check-floorplan-fault \
   ci-flow ci-flow-base clean-flow FORCE
 
 help:
@@ -201,9 +201,28 @@ $(ECO_ODB): $(BUILD_DIR)/7_3_eco.sig
 
 eco: $(ECO_ODB)
 
+# ELECTRICAL CHECK AFTER THE ANTENNA ROUNDS
+# The antenna rounds reroute nets after the closing stage's repair, and sign-off holds clock pins at the typical
+# corner, which the closing stage does not load. This stage reads all three corners on the closing stage's wires and
+# mends what is over a limit there.
+export ELECTRICAL_ODB := $(BUILD_DIR)/7_4_electrical.odb
+
+$(BUILD_DIR)/7_4_electrical.%.spef: $(ECO_ODB) $(BUILD_DIR)/extract.sig
+	$(call run,$(LOG_DIR)/7_4_extract_$*.log,EXTRACT_ODB=$< EXTRACT_CORNER=$* EXTRACT_SPEF=$@ $(EXTRACT))
+
+$(BUILD_DIR)/7_4_electrical.sig: $(ECO_ODB) $(foreach corner,slow typ fast,$(BUILD_DIR)/7_4_electrical.$(corner).spef) \
+  flow/electrical.tcl flow/common.tcl flow/rc.tcl $(FUNC_SDC) FORCE
+	$(call signature,SIGNAL_LAYERS REPAIR_DONT_USE ROUTING_ADJUSTMENT HOLD_MARGIN ANTENNA_MARGIN ECO_ANTENNA_ROUNDS FILL_CELLS \
+	  DROUTE_END_ITER DROUTE_THREADS CLOCK_SLEW_TARGET CLOCK_BRANCH_REACH CLOCK_BRANCH_BUFFER SLOW_LIBS TYP_LIBS FAST_LIBS)
+
+$(ELECTRICAL_ODB): $(BUILD_DIR)/7_4_electrical.sig
+	$(call run,$(LOG_DIR)/7_4_electrical.log,CORNERS="slow typ fast" $(OPENROAD) flow/electrical.tcl)
+
+electrical: $(ELECTRICAL_ODB)
+
 # FINAL DATABASE, EXTRACTION AND GDS
 export FINAL_ODB := $(BUILD_DIR)/6_final.odb
-export FINAL_SOURCE := $(if $(filter 1,$(ECO)),$(ECO_ODB),$(ROUTE_ODB))
+export FINAL_SOURCE := $(if $(filter 1,$(ECO)),$(ELECTRICAL_ODB),$(ROUTE_ODB))
 
 $(BUILD_DIR)/6_final.sig: $(FINAL_SOURCE) flow/final.tcl flow/common.tcl flow/rc.tcl $(FUNC_SDC) FORCE
 	$(call signature,ECO IMAGE_WIDTH SLOW_LIBS FAST_LIBS TYP_LIBS)

@@ -152,6 +152,11 @@ buffer then lies more than 0.3 ns before the mean. The buffer ahead of it in its
 closing stage has made the inner buffers of every delay chain small. A delay buffer whose input comes from inside a
 channel and whose loads lie outside that channel stays, since taking it out would join a net across a macro row.
 
+The closing stage's antenna rounds reroute nets and add diodes after its repair, and it loads no typical corner,
+where sign-off holds the clock pins. So a last stage reads the closing stage's wires at all three corners. A tree net
+with a register clock pin over 140 ps at the typical corner hands its repeaters more than 600 um from its driver to
+an sg13g2_buf_8 beside that driver, and a driver over its slew or capacitance limit is sized up within its family.
+
 The tree is therefore about 4.6 ns deep at the leaves. The 5% derates, late on the launch branch and early on the
 capture branch, cost a path 10% of the depth that the two branches do not share, and the common part is credited back. On the engine's worst loop path the two branches part only
 at the last two buffers (0.49 ns of common-path credit), so depth costs the loop little. The engine gate itself

@@ -187,6 +187,13 @@ export REBUFFER_CHAIN_MIN := 3
 # The delay chains of the clock tree take this buffer in the closing stage, all but each chain's last.
 export CHAIN_BUFFER := sg13g2_buf_2
 
+# ELECTRICAL CHECK AFTER THE ANTENNA ROUNDS
+# Register clock pins are held this far under sign-off's 150 ps at the typical corner (ns). A tree net with a pin
+# over it hands its repeaters farther than the reach from its driver (um) to a buffer of their own.
+export CLOCK_SLEW_TARGET := 0.14
+export CLOCK_BRANCH_REACH := 600
+export CLOCK_BRANCH_BUFFER := sg13g2_buf_8
+
 # EXTRACTION
 # The platform's OpenRCX rules at nominal RC, scaled by 1.12 and 0.88 for the slow and fast corners, which sign-off
 # extracts at about 11% from nominal.
