@@ -7,66 +7,64 @@ anisotropy, mean alpha, span and one of 16 H/A/alpha classes as a 64-bit product
 on IHP SG13G2 at 120 MHz with 14 single-port SRAMs, in two revisions (`base`, and `narrow` with an east strip given to
 the product formatter) from one netlist.
 
-**It is not signed off.** The latest layout, G21, is a whole run from an empty build of commit 1757655 (RTL of
-commit 7e16313, constraints of commit e4528fe). Its sign-off classes run alone (G21q) leave setup open (-0.90 ns)
-and fail one capacitance and one clock slew pin, with routing, antennas and hold passing; its whole recorded
-sign-off run G21s had not ended at this commit. The last whole recorded sign-off run, E25s, on the RTL of commit
-7e16313 with the flow of commit 366955e, ended SIGNOFF OPEN with setup alone open. Hold, clock slew, port register skew, the electrical limits,
-antennas, routing, LVS, DRC and every other check pass, and so do the own checks (scan shift, four-state reset, idle
-power and the floorplan check). Setup misses by 0.51 ns at 48 endpoints, 44 of them in the rotation engine's loops;
-it stands as missed after three different attempts, with its best figure of -0.457 ns (E21s). Release 1.0 (see
-below) hands over the earlier run G10, whose sign-off run G10s ended SIGNOFF OPEN. The `narrow` revision does not
-route and has no final database. See "State" below.
+**It is not signed off.** The latest layout, E27, is the whole run G21 from an empty build of commit 1757655 (RTL
+of commit 7e16313, constraints of commit e4528fe) with the electrical check after the closing stage of commit
+5ca049d. Its whole recorded sign-off run, E27s, ended SIGNOFF OPEN with setup alone open: hold, clock slew, port
+register skew, the electrical limits, antennas, routing, LVS, DRC and every other check pass, and so do the own
+checks (scan shift, four-state reset, idle power, the floorplan check, the held-word reads and the scan enable
+timing). Setup misses by 0.90 ns at 122 endpoints in the rotation engine's loops. It stands as missed after three
+different attempts, with its best figure of -0.457 ns (E21s, on an earlier placement). Release 1.0 (see below) hands
+over the earlier run G10, whose sign-off run G10s ended SIGNOFF OPEN. The `narrow` revision does not route and has
+no final database. See "State" below.
 
-![Routed base revision, run G21](runs/route_base.png)
+![Routed base revision, run E27](runs/route_base.png)
 
 ## Targets and results
 
-Sign-off figures are from the whole `signoff run` of each run, E25s recorded in `runs/signoff.csv`, except G21q,
-which ran the classes slack, clocks, electrical, antenna and routing alone on G21's final database (a blank cell
-was not run there). E25s is
-`make signoff SIGNOFF_VARIANTS=base SIGNOFF_FLAGS=--record THREADS=8` on E25, made in a working copy of commit
-366955e: G13's synthesized netlist (RTL of commit 7e16313) and G15's placement, with G19's tree and routing stages
-(flow of commit 2f2f6dc) and the closing and final stages of commit 366955e. E23s (flow of 4df3181) and E21s (flow of
-2f2f6dc) are recorded runs before it; E21s holds the best setup figure. G10s is the run of release 1.0 (RTL of commit
-01cf227, flow of commit 6fc8fbd, recorded at commit fec8af6). The `narrow` column gives the flow's own figures of N27,
-`make VARIANT=narrow` at commit 90b8ff4 on the same netlist up to global routing, at the slow corner. The runs table
-and each run's record are in `runs/`.
+Sign-off figures are from the whole `signoff run` of each run, E27s recorded in `runs/signoff.csv`. E27s is
+`make signoff SIGNOFF_VARIANTS=base SIGNOFF_FLAGS=--record THREADS=8` at commit 5ca049d on E27: G21's stages, each
+made anew from an empty build of commit 1757655 (RTL of commit 7e16313, constraints of commit e4528fe), then the
+electrical check after the closing stage of commit 5ca049d. E25s (flow of commit 366955e on G19's placement and
+routing) is the recorded run before it, and E21s (flow of commit 2f2f6dc) holds the best setup figure. G10s is the
+run of release 1.0 (RTL of commit 01cf227, flow of commit 6fc8fbd, recorded at commit fec8af6). The `narrow` column
+gives the flow's own figures of N27, `make VARIANT=narrow` at commit 90b8ff4 on the same netlist up to global
+routing, at the slow corner. The runs table and each run's record are in `runs/`.
 
-| Target | Specification | `base`, G21q (sign-off classes) | `base`, E25s (sign-off) | `base`, E21s (sign-off) | `base`, G10s (release 1.0) | `narrow`, N27 (flow figures) |
-| --- | --- | --- | --- | --- | --- | --- |
-| Core clock, setup | 8.33 ns at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | -0.90 ns, 122 of 26,417 endpoints, -23.55 ns TNS, worst in the phase loop (missed after three attempts) | -0.51 ns, 48 of 26,418 endpoints, -7.29 ns TNS; 44 in the rotation engine's phase and angle loops (-0.51 ns), four in the dispatcher's shift (-0.07 ns) (missed after three attempts; best -0.457 ns, E21s) | -0.46 ns, 21 of 26,418 endpoints, -5.53 ns TNS; 20 in the rotation engine's phase loop (-0.46 ns), one from the line buffer into the boxcar (-0.04 ns); the dispatcher's shift meets it (missed) | -3.13 ns, 429 endpoints, -352 ns TNS (missed) | -1.21 ns after the tree, -3.91 ns at global route (missed) |
-| Hold | 50 ps uncertainty, slow and fast | +0.055 ns, every mode and corner (pass) | +0.028 ns, every mode and corner (pass) | -0.120 ns at 1 endpoint, fast (`scan_in[4]` into a scan input; missed) | -0.188 ns fast at 39 endpoints (missed) | -0.01 ns after the tree |
-| Recovery | as setup |  | pass | pass | pass | not judged |
-| Engine rate (locked goal) | at most 64 cycles a pixel for each engine | same RTL | 63 | 63 | 63 | same netlist |
-| Pixel rate | 3.75 Mpixel/s estimated with two engines |  | 1.90 Mpixel/s, one engine by the cell-count rule | 1.90 Mpixel/s, one engine by the cell-count rule | same | same |
-| Cells before scan | estimate 95,000 (corrected); ceiling 190,000 | same netlist | 109,198 as sign-off counts them | 109,198 as sign-off counts them | 108,840 | same netlist as G16s |
-| Outline | 1.4:1, fixed at RTL freeze | die 2846.40 x 2022.30 um, as frozen | die 2846.40 x 2022.30 um, as frozen | die 2846.40 x 2022.30 um, as frozen | same | 2661.60 x 2022.30 um |
-| Starting utilization | 50% at RTL freeze (`narrow` 56%) |  | 54.84% | 54.84% | 54.63% | 61.4% (missed) |
-| `narrow` strip | 4% of the area, east |  |  |  |  | 184.80 um as frozen; global route overflows (missed) |
-| Scan | eight chains, balanced within one flop |  | 7 chains of 1,733 core flops and one of 79 register-port flops (own checks) | 7 chains of 1,733 core flops and one of 79 register-port flops (own checks) | 7 chains of 1,721 or 1,722 and one of 79 | same netlist |
-| Clock slew | 150 ps | 156.94 ps at one of 12,210 pins, typical corner (missed) | 139 ps, none of 12,210 pins over, typical corner (pass) | 126 ps, none of 12,210 pins over, typical corner (pass) | 528 ps at 67 pins (missed) | not judged |
-| Port register skew | 0.5 ns | pass at every corner and mode | 0.288 ns, none of 352 `core_clk` port registers over (pass) | 0.360 ns, none of 352 `core_clk` port registers over (pass) | pass | not judged |
-| Power | workload figure, typical corner |  | 55.72 mW (pass) | 55.76 mW (pass) | 65.33 mW (pass) | not judged |
-| Static IR drop | at most 3% per rail |  | 0.057% (pass) | pass | pass | not judged |
-| Idle power | at most 15% of the workload, standard cells |  | 14.1% (8.29 of 58.71 mW, own check; pass) | 13.9% (8.36 of 60.36 mW, own check; pass) | 19.3% (own check on G10; missed) | not judged |
-| Scan shift | every chain shifts |  | pass (own check) | pass (own check) | pass | not judged |
-| Four-state reset | no unknown control output after reset |  | pass (own check) | pass (own check) | pass | same netlist |
-| Testbench, coverage, mutants | every run passes; 90%; 85% of 30 and 70% of 20 |  | pass (survivors 28, 94, 101, 106) | pass (survivors 28, 94, 101, 106) | pass | same RTL |
-| Global routing | no overflow, Metal1 to Metal5 | no overflow in the flow (G21) | 48 overflows in the flow (G19) | 48 overflows in the flow (G19) | 22 overflows in the flow | 5,529, 5,383 in the south-east corner (missed) |
-| Detailed routing | no violation | 4 markers after detailed routing, none after the closing stage (pass) | none after detailed routing (G19) and after the closing stage (pass) | none after detailed routing (G19) and after the closing stage (pass) | 4 after the closing stage | not run |
-| Antennas | no net over the ratio | none (pass) | none (pass) | none (pass) | 8 nets, worst 552 (missed) | not judged |
-| Electrical | slew, capacitance, fanout 8 | one capacitance miss at the slow corner, `u_boxcar.sums[20]_reg/Q` at 315.1 fF against 300 fF (missed) | none at any corner (pass) | no slew miss, one capacitance miss at the slow corner, an SRAM output at 67.6 fF against 64 fF (missed) | 61 and 64 (missed) | not judged |
-| LVS, DRC | no short, open or marker |  | pass | pass | pass | not judged |
-| Equivalence | final netlist against the synthesized netlist and the RTL |  | pass | pass | pass | not judged |
-| Sign-off run | SIGNOFF PASS | G21s not ended at this commit; G21q FAIL (failed: clocks, electrical; open: slack) | SIGNOFF OPEN (open: slack) | SIGNOFF OPEN (open: slack, electrical) | SIGNOFF OPEN | not run |
+| Target | Specification | `base`, E27s (sign-off) | `base`, E25s (sign-off) | `base`, G10s (release 1.0) | `narrow`, N27 (flow figures) |
+| --- | --- | --- | --- | --- | --- |
+| Core clock, setup | 8.33 ns at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | -0.90 ns, 122 of 26,417 endpoints, -24.11 ns TNS, worst in the rotation engine's phase loop (missed after three attempts; best -0.457 ns, E21s) | -0.51 ns, 48 of 26,418 endpoints, -7.29 ns TNS; 44 in the rotation engine's phase and angle loops (-0.51 ns), four in the dispatcher's shift (-0.07 ns) (missed after three attempts; best -0.457 ns, E21s) | -3.13 ns, 429 endpoints, -352 ns TNS (missed) | -1.21 ns after the tree, -3.91 ns at global route (missed) |
+| Hold | 50 ps uncertainty, slow and fast | +0.059 ns, every mode and corner (pass) | +0.028 ns, every mode and corner (pass) | -0.188 ns fast at 39 endpoints (missed) | -0.01 ns after the tree |
+| Recovery | as setup | pass | pass | pass | not judged |
+| Engine rate (locked goal) | at most 64 cycles a pixel for each engine | 63 | 63 | 63 | same netlist |
+| Pixel rate | 3.75 Mpixel/s estimated with two engines | 1.90 Mpixel/s, one engine by the cell-count rule | 1.90 Mpixel/s, one engine by the cell-count rule | same | same |
+| Cells before scan | estimate 95,000 (corrected); ceiling 190,000 | 109,198 as sign-off counts them | 109,198 as sign-off counts them | 108,840 | same netlist as G16s |
+| Outline | 1.4:1, fixed at RTL freeze | die 2846.40 x 2022.30 um, as frozen | die 2846.40 x 2022.30 um, as frozen | same | 2661.60 x 2022.30 um |
+| Starting utilization | 50% at RTL freeze (`narrow` 56%) | 54.84% (floorplan stage of G21) | 54.84% | 54.63% | 61.4% (missed) |
+| `narrow` strip | 4% of the area, east |  |  |  | 184.80 um as frozen; global route overflows (missed) |
+| Scan | eight chains, balanced within one flop | 7 chains of 1,733 core flops and one of 79 register-port flops (own checks) | 7 chains of 1,733 core flops and one of 79 register-port flops (own checks) | 7 chains of 1,721 or 1,722 and one of 79 | same netlist |
+| Clock slew | 150 ps | 117.84 ps, none of 12,210 pins over, typical corner (pass) | 139 ps, none of 12,210 pins over, typical corner (pass) | 528 ps at 67 pins (missed) | not judged |
+| Port register skew | 0.5 ns | 0.346 ns, none of 354 `core_clk` port registers over (pass) | 0.288 ns, none of 352 `core_clk` port registers over (pass) | pass | not judged |
+| Power | workload figure, typical corner | 55.81 mW (pass) | 55.72 mW (pass) | 65.33 mW (pass) | not judged |
+| Static IR drop | at most 3% per rail | 0.058% (pass) | 0.057% (pass) | pass | not judged |
+| Idle power | at most 15% of the workload, standard cells | 14.4% (8.49 of 58.77 mW, own check; pass) | 14.1% (8.29 of 58.71 mW, own check; pass) | 19.3% (own check on G10; missed) | not judged |
+| Scan shift | every chain shifts | pass (own check) | pass (own check) | pass | not judged |
+| Four-state reset | no unknown control output after reset | pass (own check) | pass (own check) | pass | same netlist |
+| Testbench, coverage, mutants | every run passes; 90%; 85% of 30 and 70% of 20 | pass (lines 99.0%, branches 96.9%; survivors 28, 94, 101, 106) | pass (survivors 28, 94, 101, 106) | pass | same RTL |
+| Global routing | no overflow, Metal1 to Metal5 | no overflow in the flow (G21) | 48 overflows in the flow (G19) | 22 overflows in the flow | 5,529, 5,383 in the south-east corner (missed) |
+| Detailed routing | no violation | 4 markers after detailed routing (G21), none after the closing stage and the electrical check (pass) | none after detailed routing (G19) and after the closing stage (pass) | 4 after the closing stage | not run |
+| Antennas | no net over the ratio | none (pass) | none (pass) | 8 nets, worst 552 (missed) | not judged |
+| Electrical | slew, capacitance, fanout 8 | none at any corner (pass) | none at any corner (pass) | 61 and 64 (missed) | not judged |
+| LVS, DRC | no short, open or marker | pass (no DRC marker; density not checked) | pass | pass | not judged |
+| Equivalence | final netlist against the synthesized netlist and the RTL | pass | pass | pass | not judged |
+| Sign-off run | SIGNOFF PASS | SIGNOFF OPEN (open: slack) | SIGNOFF OPEN (open: slack) | SIGNOFF OPEN | not run |
 
 ## State
 
 Figures here come from the runs that the runs table names. Release 1.0 is commit fec8af6. The sign-off figures above
-come from G21q and E25s. G21 was made by the flow of commit 1757655 from an empty build, every stage anew, and the
-commits after it change only documents and records. E25's stages before its closing stage are G19's (flow of commit
-2f2f6dc, timed with the kit's own standard-cell Liberty).
+come from E27s and E25s. G21 was made by the flow of commit 1757655 from an empty build, every stage anew, and E27
+adds the stage of commit 5ca049d on G21's closing-stage database; the commits after 5ca049d change only documents and
+records. E25's stages before its closing stage are G19's (flow of commit 2f2f6dc, timed with the kit's own
+standard-cell Liberty).
 
 Closed:
 
@@ -75,26 +73,30 @@ Closed:
 * The RTL revisions after the first full pass (commit 7137ece), the staged configuration read (commit 01cf227) and
   the dispatcher's shift formed as each window arrives (commit 7e16313). Recovery passes sign-off, since every unit
   takes the core reset from its own retiming flop.
-* Routing, DRC and LVS of the base revision (G15s to E25s). The channel mouths are hard blockages in `base`,
+* Routing, DRC and LVS of the base revision (G15s to E27s). The channel mouths are hard blockages in `base`,
   global placement is routability-driven, and the clock tree's leaves take `sg13g2_buf_4` (commit 90b8ff4).
-* Clock slew and port register skew (E25s: 139 ps and 0.288 ns). The tree stage gives every register or clock gate
+* Clock slew and port register skew (E27s: 117.84 ps and 0.346 ns). The tree stage gives every register or clock gate
   more than 300 um from its driving buffer a leaf buffer near it, and so does the routing stage after its channel
   split. The closing stage's skew trim gives the buffer ahead of a removed chain end that end's cell and keeps delay
-  buffers that feed another channel from inside one (commit 2f2f6dc).
-* Hold (E25s: +0.028 ns). The closing stage reads the constraints again after its skew trim, so that the port
+  buffers that feed another channel from inside one (commit 2f2f6dc). After the closing stage, a last stage reads
+  the typical corner and gives a tree branch more than 600 um from its driver a buffer of its own where a register
+  clock pin is over 140 ps there (commit 5ca049d; one branch in E27, where G21's final database had 156.94 ps).
+* Hold (E27s: +0.059 ns). The closing stage reads the constraints again after its skew trim, so that the port
   budgets count from a register chosen on the trimmed tree, and its hold repair then reaches the scan input path that
   E21s missed by 0.120 ns (commit 366955e). An endpoint that hold repair still leaves under its margin gets a delay
   cell of its own (commit 1315b71; none was needed in E25).
-* Electrical limits (E23s, E25s): every macro output whose extracted load is over three quarters of its limit gets a
-  buffer after the closing stage's repair (commit 4df3181).
-* Antennas (E19s to E25s): up to eight antenna rounds in the closing stage leave no net over the ratio.
+* Electrical limits (E23s, E25s, E27s): every macro output whose extracted load is over three quarters of its limit
+  gets a buffer after the closing stage's repair (commit 4df3181), and the last stage sizes up a driver that the
+  antenna rounds leave over its limit (commit 5ca049d; one flop in E27, where G21's final database had 315.1 fF).
+* Antennas (E19s to E27s): up to eight antenna rounds in the closing stage, and again in the last stage, leave no
+  net over the ratio.
 * Timing after synthesis reads the standard-cell Liberty that sign-off reads (commit 26d007d). The flow's slack on
   the worst path now equals sign-off's on the same parasitics, where it was 0.31 ns worse.
-* Idle power (own check): 14.1% (8.29 of 58.71 mW, E25).
+* Idle power (own check): 14.4% (8.49 of 58.77 mW, E27).
 * The closing stage runs on the routed database and keeps every wire that it does not change. It repairs slew and
   capacitance with margins, setup by sizing and pin swaps on the extracted wires, and hold; it shrinks the clock
   tree's delay chains, trims port register skew, buffers macro outputs and repairs antennas in rounds.
-* Equivalence of the final netlist with the RTL and with the synthesized netlist passes (E25s), as do IR drop,
+* Equivalence of the final netlist with the RTL and with the synthesized netlist passes (E27s), as do IR drop,
   the power grid, macros, crossings, constraints, power and the netlist simulation.
 * Hand-off views for the base revision: `make views` builds the GDS, the LEF abstract, both netlists, the DEF,
   Liberty and SPEF for the slow, typical and fast corners (each corner in a session of its own) and the SDC of
@@ -112,7 +114,8 @@ Closed:
 
 Open (each in `signoff/pending`):
 
-* Setup, missed after three different attempts (G21q -0.90 ns, 122 endpoints, -23.55 ns TNS; E25s -0.51 ns, 48
+* Setup, missed after three different attempts (E27s -0.90 ns, 122 endpoints, -24.11 ns TNS, worst from
+  `phase_iteration[23]` into `phase_turn[5]` of the rotation engine's phase loop; E25s -0.51 ns, 48
   endpoints, -7.29 ns TNS; best E21s -0.457 ns, 21 endpoints; G10s -3.13 ns). Of E25s's endpoints, 44 are in the rotation engine's phase and angle loops, whose data
   path is 24 cells of the arithmetic (8.05 ns at the slow corner in E22s), and four in the dispatcher's shift
   (-0.07 ns). Attempts: the rotation engine's redundant arithmetic (commit 7137ece), the staged configuration read
@@ -121,7 +124,8 @@ Open (each in `signoff/pending`):
   chains' removal (9aa7d13), the sizing of placement buffers (2f2f6dc), and in the closing stage sizing on a
   pessimistic view (E23), on the true one (E25) and with a margin of 0.3 ns (E26, -0.553 ns, not kept). Sizing the
   launching registers gained 0.03 ns in a probe. What limits it is the loop's logic depth at 120 MHz; the next step
-  is an RTL change in the loop's direction logic.
+  is an RTL change in the loop's direction logic. Setup is 0.39 ns worse on G21's placement (E27s) than on G19's
+  (E25s), with the same loop.
 * The `narrow` revision starts at 61.4% with this netlist and does not route. With the flow of commit 90b8ff4, N27
   left 5,529 global-route overflows (N20: 48,872), 5,383 of them in the south-east corner, where the configuration
   registers and the parameter unit (82% cell density between x 2,200 and 2,700 um and y 0 and 700 um) stand beside
@@ -129,15 +133,6 @@ Open (each in `signoff/pending`):
   east of the logic region stands at 87 to 89% cell density after N27's tree. The flow refuses detailed routing
   above 2,000. It has no final database, views or sign-off run.
 * Size and rate: one engine, so the pixel rate is half the requirements' estimate.
-* The whole recorded sign-off run G21s on G21, the run from an empty build, had not ended at this commit, so
-  `runs/signoff.csv` still holds E25s. G21 routes clean and meets hold and antennas (G21q), where G20 left 760
-  markers. G21q also fails one capacitance pin (`u_boxcar.sums[20]_reg/Q`, 315.1 fF against 300 fF, probably
-  loaded by an antenna diode that the closing stage's antenna rounds add after its electrical repair) and one clock
-  slew pin (`u_line_buffer.window_copy[23]_reg/CLK`, 156.94 ps against 150 ps at the typical corner, on a level-4 clock net that also runs 970 um east and carries an antenna diode).
-  Setup is 0.39 ns worse than E25s on G19's placement. The fourteenth pass record has the figures.
-* The integration note does not yet give the measured insertion delay of `scan_en`: the scan-enable check on G21's
-  final database runs among the own checks after G21s. On G21's placed database it reads 1.80 to 6.48 ns (estimates,
-  ideal clocks, slow corner).
 
 Known weaknesses: the CI run of commit b4b3a80 failed the mutant check's run with no mutant on, which could not be
 repeated here (record of the seventh pass); mutant survivors that the bench note explains; the gated-clock checker is
@@ -156,7 +151,7 @@ up to 0.04 ns between their hold on port paths after the closing stage's second 
 G18's 458 shorts were read as the cost of its far clock loads, but they lay where E20's trim made its shorts, and
 G18's database was gone before this was checked; every stage from placement on signs its Liberty lists, so the
 next full run remakes every stage on the platform's Liberty, where E25's stages before the closing stage were made on
-the kit's; the held-word check adds a fixed 2 ns for the skews of both trees, against sign-off's clock skew figure of 1.30 ns on G21, and the skew between the request synchronizer and the decode registers was not read; the closing stage's eight antenna rounds took three hours of G21's run, each route starting from the whole design; the placement report's trial global route stopped with GRT-0229 (an edge usage of 65535) on the netlist of one
+the kit's; the held-word check adds a fixed 2 ns for the skews of both trees, against sign-off's clock skew figure of 1.30 ns on G21, and the skew between the request synchronizer and the decode registers was not read; the closing stage's eight antenna rounds took three hours of G21's run, each route starting from the whole design; the last stage repeats the closing stage's legalization, rerouting and antenna rounds in a script of its own, since changing the closing stage's script would remake G21's closing-stage database; the SRAM clock pins read up to 299 ps of slew at the typical corner, within their Liberty limit of 476 ps, and are not held to the registers' 150 ps; the placement report's trial global route stopped with GRT-0229 (an edge usage of 65535) on the netlist of one
 synthesis in the CI replay of commit 9aa7d13, and its figures then read "not measured".
 
 ## Release 1.0
@@ -218,7 +213,7 @@ GNU make, and the ihp-sg13g2 kit under `$PDK_ROOT`.
     make signoff                 # both revisions from a clean checkout, the sign-off runs and the own checks
     make signoff SIGNOFF_VARIANTS=base    # the base revision alone
     make signoff SIGNOFF_FLAGS=--record   # the same, writing the run's figures to runs/signoff.csv
-    make gds ECO=0               # without the closing stage on the routed database (on by default)
+    make gds ECO=0               # without the closing stage and its electrical check (on by default)
     make own-checks              # scan shift, four-state reset, idle power, floorplan, held words and scan enable,
                                  # each with its faulty input
     make timing-probe            # clock arrival by unit, failing paths with skew, estimate against extraction
