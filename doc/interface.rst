@@ -94,8 +94,8 @@ first line or after its last) and columns outside 0 to 511 count as zero, and th
 The next scene can enter while the last three lines of the previous one drain. When no pixel is offered after
 ``pix_last``, the block drains the tail on its own, and ``pix_ready`` may stay low for up to three lines of internal
 slots while it does. The block handles one column of a line in a slot. A slot lasts at least 16 ``core_clk`` cycles, and
-one that gives a product lasts ``63 / ENGINES`` cycles on average while ``prod_ready`` is high, so three lines of slots
-that give products take about 96,800 cycles with one engine.
+one that gives a product lasts the longer of 16 and ``63 / ENGINES`` cycles on average while ``prod_ready`` is high, so
+three lines of slots that give products take about 96,800 cycles with one engine.
 
 Product word
 ------------
@@ -142,11 +142,11 @@ and ``pix_ready`` is low. The same holds for ``prod_valid``: once raised it stay
 taken. While ``prod_valid`` is low ``prod_data``, ``prod_first`` and ``prod_last`` hold their last values (0 after
 reset).
 
-In a sustained stream a pixel enters every ``63 / ENGINES`` core cycles on average. A scene's first three lines, for
-which no product is yet due, enter at one pixel every 16 cycles, and the input buffer can take two pixels in
-consecutive cycles. Back-pressure on ``prod_ready`` stops the product path, then the window path, then ``pix_ready``,
-with no loss. How many pixels the block takes after ``prod_ready`` falls and before ``pix_ready`` falls depends on what
-is in flight and is not specified.
+In a sustained stream a pixel enters every ``63 / ENGINES`` core cycles on average, or 16 where that is longer. A
+scene's first three lines, for which no product is yet due, enter at one pixel every 16 cycles, and the input buffer can
+take two pixels in consecutive cycles. Back-pressure on ``prod_ready`` stops the product path, then the window path,
+then ``pix_ready``, with no loss. How many pixels the block takes after ``prod_ready`` falls and before ``pix_ready``
+falls depends on what is in flight and is not specified.
 
 Register port
 -------------

@@ -96,30 +96,46 @@ On these scenes the engine and parameter unit alone stay within 1.5 LSB of exact
 every level, and no window changes class. The span error of the back end is only the floor of the field.
 
 Windows dominated by one scatterer are less accurate, because alpha near zero and anisotropy between two small
-eigenvalues are badly conditioned. We measured them with ``precision_summary`` on eight lines of surface speckle with
-``HH = s + d``, ``VV = s - d`` and ``HV = VH = v``, where ``s``, ``d`` and ``v`` are independent complex Gaussian
-samples, ``s`` at an rms of 12000 per part and ``d`` and ``v`` at a fixed fraction of it, with reset coefficients and
-thresholds and three random seeds. The back end then gives these largest errors in LSB:
+eigenvalues are badly conditioned. We measured them with ``precision_summary`` on eight-line scenes of surface speckle
+with ``HH = s + d``, ``VV = s - d`` and ``HV = VH = v``, with reset coefficients and thresholds. For seed ``n`` the
+parts of ``s``, then ``d``, then ``v`` are 4096 by 2 arrays of ``numpy.random.default_rng(n).standard_normal``, ``d``
+and ``v`` times a fixed fraction, all times 12000, and the channels are rounded. Each row covers seeds 1 to 200. The
+table gives the largest back-end errors of those 200 scenes in LSB, and the range of class changes in a scene.
 
 ==================  =========  ==========  =======  ================
 ``d``, ``v`` of s   Entropy    Anisotropy  Alpha    Class changes
 ==================  =========  ==========  =======  ================
-0.3%                0.0        0.0         16.4     0
-1%                  1.3        98.1        14.7     14 to 17
-3%                  1.4        2.7         19.4     0
-10%                 1.6        1.1         15.0     0
-30%                 1.4        1.0         4.4      0 or 1
+0.3%                0.3        4095        17.6     0 or 1
+1%                  1.3        131.8       16.9     7 to 29
+3%                  1.4        4.6         20.4     0 to 2
+10%                 1.7        1.2         19.6     0
+30%                 1.5        1.0         14.3     0 to 4
 ==================  =========  ==========  =======  ================
+
+These are the largest errors of the scenes measured, not bounds, and other scenes of the same kind exceed them by a few
+codes and class changes. Seeds 61 to 200 exceeded the figures of seeds 1 to 60 by up to 0.1 codes of entropy, 0.5 of
+anisotropy, 2.1 of alpha and one class change.
 
 Alpha near zero goes as ``sqrt(1 - |v|^2)`` (parameter note, Accuracy), so a small error of ``|V_11|`` moves it by
 many codes. A window with sums ``T11 = 287106``, ``T22 = 0``, ``T33 = 10211`` and no off-diagonal sum has the unit
 vectors as eigenvectors and a mean alpha of exactly 10211 / 297317 of 90 degrees, 140.67 codes, but ``V_11`` leaves
 the engine as (-65326, 5238), about 1e-5 short of one in its square, and the product gives 148. The anisotropy error
 comes from the two smaller eigenvalues, whose error is the engine's error relative to the trace. At 1% they lie near
-3e-5 and 6e-5 of the trace, and their ratio is off by up to 98 codes. At 0.3% the front end floors the diagonal terms of
-``d`` and ``v`` to zero in every pixel, both smaller eigenvalues of the sums are then at most zero, and anisotropy is 0
-in the product and the reference alike. No requirement sets these figures, and the chain's errors, which the front end
-dominates, are larger.
+3e-5 and 7e-5 of the trace, and their ratio is off by up to 132 codes.
+
+Where both smaller eigenvalues lie within the engine's error of zero, anisotropy is not defined by the arithmetic. It
+can then be off by up to 4095 codes, which can change the class. At 0.3% the front end floors the diagonal terms of
+``d`` and ``v`` to zero in nearly every pixel, but not ``T12`` and ``T13``, whose half-scale terms are rounded half up.
+Such a window's matrix has one eigenvalue of exactly zero and one slightly negative besides the large one, and the
+engine returns those two as small values of either sign. Where the larger comes out positive, the product gives
+anisotropy 4095 and class 8 where the reference gives 0 and class 0. The sums (380991, 0, 0, 105, 40, -54, -121, 0, 0),
+for example, have the exact eigenvalues 380991.32, 0 and -0.32, and ``engine.decompose`` gives (3047931, 1, -3). This
+happened in 8 of the 819,200 windows of the 0.3% row. They account for the row's anisotropy figure and all its class
+changes, and every other window of the row has the reference's anisotropy. A one-line scene that repeats seven pixels
+drawn the same way puts the sums (80922, 0, 0, -23, -7, -30, -4, 0, 0) in every interior window, and the engine's
+(2589507, 1, -4) gives anisotropy 4095 and class 8 in all 506 of them.
+
+No requirement sets these figures, and the chain's errors, which the front end dominates, are larger.
 
 The front end is the larger source. The shift by 17 floors every diagonal term of every pixel, which drops half an LSB
 from each on average, so the span reads low by about 5 LSB and the small eigenvalues shrink, which lowers entropy and

@@ -15,12 +15,13 @@ have their own notes, and the reference model is described in the model note.
 Rate
 ----
 
-In a sustained stream a pixel enters every ``63 / ENGINES`` core cycles on average. A scene's first three lines, for
-which no product is yet due, enter at one pixel every 16 cycles. Each rotation engine holds two matrix contexts and runs
-a fixed three sweeps of three rotations on each pixel, one rotation every 14 cycles per context, so a context turns over
-in 126 cycles and an engine takes a pixel every 63 cycles. With two engines the block takes one pixel every 31.5 cycles
-on average, 3.81 Mpixel/s at 120 MHz, against the 3.75 Mpixel/s that the rate asks for. Every unit ahead of the engines
-is sized for 16 cycles a pixel, so ``ENGINES`` alone sets the rate.
+In a sustained stream a pixel enters every ``63 / ENGINES`` core cycles on average, or 16 where that is longer. A
+scene's first three lines, for which no product is yet due, enter at one pixel every 16 cycles. Each rotation engine
+holds two matrix contexts and runs a fixed three sweeps of three rotations on each pixel, one rotation every 14 cycles
+per context, so a context turns over in 126 cycles and an engine takes a pixel every 63 cycles. With two engines the
+block takes one pixel every 31.5 cycles on average, 3.81 Mpixel/s at 120 MHz, against the 3.75 Mpixel/s that the rate
+asks for. Every unit ahead of the engines is sized for 16 cycles a pixel, so with up to three engines their count alone
+sets the rate. Four engines take a pixel every 16 cycles, the shortest slot, from a scene's fourth line on.
 
 The 14-cycle rotation loop is the block's hardest timing. A rotation must read its context, find the pivot's phase and
 the Jacobi angle, update and write back before the next rotation on the same pixel. The dependency stays whatever the
