@@ -203,8 +203,9 @@ eco: $(ECO_ODB)
 
 # ELECTRICAL CHECK AFTER THE ANTENNA ROUNDS
 # The antenna rounds reroute nets after the closing stage's repair, and sign-off holds clock pins at the typical
-# corner, which the closing stage does not load. This stage reads all three corners on the closing stage's wires and
-# mends what is over a limit there.
+# corner, which the closing stage does not load. This stage reads all three corners on the closing stage's wires,
+# can skew the clocks of registers that launch or capture the worst paths (SKEW_ROUNDS), and mends what is over a
+# limit there.
 export ELECTRICAL_ODB := $(BUILD_DIR)/7_4_electrical.odb
 
 $(BUILD_DIR)/7_4_electrical.%.spef: $(ECO_ODB) $(BUILD_DIR)/extract.sig
@@ -213,7 +214,8 @@ $(BUILD_DIR)/7_4_electrical.%.spef: $(ECO_ODB) $(BUILD_DIR)/extract.sig
 $(BUILD_DIR)/7_4_electrical.sig: $(ECO_ODB) $(foreach corner,slow typ fast,$(BUILD_DIR)/7_4_electrical.$(corner).spef) \
   flow/electrical.tcl flow/common.tcl flow/rc.tcl $(FUNC_SDC) FORCE
 	$(call signature,SIGNAL_LAYERS REPAIR_DONT_USE ROUTING_ADJUSTMENT HOLD_MARGIN ANTENNA_MARGIN ECO_ANTENNA_ROUNDS FILL_CELLS \
-	  DROUTE_END_ITER DROUTE_THREADS CLOCK_SLEW_TARGET CLOCK_BRANCH_REACH CLOCK_BRANCH_BUFFER SLOW_LIBS TYP_LIBS FAST_LIBS)
+	  DROUTE_END_ITER DROUTE_THREADS CLOCK_SLEW_TARGET CLOCK_BRANCH_REACH CLOCK_BRANCH_BUFFER \
+	  SKEW_MARGIN SKEW_ROUNDS SKEW_ADVANCE_BUFFER SKEW_ADVANCE_DELAY SKEW_DELAY_BUFFER SKEW_DELAY_STEP SKEW_FANOUT SKEW_SPREAD SLOW_LIBS TYP_LIBS FAST_LIBS)
 
 $(ELECTRICAL_ODB): $(BUILD_DIR)/7_4_electrical.sig
 	$(call run,$(LOG_DIR)/7_4_electrical.log,CORNERS="slow typ fast" $(OPENROAD) flow/electrical.tcl)

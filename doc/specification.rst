@@ -158,6 +158,22 @@ where sign-off holds the clock pins. So a last stage reads the closing stage's w
 with a register clock pin over 140 ps at the typical corner hands its repeaters more than 600 um from its driver to
 an sg13g2_buf_8 beside that driver, and a driver over its slew or capacitance limit is sized up within its family.
 
+The same stage can skew the clocks of the registers at the ends of the worst paths. It is off (``SKEW_ROUNDS = 0``)
+until hold on the advanced registers' outputs is planned with it, since the six rounds of run E29 took sign-off's setup
+from -0.90 to -0.72 ns and left hold 0.056 ns short at six scan paths. In the rotation loop the worst paths start at the
+one-hot cycle index registers, whose own inputs have time to spare (E27: ``phase_iteration[23]`` launched the worst
+path, -0.90 ns, with 2.8 ns of slack at its inputs). A register whose outputs are under 0.1 ns of slack moves onto a new
+sg13g2_buf_8 that hangs on a higher net of its own branch, the lowest one whose estimated gain covers the shortfall
+without taking its inputs under 0.1 ns. The walk up the branch stops at the first cell that is not a buffer, so no
+register leaves its clock gate. A register whose inputs are under 0.1 ns, with at least 0.25 ns at its outputs, gets an
+sg13g2_buf_2 on its clock pin. The stage repeats both moves for up to ``SKEW_ROUNDS`` rounds on the updated timing. Port
+registers keep their clocks, because the port budgets and the port register skew are timed against the tree. In the
+shift mode every scan flop is a port register, held to 1.2 ns of the mean register clock arrival, so no register moves
+farther than 1.0 ns from that mean at the slow corner. A tree net takes a new buffer only while it stays within the
+Liberty fanout limit of 8, and a tree buffer left without a load is removed. The direction and word registers that close
+the loop miss on both sides, so skew does not reach them. Hold repair covers the paths that the earlier launches
+shorten, but on estimated wires, which E29 showed to be about 0.1 ns more optimistic than sign-off's extraction.
+
 The tree is therefore about 4.6 ns deep at the leaves. The 5% derates, late on the launch branch and early on the
 capture branch, cost a path 10% of the depth that the two branches do not share, and the common part is credited back. On the engine's worst loop path the two branches part only
 at the last two buffers (0.49 ns of common-path credit), so depth costs the loop little. The engine gate itself

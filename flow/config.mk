@@ -193,6 +193,21 @@ export CHAIN_BUFFER := sg13g2_buf_2
 export CLOCK_SLEW_TARGET := 0.14
 export CLOCK_BRANCH_REACH := 600
 export CLOCK_BRANCH_BUFFER := sg13g2_buf_8
+# Useful skew aims every register at this slack on both sides (ns), over at most this many rounds. It is off (no
+# round) until hold on the advanced registers' outputs is planned with it: six rounds (E29) took sign-off's setup
+# from -0.90 to -0.72 ns but left hold 0.056 ns short on scan paths between advanced registers. An advanced
+# register hangs on a new buffer whose delay with its wire is taken as SKEW_ADVANCE_DELAY. A delayed register gets
+# one SKEW_DELAY_BUFFER a round, and only with SKEW_DELAY_STEP of room at its outputs.
+export SKEW_MARGIN := 0.1
+export SKEW_ROUNDS := 0
+export SKEW_ADVANCE_BUFFER := sg13g2_buf_8
+export SKEW_ADVANCE_DELAY := 0.2
+export SKEW_DELAY_BUFFER := sg13g2_buf_2
+export SKEW_DELAY_STEP := 0.15
+# A tree net takes new buffers only up to the Liberty fanout limit.
+export SKEW_FANOUT := 8
+# No register's clock moves farther than this from the mean register arrival (ns, slow corner).
+export SKEW_SPREAD := 1.0
 
 # EXTRACTION
 # The platform's OpenRCX rules at nominal RC, scaled by 1.12 and 0.88 for the slow and fast corners, which sign-off

@@ -118,11 +118,179 @@ dict for {inst_name pin_name} $drivers {
 }
 puts "[dict size $drivers] drivers over a slew or capacitance limit, [dict size $sizes] to be sized up"
 
+# INCREMENTAL ROUTING
+# Global routing follows every net that changes from here on, the useful skew's new nets as well. Those must come
+# before the estimate, which cannot be made again once the extracted wires are read over it.
+remove_fillers
+global_route -start_incremental -allow_congestion
+
+# USEFUL SKEW
+# The rotation loop's worst paths start at the one-hot cycle index registers, whose own inputs have over 2 ns to spare
+# (E27: phase_iteration[23] launches -0.90 ns with 2.8 ns at its inputs). A register whose outputs miss the margin
+# moves to a buffer on a higher net of its own branch, never above a clock gate, as far as its inputs allow. A
+# register whose inputs miss the margin, with room at its outputs, gets one delay buffer on its clock pin a round.
+# Port registers keep their clocks, since the port budgets are timed against the tree. The moves are decided on the
+# extracted wires, before the new nets are estimated. SKEW_ROUNDS sets the rounds, and none is run while
+# hold on the advanced registers' outputs is left to hold repair.
+proc worst_pin_slack {inst_name direction} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == $direction"] {
+    if {[get_property $pin is_clock]} { continue }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+proc buffer_driver {net} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq "" || ![string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]]} { return "" }
+  return $driver
+}
+
+proc clock_loads {net} {
+  set loads 0
+  foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { incr loads }
+  }
+  return $loads
+}
+
+set margin $::env(SKEW_MARGIN)
+set port_registers [dict create]
+set data_inputs [get_ports {pix_* prod_ready reg_req reg_write reg_addr* reg_wdata* scan_in*}]
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+set registers {}
+foreach cell [all_registers -edge_triggered] {
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  if {[string match sg13g2_* $master] && ![string match *lgcp* $master] && ![dict exists $port_registers $name]} {
+    lappend registers $name
+  }
+}
+# Sign-off holds every scan flop to 1.2 ns of the mean register clock arrival in the shift mode, so no register is
+# moved farther than SKEW_SPREAD from that mean at the slow corner.
+set arrivals {}
+foreach cell [all_registers -edge_triggered] {
+  if {![string match sg13g2_* [get_property $cell ref_name]]} { continue }
+  lappend arrivals [get_property [get_pins -of_objects $cell -filter "is_clock == 1"] arrival_max_rise]
+}
+set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+set earliest [expr {$mean - $::env(SKEW_SPREAD)}]
+set latest [expr {$mean + $::env(SKEW_SPREAD)}]
+puts [format "mean register clock arrival %.3f ns, skew kept between %.3f and %.3f ns" $mean $earliest $latest]
+set skew_nets {}
+set advanced 0
+set delayed 0
+for {set round 1} {$round <= $::env(SKEW_ROUNDS)} {incr round} {
+  set moves [dict create]
+  set delays {}
+  set new_loads [dict create]
+  foreach name $registers {
+    set output_slack [worst_pin_slack $name output]
+    set input_slack [worst_pin_slack $name input]
+    set clock_pin [get_pins -of_objects [get_cells $name] -filter "is_clock == 1"]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {$input_slack < $margin && $output_slack - $margin >= $::env(SKEW_DELAY_STEP)
+        && $arrival + $::env(SKEW_DELAY_STEP) <= $latest} {
+      lappend delays [get_full_name $clock_pin]
+      continue
+    }
+    if {$output_slack >= $margin} { continue }
+    set need [expr {$margin - $output_slack}]
+    set room [expr {min($input_slack - $margin, $arrival - $earliest)}]
+    set net [get_nets -of_objects $clock_pin]
+    set tap ""
+    while {[set driver [buffer_driver $net]] ne ""} {
+      set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+      set parent [buffer_driver $net]
+      if {$parent eq ""} { break }
+      set gain [expr {$arrival - [get_property $parent arrival_max_rise] - $::env(SKEW_ADVANCE_DELAY)}]
+      if {$gain > $room} { break }
+      set key [list [get_full_name $net] [get_full_name [get_nets -of_objects $clock_pin]]]
+      set added [expr {[dict exists $new_loads [lindex $key 0]] ? [dict get $new_loads [lindex $key 0]] : 0}]
+      set full [expr {![dict exists $moves $key] && [clock_loads $net] + $added >= $::env(SKEW_FANOUT)}]
+      if {$gain > 0.05 && !$full} { set tap $key }
+      if {$gain >= $need && !$full} { break }
+    }
+    if {$tap eq ""} { continue }
+    if {![dict exists $moves $tap]} { dict incr new_loads [lindex $tap 0] }
+    dict lappend moves $tap [get_full_name $clock_pin]
+  }
+  if {![dict size $moves] && ![llength $delays]} { break }
+
+  foreach pin_name $delays {
+    set pin [get_pins $pin_name]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $::env(SKEW_DELAY_BUFFER) -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_delay_buffer -net_name clock_delay
+    [sta::sta_to_db_net [get_nets -of_objects $pin]] setSigType CLOCK
+  }
+  dict for {nets pins} $moves {
+    lassign $nets tap_name leaf_name
+    set tap [sta::sta_to_db_net [get_nets $tap_name]]
+    set leaf [sta::sta_to_db_net [get_nets $leaf_name]]
+    set xs {}
+    set ys {}
+    foreach pin_name $pins {
+      set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+      $iterm disconnect
+      $iterm connect $tap
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    # A register moved a second time leaves this stage's earlier buffer without a load.
+    if {![string match launch_advance* $leaf_name]} {
+      lappend skew_nets [$leaf getName]
+    } elseif {[llength [$leaf getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$leaf getITerms] 0] getInst]
+      odb::dbNet_destroy $leaf
+    }
+    set x [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+    set loads [lmap pin $pins { get_pins $pin }]
+    insert_buffer -buffer_cell $::env(SKEW_ADVANCE_BUFFER) -load_pins $loads -location [list $x $y] \
+      -buffer_name launch_advance_buffer -net_name launch_advance
+    [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]] setSigType CLOCK
+  }
+  incr advanced [dict size $moves]
+  incr delayed [llength $delays]
+  puts "useful skew round $round: [dict size $moves] clock nets advanced, [llength $delays] clock pins delayed"
+  report_worst_slack -max
+  report_tns
+}
+
+# A tree buffer whose every load moved away is removed, and so is each buffer above it that is left with none, since
+# the router stops on a net that has only its driver.
+set removed 0
+set emptied [lsort -unique $skew_nets]
+set skew_nets {}
+while {[llength $emptied]} {
+  set name [lindex $emptied 0]
+  set emptied [lrange $emptied 1 end]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { continue }
+  if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
+    if {$name ni $skew_nets} { lappend skew_nets $name }
+    continue
+  }
+  set driver [[lindex [$net getITerms] 0] getInst]
+  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} { error "clock net $name has no load left" }
+  set parent [[[$driver findITerm A] getNet] getName]
+  set skew_nets [lsearch -all -inline -not -exact $skew_nets $name]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+  lappend emptied $parent
+}
+puts "useful skew: $advanced advance buffers and $delayed delay buffers, $removed tree buffers left without a load removed"
+
 # EDITS
 # Made once the changed nets can be estimated: the routed database keeps no global routes, so they are estimated
 # from placement, and every other net keeps its extracted wires.
-remove_fillers
-global_route -start_incremental -allow_congestion
 estimate_parasitics -placement
 foreach corner $corners { read_spef -corner $corner $out.$corner.spef }
 set rewired {}
@@ -178,6 +346,10 @@ foreach inst [$block getInsts] {
 foreach name $rewired {
   set net [$block findNet [string map {[ \\[ ] \\]} $name]]
   dict set touched [$net getName] $net
+}
+foreach name $skew_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set touched $name $net }
 }
 dict for {name net} $touched {
   set wire [$net getWire]
