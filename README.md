@@ -15,7 +15,8 @@ checks (scan shift, four-state reset, idle power, the floorplan check, the held-
 timing). Setup misses by 0.90 ns at 122 endpoints in the rotation engine's loops. It stands as missed after three
 different attempts, with its best figure of -0.457 ns (E21s, on an earlier placement). Release 1.0 (see below) hands
 over the earlier run G10, whose sign-off run G10s ended SIGNOFF OPEN. The `narrow` revision does not route and has
-no final database. See "State" below.
+no final database. A useful-skew step in the last stage took setup to -0.72 ns in sign-off's timing classes (E29q)
+but left hold 0.056 ns short at six scan paths, so it is off in the flow. See "State" below.
 
 ![Routed base revision, run E27](runs/route_base.png)
 
@@ -62,8 +63,9 @@ routing, at the slow corner. The runs table and each run's record are in `runs/`
 
 Figures here come from the runs that the runs table names. Release 1.0 is commit fec8af6. The sign-off figures above
 come from E27s and E25s. G21 was made by the flow of commit 1757655 from an empty build, every stage anew, and E27
-adds the stage of commit 5ca049d on G21's closing-stage database; the commits after 5ca049d change only documents and
-records. E25's stages before its closing stage are G19's (flow of commit 2f2f6dc, timed with the kit's own
+adds the stage of commit 5ca049d on G21's closing-stage database. The commits after 5ca049d change documents and
+records, and add a useful-skew step to that stage, off in the flow (`SKEW_ROUNDS = 0`). With it off the stage makes
+E27's edits, which was reasoned from the script and not rerun. E28 and E29 ran it with six rounds (runs/sixteenth_pass.rst). E25's stages before its closing stage are G19's (flow of commit 2f2f6dc, timed with the kit's own
 standard-cell Liberty).
 
 Closed:
@@ -110,7 +112,7 @@ Closed:
   all 12,319 pins and none with `scan_en` held at 1 as before.
 * The notes state the accuracy that the arithmetic has (largest errors over named sets, windows dominated by one
   scatterer), the register port's latency bounds, the reset and drop rules at each edge, the timing of `STATUS`,
-  the length of a slot and the sustained rate (commits 3b3596c, e2c90c3, daa3ef6).
+  the length of a slot and the sustained rate (commits 3b3596c, e2c90c3, daa3ef6, 0bf8148).
 
 Open (each in `signoff/pending`):
 
@@ -125,7 +127,10 @@ Open (each in `signoff/pending`):
   pessimistic view (E23), on the true one (E25) and with a margin of 0.3 ns (E26, -0.553 ns, not kept). Sizing the
   launching registers gained 0.03 ns in a probe. What limits it is the loop's logic depth at 120 MHz; the next step
   is an RTL change in the loop's direction logic. Setup is 0.39 ns worse on G21's placement (E27s) than on G19's
-  (E25s), with the same loop.
+  (E25s), with the same loop. Useful skew in the last stage (E29q, sign-off's timing classes only) moved the worst
+  launches of the loop's cycle index registers up their branches and reached -0.725 ns at 85 endpoints (-12.91 ns
+  TNS), worst now from the boxcar into the dispatcher's shift, but hold repair on estimated wires left six scan paths
+  up to 0.056 ns short at the fast corner; it is off until each advance gets a hold budget.
 * The `narrow` revision starts at 61.4% with this netlist and does not route. With the flow of commit 90b8ff4, N27
   left 5,529 global-route overflows (N20: 48,872), 5,383 of them in the south-east corner, where the configuration
   registers and the parameter unit (82% cell density between x 2,200 and 2,700 um and y 0 and 700 um) stand beside
