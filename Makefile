@@ -55,8 +55,7 @@ $(SYNTH_DIR)/1_synth.sig: $(RTL_FILES) flow/synth.tcl $(ABC_SCRIPT) FORCE
 $(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/1_synth.sig
 	$(call run,$(SYNTH_DIR)/logs/1_synth.log,SYNTH_OUT=$@ yosys -c flow/synth.tcl)
 
-# The unit table has a rule of its own, since a newer table script would otherwise run synthesis again, and two
-# syntheses of the same inputs have named internal nets differently.
+# The unit table has a rule of its own, since a newer table script would otherwise run synthesis again.
 $(SYNTH_DIR)/1_synth.units.rst: $(SYNTH_STAT) flow/cell_table.py
 	@python3 flow/cell_table.py --liberty $(SLOW_STD_LIB) $(SYNTH_STAT) -o $@
 	@cat $@

@@ -29,7 +29,10 @@ yosys clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::e
 # Every flip-flop takes its register's name while its output is still the RTL's wire: mapping stores a register that
 # resets to 1 inverted, and ABC then folds the inverter into the readers, so that naming after mapping leaves such
 # flip-flops with synthesis names and the comparison with the RTL without partners.
+# splitnets adds its wires in the order of their memory addresses, which changes from one run to the next. Sorted
+# by name, every synthesis of the same inputs writes the same netlist.
 yosys splitnets
+yosys sort
 yosys rename -wire -suffix _reg t:\$_*DFF*
 yosys dfflibmap -liberty $std_lib {*}$dont_use
 yosys opt -purge
@@ -55,6 +58,7 @@ yosys rename -wire -suffix _reg t:sg13g2_*df*
 yosys rename -enumerate
 yosys flatten
 yosys splitnets
+yosys sort
 yosys opt_clean -purge
 yosys hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 yosys insbuf -buf sg13g2_buf_1 A X
