@@ -3,7 +3,8 @@ export TOP := klodzko
 export ENGINES ?= 1
 export VARIANT ?= base
 export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-export THREADS ?= 4
+# Global placement and the repair steps come out differently at another thread count, so the count is fixed.
+export THREADS := 8
 export SIGNOFF_CORES ?= 8
 
 # PDK
