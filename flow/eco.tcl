@@ -56,10 +56,10 @@ puts "rebuffer chains: [llength $chains] buffers taken out"
 # remove_buffers with no name strips every buffer of the design, the clock tree's too.
 if {[llength $chains]} { remove_buffers {*}$chains }
 set before_repair [instance_names]
-# The global routes that the router rebuilds from the routed database's guides do not always reach every pin of a net,
-# and repair_design, which lays a repaired net's buffer tree along its route, stops on such a net (RSZ-0074, a net of
-# one load in G22a). It lays the trees on Steiner trees of the placed pins instead, and the estimates of the nets that
-# change later come from the global routes again.
+# The global routes that the router rebuilds from the routed database's guides do not always reach every pin of a net
+# (GRT-0304, EST-0026), and repair_design, which lays a repaired net's buffer tree along its route, stops on such a
+# net (RSZ-0074 in G22a). It lays the trees on Steiner trees of the placed pins instead, and the estimates of the
+# nets that change later come from the global routes again.
 est::set_parasitics_src placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 est::set_parasitics_src global_routing
