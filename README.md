@@ -16,7 +16,9 @@ timing). Setup misses by 0.90 ns at 122 endpoints in the rotation engine's loops
 different attempts, with its best figure of -0.457 ns (E21s, on an earlier placement). Release 1.0 (see below) hands
 over the earlier run G10, whose sign-off run G10s ended SIGNOFF OPEN. The `narrow` revision does not route and has
 no final database. A useful-skew step in the last stage took setup to -0.72 ns in sign-off's timing classes (E29q)
-but left hold 0.056 ns short at six scan paths, so it is off in the flow. See "State" below.
+but left hold 0.056 ns short at six scan paths, so it is off in the flow. The flow of this commit does not repeat
+E27, since synthesis now writes one netlist on every run, every stage runs at eight threads and the closing stage's
+repair builds its buffer trees otherwise, and no whole run of it has ended yet (G22). See "State" below.
 
 ![Routed base revision, run E27](runs/route_base.png)
 
@@ -63,10 +65,20 @@ routing, at the slow corner. The runs table and each run's record are in `runs/`
 
 Figures here come from the runs that the runs table names. Release 1.0 is commit fec8af6. The sign-off figures above
 come from E27s and E25s. G21 was made by the flow of commit 1757655 from an empty build, every stage anew, and E27
-adds the stage of commit 5ca049d on G21's closing-stage database. The commits after 5ca049d change documents and
-records, and add a useful-skew step to that stage, off in the flow (`SKEW_ROUNDS = 0`). With it off the stage makes
-E27's edits, which was reasoned from the script and not rerun. E28 and E29 ran it with six rounds (runs/sixteenth_pass.rst). E25's stages before its closing stage are G19's (flow of commit 2f2f6dc, timed with the kit's own
-standard-cell Liberty).
+adds the stage of commit 5ca049d on G21's closing-stage database. A useful-skew step in that stage is off in the
+flow (`SKEW_ROUNDS = 0`); E28 and E29 ran it with six rounds (runs/sixteenth_pass.rst). E25's stages before its
+closing stage are G19's (flow of commit 2f2f6dc, timed with the kit's own standard-cell Liberty).
+
+The flow from commit fb7b581 on does not repeat E27. Synthesis sorts the design after each `splitnets`, so that
+every synthesis of the same inputs writes the same netlist (commit 43c53a0), where E27's netlist was one of many
+that the earlier script wrote. Every stage runs at eight threads (commit a5393e0). The closing stage's
+`repair_design` builds its buffer trees on Steiner trees of the placed pins (commit fb7b581), since on the global
+routes rebuilt from the routed database it stopped with RSZ-0074 in a clean build of commit 2b32739 (G22a). G22, a
+clean clone of this flow with every stage anew, was in its closing stage when this commit was made, past
+`repair_design` (70 global-route overflows, 75 markers after detailed routing), so the current flow has no
+closing-stage, final or sign-off figures.
+The `narrow` revision of this flow (N30) left 37,290 global-route overflows. Each run is in
+runs/seventeenth_pass.rst.
 
 Closed:
 
@@ -113,6 +125,11 @@ Closed:
 * The notes state the accuracy that the arithmetic has (largest errors over named sets, windows dominated by one
   scatterer), the register port's latency bounds, the reset and drop rules at each edge, the timing of `STATUS`,
   the length of a slot and the sustained rate (commits 3b3596c, e2c90c3, daa3ef6, 0bf8148).
+* A clean build repeats its synthesis: syntheses by `make` in three checkouts (one of them a CI replay with an empty
+  home), and two more in a fourth, wrote the same netlist byte for byte (commit 43c53a0). The closing stage's `repair_design` no longer depends on the global routes
+  rebuilt from the routed database (commit fb7b581); on G22a's routed database, where the earlier script stopped
+  with RSZ-0074, the changed script ran through repair, legalization and the incremental global route. Its detailed
+  routes and antenna rounds have not yet run on this change.
 
 Open (each in `signoff/pending`):
 
@@ -135,9 +152,14 @@ Open (each in `signoff/pending`):
   left 5,529 global-route overflows (N20: 48,872), 5,383 of them in the south-east corner, where the configuration
   registers and the parameter unit (82% cell density between x 2,200 and 2,700 um and y 0 and 700 um) stand beside
   the root area; taking the root area out (N28) or capping it lower (N29) made the whole region overflow. The whole
-  east of the logic region stands at 87 to 89% cell density after N27's tree. The flow refuses detailed routing
-  above 2,000. It has no final database, views or sign-off run.
+  east of the logic region stands at 87 to 89% cell density after N27's tree. With the flow of commit fb7b581, N30
+  left 37,290, 36,927 of them in the same corner. The flow refuses detailed routing above 2,000, so `make signoff`
+  stops there for `narrow`. It has no final database, views or sign-off run.
 * Size and rate: one engine, so the pixel rate is half the requirements' estimate.
+
+Not run: a whole run of the current flow from a clean checkout. G22 (flow of commit fb7b581) had not ended when
+this commit was made, and until one ends the sign-off figures above are E27s's, which the current flow does not
+repeat.
 
 Known weaknesses: the CI run of commit b4b3a80 failed the mutant check's run with no mutant on, which could not be
 repeated here (record of the seventh pass); mutant survivors that the bench note explains; the gated-clock checker is
@@ -146,10 +168,9 @@ functions; on the critical nets the flow's placement estimate is 30 to 50% under
 though within 10% on average; the closing stage's hold repair table reports no buffers while it inserts them; the
 closing stage with rebuffering stopped with GRT-0183 on G13's routed database, so rebuffering is left out; the
 closing stage can insert buffers only after its `repair_design`, since `insert_buffer` ahead of it stops in the
-legalizer (`pointOffMacro`, E17 and this pass); two syntheses of the same inputs wrote netlists whose internal net
-names differ, so stages after synthesis rerun when synthesis does (a fresh working copy over an old build did so
-before the unit table got a rule of its own, E23's first start); the runs repeat exactly only
-at the thread counts that their records give; global placement with its routability mode is chaotic in `narrow`,
+legalizer (`pointOffMacro`, E17 and this pass); the flow runs at eight threads, since placement and repair come
+out differently at another count, and the `narrow` records' runs before N30 were made at four threads or fewer;
+global placement with its routability mode is chaotic in `narrow`,
 where a small change of the root area moved the overflow by an order of magnitude (N27 to N29); the port budgets'
 reference register is chosen with both corners loaded in the flow and at each corner alone in sign-off, which left
 up to 0.04 ns between their hold on port paths after the closing stage's second reading (E24's final database);
