@@ -17,8 +17,7 @@ define expect_failure
 	@while read -r expected; do \
 	  grep -qF -- "$$expected" $(2) || { tail -3 $(2); echo "missed: $$expected, see $(2)"; exit 1; }; \
 	done < $(strip $(3))
-	@tail -1 $(2)
-	@echo "failed as expected on every line of $(strip $(3))"
+	@echo "faulty input failed as expected on every line of $(strip $(3)); its last line: $$(tail -1 $(2))"
 endef
 
 # SCAN SHIFT
