@@ -452,7 +452,6 @@ proc split_channel_clock_nets {} {
     if {[$source findITerm A] eq "NULL"} { continue }
     lassign [$driver getAvgXY] found source_x source_y
     set home [channel_of $spans $source_x $source_y]
-    if {$home < 0} { continue }
     set groups [dict create]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} { continue }
@@ -460,6 +459,22 @@ proc split_channel_clock_nets {} {
       set channel [channel_of $spans $x $y]
       if {$channel < 0 || $channel == $home} { continue }
       dict lappend groups $channel $iterm
+    }
+    # A driver in the logic region keeps the loads of its nearest channel. Loads in a second channel move to twins
+    # as well, since the router may take such a net across the macro rows between the channels, where it can only
+    # short the SRAMs' supply pins on Metal4.
+    if {$home < 0} {
+      if {[dict size $groups] < 2} { continue }
+      set nearest -1
+      dict for {channel pins} $groups {
+        lassign [lindex $spans $channel] left bottom right top
+        set distance [expr {$source_y < $bottom ? $bottom - $source_y : max(0, $source_y - $top)}]
+        if {$nearest < 0 || $distance < $best} {
+          set nearest $channel
+          set best $distance
+        }
+      }
+      dict unset groups $nearest
     }
     set input [[$source findITerm A] getNet]
     dict for {channel pins} $groups {
