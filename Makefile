@@ -347,8 +347,8 @@ ci: model-test signoff-function
 
 # SIGN-OFF
 # The whole run from a clean checkout: every stage to GDS and the views, the sign-off command, then the project's
-# own checks. A failure of the command or of one own check does not stop the other own checks (G13s stopped after
-# the idle-power check), and make still fails at the end.
+# own checks. A failure of the command or of one own check does not stop the other own checks, and make still fails
+# at the end.
 .PHONY: signoff signoff-run
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=

@@ -10,9 +10,8 @@ set block [ord::get_db_block]
 foreach corner $corners { read_spef -corner $corner $out.$corner.spef }
 
 # The port budgets count from the register nearest the mean clock arrival, which is chosen when the constraints are
-# read. Read before the extraction, they had counted from one chosen on the tree's cells alone (G16: the prod_ready
-# input 0.36 ns later at the slow corner than sign-off had it, and two hold delay cells on that input that sign-off
-# did not need).
+# read, so they are read after the extraction. Read before it, the choice rests on the tree's cells alone and can
+# move a port's budget by several tenths of a nanosecond from sign-off's.
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
@@ -33,7 +32,7 @@ foreach inst [$block getInsts] {
 # DELAY CHAINS
 # Smaller buffers in the tree's delay chains, which toggle at idle; the nets that change loads are routed again below.
 # This edits the netlist directly, so it comes before the incremental route and the estimates, which would otherwise
-# stop with EST-0104 (inconsistent parasitics state, first start of G11b).
+# stop with EST-0104 (inconsistent parasitics state).
 source [file dirname [info script]]/clock_chains.tcl
 source [file dirname [info script]]/eco_fixes.tcl
 set rewired [shrink_clock_delay_chains $::env(CHAIN_BUFFER)]
@@ -44,7 +43,7 @@ lappend rewired {*}[trim_port_register_skew core_clk $::env(PORT_SKEW_SKIP) $::e
 # the extracted ones.
 remove_fillers
 # Buffers of setup and hold repair land in crowded rows, and the incremental route stops on any overflow there
-# (GRT-0232, first try of G11); the detailed route below clears what is left.
+# (GRT-0232); the detailed route below clears what is left.
 global_route -start_incremental -allow_congestion
 # Repair re-estimates the nets that it changes, from the global routes; without a source it times them with no wire
 # at all (EST-0027), and buffering then fails (RSZ-0075). The estimate replaces every net's parasitics, so the
@@ -56,27 +55,24 @@ puts "rebuffer chains: [llength $chains] buffers taken out"
 # remove_buffers with no name strips every buffer of the design, the clock tree's too.
 if {[llength $chains]} { remove_buffers {*}$chains }
 set before_repair [instance_names]
-# The global routes that the router rebuilds from the routed database's guides do not always reach every pin of a net
-# (GRT-0304, EST-0026), and repair_design, which lays a repaired net's buffer tree along its route, stops on such a
-# net (RSZ-0074 in G22a). It lays the trees on Steiner trees of the placed pins instead, and the estimates of the
-# nets that change later come from the global routes again.
+# repair_design lays a repaired net's buffer tree along the net's route, and the global routes that the router
+# rebuilds from the routed database's guides miss some pins (GRT-0304, EST-0026), where it stops with RSZ-0074. It
+# therefore works on Steiner trees of the placed pins, and the nets that change after it are estimated from the
+# global routes again.
 est::set_parasitics_src placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 est::set_parasitics_src global_routing
-# After repair_design, since insert_buffer ahead of it stopped in the legalizer (pointOffMacro).
+# After repair_design, since insert_buffer ahead of it stops in the legalizer (pointOffMacro).
 buffer_macro_outputs $::env(MACRO_OUTPUT_LOAD) $::env(MACRO_OUTPUT_BUFFER)
 size_repair_buffers $before_repair $::env(REPAIR_SIZE_SLACK)
 split_wide_clock_buffers
 
 # SETUP AND HOLD
 # The trim moved clock arrivals, so the port budgets' reference register is chosen again from the new tree. With the
-# choice made before the trim, E24's hold repair read scan_in[4] into u_boxcar.sums[2]/SCD above its margin, where a
-# session on the final database read -0.161 ns and sign-off -0.120 ns.
+# choice made before the trim, hold repair can pass a port path that sign-off fails.
 read_flow_constraints
 set_propagated_clock [all_clocks]
-# Setup repair sizes, swaps pins and buffers on the extracted wires; on G10's routed database its single pass took
-# under three minutes and moved the worst slack from -3.34 to between -2.42 (changed nets on estimates) and -2.74 ns
-# (the split nets' old wires read again).
+# Setup repair sizes, swaps pins and buffers on the extracted wires.
 if {$::env(ECO_REPAIR_SETUP)} {
   repair_timing -setup -sequence $::env(ECO_SETUP_SEQUENCE) -max_passes $::env(REPAIR_SETUP_PASSES) \
     -setup_margin $::env(SETUP_MARGIN)
@@ -138,7 +134,7 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   set violations [check_antennas]
   puts "antenna round $round: $violations nets over the ratio"
   # Antenna repair routes its diodes' nets globally again and, unless told to allow overflow, marks their guides as
-  # congested, which detailed routing then refuses (DRT-0352, G11b and G13, also with the router's own flag set).
+  # congested, which detailed routing then refuses (DRT-0352, also with the router's own flag set).
   if {$violations == 0 || ![repair_antennas -ratio_margin $::env(ANTENNA_MARGIN) -allow_congestion]} { break }
   check_placement
   detailed_route -output_drc $out.drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1

@@ -5,7 +5,7 @@ One row for each run that decided something, failed ones too. Timing is at the s
 wires and ideal clocks until the clock tree exists. Records: first synthesis (S1), trial placement (P1 to P7), floorplan trial (F1 to F5), the engine alone (its own
 record), placement after the datapath pipelining (P8 to P10, R1, R2), the clock tree trial (C1 to C5), the first
 full pass (G1), the second pass (G2, C6, G3, N1, N2, the DRC of G1 and an ECO trial), the third pass (G3w, E1 to E3, C7,
-C8, G4, G4w), the fourth pass (G5, G6, S2, E4 to E6, G6w), the fifth pass (G7, G8, G8a to G8c), the narrow floorplan (N3 to N12, B, C9, N13 to N16), the sixth pass (G8e, P13 to P16, G9a, G9b, G9), the seventh pass (G10a, G10, G10s; N17 to N19 in the narrow floorplan record), the eighth pass (G11 to G13, H1, H2), the ninth pass (G13s, G13c, G14; N20 to N26 in the narrow floorplan record) the tenth pass (T1 to T6, G15, G15s, G16, G16s; N27 to N29 in the narrow floorplan record) the eleventh pass (E17, G17, G17s, G17r, G18, G18q, G18s, E19, E19s) and the twelfth pass (G19, G19q, E20a, E20, E20q, E21, E21q, E21s) and the thirteenth pass (E22, E22q, E22s, E23, E23q, E23s, E24, E24q, E25, E25q, E25s, E26, E26q, G20) and the fourteenth pass (G21, G21q, G21s) and the fifteenth pass (E27, E27s) and the sixteenth pass (E28, E28q, E29, E29q) and the seventeenth pass (G22a, G22, N30). G1's, G3w's, G4w's, G6w's, G8e's, G10s's, G13s's, G15s's, G16s's, G17s's, G17r's, G18s's, E19s's, G19q's, E20q's, E21q's, E21s's, E22q's, E22s's, E23q's, E23s's, E24q's, E25q's, E25s's, E26q's, G21q's, G21s's, E27s's, E28q's and E29q's setup and hold are sign-off's figures on the extracted layout (hold is the worst of both
+C8, G4, G4w), the fourth pass (G5, G6, S2, E4 to E6, G6w), the fifth pass (G7, G8, G8a to G8c), the narrow floorplan (N3 to N12, B, C9, N13 to N16), the sixth pass (G8e, P13 to P16, G9a, G9b, G9), the seventh pass (G10a, G10, G10s; N17 to N19 in the narrow floorplan record), the eighth pass (G11 to G13, H1, H2), the ninth pass (G13s, G13c, G14; N20 to N26 in the narrow floorplan record) the tenth pass (T1 to T6, G15, G15s, G16, G16s; N27 to N29 in the narrow floorplan record) the eleventh pass (E17, G17, G17s, G17r, G18, G18q, G18s, E19, E19s) and the twelfth pass (G19, G19q, E20a, E20, E20q, E21, E21q, E21s) and the thirteenth pass (E22, E22q, E22s, E23, E23q, E23s, E24, E24q, E25, E25q, E25s, E26, E26q, G20) and the fourteenth pass (G21, G21q, G21s) and the fifteenth pass (E27, E27s) and the sixteenth pass (E28, E28q, E29, E29q) and the seventeenth pass (G22a, G22, N30) and the eighteenth pass (G23, T7, G24). G1's, G3w's, G4w's, G6w's, G8e's, G10s's, G13s's, G15s's, G16s's, G17s's, G17r's, G18s's, E19s's, G19q's, E20q's, E21q's, E21s's, E22q's, E22s's, E23q's, E23s's, E24q's, E25q's, E25s's, E26q's, G21q's, G21s's, E27s's, E28q's and E29q's setup and hold are sign-off's figures on the extracted layout (hold is the worst of both
 modes and all corners). Other routed rows give the flow's own extraction at the slow corner.
 
 ====  ===========================================================================  ================  =======  ==========  =======  ========  ===  ==========================
@@ -148,7 +148,10 @@ G21   empty build of 1757655: held address bound, scan_en timed (e4528fe)       
 G21q  slack, clocks, electrical, antenna and routing on G21's final database       sign-off classes  -0.90    -23.55      0.055    ..        ..   ..
 G21s  whole recorded sign-off run on G21's final database; ended with the session  sign-off, to LVS  -0.90    -23.55      0.055    ..        ..   ..
 G22a  clean clone of 2b32739 at four threads, routed; closing stage stopped        failed, RSZ-0074  -0.99    -24.2       -0.27    76        38   ..
-G22   clean clone of fb7b581, every stage anew at eight threads; running           detailed route    -7.29    -63.3       -0.14    70        75   ..
+G22   clean clone of fb7b581, every stage anew at eight threads                    detailed route    -7.29    -63.3       -0.14    70        75   ..
+G23   G22's routed database, closing stage of f2cad5f; stopped in antenna round 2  failed, stopped   -7.29    -63.3       -0.14    70        76   ..
+T7    routing stage of 4184000 on G22's tree-stage database                        global route      -2.05    ..          -0.93    40        ..   ..
+G24   empty build of 4184000, every stage anew at eight threads; running           detailed route    -0.61    -5.98       -0.03    945       ..   ..
 N20   ``narrow`` on G13's netlist, floorplan of N19 (fc076e2), after the tree      global route      -1.96    -104        -0.11    48,872    ..   ..
 N21   N20, dispatcher and two-row cells in the channels with no row                failed, DPL-0017  ..       ..          ..       ..        ..   ..
 N22   N21, each of those cells in its neighbours' row                              failed, DPL-0017  -10.50   -6,058      ..       ..        ..   ..
@@ -171,4 +174,6 @@ The T rows give setup and hold after the tree and global route's overflow. E17's
 database, with the constraints read before the extraction; G17's, G18's, G19's, E20's to E26's, G20's and G21's are from the routed database
 before the closing stage, their DRC count the closing stage's last detailed route. E27's and E29's are the flow's final report on
 their final databases, their DRC count the stage's last detailed route. G22a's and G22's are from their routed databases before the closing stage,
-their DRC count detailed routing's, and N30's are after the tree, with global route's overflow.
+their DRC count detailed routing's, and N30's are after the tree, with global route's overflow. G23's are G22's routed
+database's, with the DRC count of the closing stage's last detailed route. T7's setup and hold are after global route, G24's after
+the tree with global route's overflow.

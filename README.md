@@ -7,18 +7,15 @@ anisotropy, mean alpha, span and one of 16 H/A/alpha classes as a 64-bit product
 on IHP SG13G2 at 120 MHz with 14 single-port SRAMs, in two revisions (`base`, and `narrow` with an east strip given to
 the product formatter) from one netlist.
 
-**It is not signed off.** The latest layout, E27, is the whole run G21 from an empty build of commit 1757655 (RTL
-of commit 7e16313, constraints of commit e4528fe) with the electrical check after the closing stage of commit
-5ca049d. Its whole recorded sign-off run, E27s, ended SIGNOFF OPEN with setup alone open: hold, clock slew, port
-register skew, the electrical limits, antennas, routing, LVS, DRC and every other check pass, and so do the own
-checks (scan shift, four-state reset, idle power, the floorplan check, the held-word reads and the scan enable
-timing). Setup misses by 0.90 ns at 122 endpoints in the rotation engine's loops. It stands as missed after three
-different attempts, with its best figure of -0.457 ns (E21s, on an earlier placement). Release 1.0 (see below) hands
-over the earlier run G10, whose sign-off run G10s ended SIGNOFF OPEN. The `narrow` revision does not route and has
-no final database. A useful-skew step in the last stage took setup to -0.72 ns in sign-off's timing classes (E29q)
-but left hold 0.056 ns short at six scan paths, so it is off in the flow. The flow of this commit does not repeat
-E27, since synthesis now writes one netlist on every run, every stage runs at eight threads and the closing stage's
-repair builds its buffer trees otherwise, and no whole run of it has ended yet (G22). See "State" below.
+**It is not signed off.** The last whole sign-off run, E27s, ended SIGNOFF OPEN with setup alone open (-0.90 ns at
+122 endpoints in the rotation engine's loops; best -0.457 ns, E21s). Hold, clock slew, port register skew, the
+electrical limits, antennas, routing, LVS, DRC and every other check passed there, and so did the own checks. E27 was
+made by the flow of commits 1757655 and 5ca049d on a netlist that synthesis no longer writes, so the flow of this
+commit does not repeat it. This flow has no final database or sign-off run yet. Its whole run takes longer than a
+working session, and G24, the whole run of this commit from an empty build, was in detailed routing when this
+commit was made.
+The `narrow` revision does not route, so `make signoff` ends with an error there. Release 1.0 (see below) hands over
+the earlier run G10. See "State" below.
 
 ![Routed base revision, run E27](runs/route_base.png)
 
@@ -63,122 +60,125 @@ routing, at the slow corner. The runs table and each run's record are in `runs/`
 
 ## State
 
-Figures here come from the runs that the runs table names. Release 1.0 is commit fec8af6. The sign-off figures above
-come from E27s and E25s. G21 was made by the flow of commit 1757655 from an empty build, every stage anew, and E27
-adds the stage of commit 5ca049d on G21's closing-stage database. A useful-skew step in that stage is off in the
-flow (`SKEW_ROUNDS = 0`); E28 and E29 ran it with six rounds (runs/sixteenth_pass.rst). E25's stages before its
-closing stage are G19's (flow of commit 2f2f6dc, timed with the kit's own standard-cell Liberty).
+Figures here come from the runs that the runs table names, each with the commit of its flow. Release 1.0 is commit
+fec8af6. The sign-off figures above come from E27s: G21's stages, made by the flow of commit 1757655 from an empty
+build, with the last stage of commit 5ca049d on G21's closing-stage database.
 
-The flow from commit fb7b581 on does not repeat E27. Synthesis sorts the design after each `splitnets`, so that
-every synthesis of the same inputs writes the same netlist (commit 43c53a0), where E27's netlist was one of many
-that the earlier script wrote. Every stage runs at eight threads (commit a5393e0). The closing stage's
-`repair_design` builds its buffer trees on Steiner trees of the placed pins (commit fb7b581), since on the global
-routes rebuilt from the routed database it stopped with RSZ-0074 in a clean build of commit 2b32739 (G22a). G22, a
-clean clone of this flow with every stage anew, was in its closing stage when this commit was made, past
-`repair_design` (70 global-route overflows, 75 markers after detailed routing), so the current flow has no
-closing-stage, final or sign-off figures.
-The `narrow` revision of this flow (N30) left 37,290 global-route overflows. Each run is in
-runs/seventeenth_pass.rst.
+The flow of this commit differs from E27's in four ways. Synthesis sorts the design after each `splitnets`, so
+that every synthesis of the same inputs writes the same netlist. Every stage runs at eight threads. The closing
+stage's `repair_design` lays its buffer trees on Steiner trees of the placed pins. The routing stage gives a clock
+driver in the logic region a twin at the mouth of each channel that it drives beyond its nearest one, so that its
+net does not have to cross the macro rows.
+
+G24 is the whole recorded run of this flow from an empty build. It reached detailed routing with 945 global-route
+overflows, all but one in the south-east corner, and was still routing when this commit was made. On G22's
+tree-stage database the routing stage of this commit left 40 overflows and no net over an SRAM (T7). Each run is in
+runs/seventeenth_pass.rst and runs/eighteenth_pass.rst.
 
 Closed:
 
 * The specification notes, the bit-exact reference model, the full RTL at full size (every unit and all 14 SRAMs),
   and the top-level bench (four runs, all passing; mutants and coverage in CI).
-* The RTL revisions after the first full pass (commit 7137ece), the staged configuration read (commit 01cf227) and
-  the dispatcher's shift formed as each window arrives (commit 7e16313). Recovery passes sign-off, since every unit
-  takes the core reset from its own retiming flop.
-* Routing, DRC and LVS of the base revision (G15s to E27s). The channel mouths are hard blockages in `base`,
-  global placement is routability-driven, and the clock tree's leaves take `sg13g2_buf_4` (commit 90b8ff4).
+* Recovery passes sign-off, since every unit takes the core reset from its own retiming flop.
+* Routing, DRC and LVS of the base revision (E27s). The channel mouths are hard blockages in `base`, global
+  placement is routability-driven, and the clock tree's leaves take `sg13g2_buf_4`.
 * Clock slew and port register skew (E27s: 117.84 ps and 0.346 ns). The tree stage gives every register or clock gate
   more than 300 um from its driving buffer a leaf buffer near it, and so does the routing stage after its channel
   split. The closing stage's skew trim gives the buffer ahead of a removed chain end that end's cell and keeps delay
-  buffers that feed another channel from inside one (commit 2f2f6dc). After the closing stage, a last stage reads
-  the typical corner and gives a tree branch more than 600 um from its driver a buffer of its own where a register
-  clock pin is over 140 ps there (commit 5ca049d; one branch in E27, where G21's final database had 156.94 ps).
+  buffers that feed another channel from inside one. The last stage reads the typical corner and gives a tree
+  branch more than 600 um from its driver a buffer of its own where a register clock pin is over 140 ps there.
 * Hold (E27s: +0.059 ns). The closing stage reads the constraints again after its skew trim, so that the port
-  budgets count from a register chosen on the trimmed tree, and its hold repair then reaches the scan input path that
-  E21s missed by 0.120 ns (commit 366955e). An endpoint that hold repair still leaves under its margin gets a delay
-  cell of its own (commit 1315b71; none was needed in E25).
-* Electrical limits (E23s, E25s, E27s): every macro output whose extracted load is over three quarters of its limit
-  gets a buffer after the closing stage's repair (commit 4df3181), and the last stage sizes up a driver that the
-  antenna rounds leave over its limit (commit 5ca049d; one flop in E27, where G21's final database had 315.1 fF).
-* Antennas (E19s to E27s): up to eight antenna rounds in the closing stage, and again in the last stage, leave no
-  net over the ratio.
-* Timing after synthesis reads the standard-cell Liberty that sign-off reads (commit 26d007d). The flow's slack on
-  the worst path now equals sign-off's on the same parasitics, where it was 0.31 ns worse.
+  budgets count from a register chosen on the trimmed tree, and an endpoint that hold repair leaves under its margin
+  gets a delay cell of its own.
+* Electrical limits (E27s). Every macro output whose extracted load is over three quarters of its limit gets a
+  buffer after the closing stage's repair, and the last stage sizes up a driver that the antenna rounds leave over
+  its limit.
+* Antennas (E27s). Up to eight antenna rounds in the closing stage, and again in the last stage.
+* Timing after synthesis reads the standard-cell Liberty that sign-off reads, and the flow's slack on the worst path
+  equals sign-off's on the same parasitics.
 * Idle power (own check): 14.4% (8.49 of 58.77 mW, E27).
 * The closing stage runs on the routed database and keeps every wire that it does not change. It repairs slew and
   capacitance with margins, setup by sizing and pin swaps on the extracted wires, and hold; it shrinks the clock
-  tree's delay chains, trims port register skew, buffers macro outputs and repairs antennas in rounds.
-* Equivalence of the final netlist with the RTL and with the synthesized netlist passes (E27s), as do IR drop,
-  the power grid, macros, crossings, constraints, power and the netlist simulation.
+  tree's delay chains, trims port register skew, buffers macro outputs and repairs antennas in rounds. Its
+  `repair_design` lays buffer trees on Steiner trees of the placed pins, because the global routes that the router
+  rebuilds from the routed database's guides do not reach every pin of some nets.
+* Equivalence of the final netlist with the RTL and with the synthesized netlist, IR drop, the power grid, macros,
+  crossings, constraints, power and the netlist simulation (E27s).
 * Hand-off views for the base revision: `make views` builds the GDS, the LEF abstract, both netlists, the DEF,
   Liberty and SPEF for the slow, typical and fast corners (each corner in a session of its own) and the SDC of
   both modes.
 * The held address crossing into the core is bounded to half a core period, since the staging read uses the copy
-  that the core takes at the edge where the synchronized request rises (commit e4528fe). The own check `make
-  held-words` simulates staging reads with each held word as late as the constraints allow plus 2 ns of skew, and
-  fails on the constraints without that bound (24 of 27 reads return the previous address's word).
+  that the core takes at the edge where the synchronized request rises. The own check `make held-words` simulates
+  staging reads with each held word as late as the constraints allow plus 2 ns of skew, and fails on the
+  constraints without that bound (24 of 27 reads return the previous address's word).
 * `scan_en` is timed in the shift mode on both clocks, for setup and hold, to the scan enable of every scan flop and
-  clock gate, and the flow repairs its hold (commit e4528fe). The own check `make scan-enable` finds those paths at
-  all 12,319 pins and none with `scan_en` held at 1 as before.
+  clock gate, and the flow repairs its hold. The own check `make scan-enable` finds those paths at all 12,319 pins,
+  and none with `scan_en` held at 1.
 * The notes state the accuracy that the arithmetic has (largest errors over named sets, windows dominated by one
   scatterer), the register port's latency bounds, the reset and drop rules at each edge, the timing of `STATUS`,
-  the length of a slot and the sustained rate (commits 3b3596c, e2c90c3, daa3ef6, 0bf8148).
-* A clean build repeats its synthesis: syntheses by `make` in three checkouts (one of them a CI replay with an empty
-  home), and two more in a fourth, wrote the same netlist byte for byte (commit 43c53a0). The closing stage's `repair_design` no longer depends on the global routes
-  rebuilt from the routed database (commit fb7b581); on G22a's routed database, where the earlier script stopped
-  with RSZ-0074, the changed script ran through repair, legalization and the incremental global route. Its detailed
-  routes and antenna rounds have not yet run on this change.
+  the length of a slot and the sustained rate.
+* Synthesis repeats. It sorts the design after each `splitnets`, so that every synthesis of the same inputs writes
+  the same netlist (109,452 cells in the unit table; the same file in the seven checkouts where it was compared,
+  G24's among them). The floorplan, power grid and scan stages repeat G22's files byte for byte, and the closing
+  stage repeated G22's figures on G22's routed database (G23). Every stage runs at eight threads.
 
 Open (each in `signoff/pending`):
 
-* Setup, missed after three different attempts (E27s -0.90 ns, 122 endpoints, -24.11 ns TNS, worst from
-  `phase_iteration[23]` into `phase_turn[5]` of the rotation engine's phase loop; E25s -0.51 ns, 48
-  endpoints, -7.29 ns TNS; best E21s -0.457 ns, 21 endpoints; G10s -3.13 ns). Of E25s's endpoints, 44 are in the rotation engine's phase and angle loops, whose data
-  path is 24 cells of the arithmetic (8.05 ns at the slow corner in E22s), and four in the dispatcher's shift
-  (-0.07 ns). Attempts: the rotation engine's redundant arithmetic (commit 7137ece), the staged configuration read
-  (01cf227), the dispatcher's shift at arrival (7e16313), capture registers at the mouths (G12), the placement and
-  tree of commits 90b8ff4 and 3b0557b, buffering and cloning in the tree stage's repair (4286028), the rebuffer
-  chains' removal (9aa7d13), the sizing of placement buffers (2f2f6dc), and in the closing stage sizing on a
-  pessimistic view (E23), on the true one (E25) and with a margin of 0.3 ns (E26, -0.553 ns, not kept). Sizing the
-  launching registers gained 0.03 ns in a probe. What limits it is the loop's logic depth at 120 MHz; the next step
-  is an RTL change in the loop's direction logic. Setup is 0.39 ns worse on G21's placement (E27s) than on G19's
-  (E25s), with the same loop. Useful skew in the last stage (E29q, sign-off's timing classes only) moved the worst
-  launches of the loop's cycle index registers up their branches and reached -0.725 ns at 85 endpoints (-12.91 ns
-  TNS), worst now from the boxcar into the dispatcher's shift, but hold repair on estimated wires left six scan paths
-  up to 0.056 ns short at the fast corner; it is off until each advance gets a hold budget.
-* The `narrow` revision starts at 61.4% with this netlist and does not route. With the flow of commit 90b8ff4, N27
-  left 5,529 global-route overflows (N20: 48,872), 5,383 of them in the south-east corner, where the configuration
-  registers and the parameter unit (82% cell density between x 2,200 and 2,700 um and y 0 and 700 um) stand beside
-  the root area; taking the root area out (N28) or capping it lower (N29) made the whole region overflow. The whole
-  east of the logic region stands at 87 to 89% cell density after N27's tree. With the flow of commit fb7b581, N30
-  left 37,290, 36,927 of them in the same corner. The flow refuses detailed routing above 2,000, so `make signoff`
-  stops there for `narrow`. It has no final database, views or sign-off run.
+* Setup, missed after three different attempts: E27s -0.90 ns at 122 endpoints (-24.11 ns TNS), worst from
+  `phase_iteration[23]` into `phase_turn[5]` of the rotation engine's phase loop; best E21s -0.457 ns at 21
+  endpoints; G10s -3.13 ns. The loop's data path is 24 cells of the arithmetic (8.05 ns at the slow corner in E22s),
+  so its logic depth at 120 MHz is what limits it, and the next step is an RTL change in the loop's direction logic.
+  Attempts: the rotation engine's redundant arithmetic (commit 7137ece), the staged configuration read (01cf227),
+  the dispatcher's shift at arrival (7e16313), capture registers at the mouths (G12), the placement and tree of
+  commits 90b8ff4 and 3b0557b, buffering and cloning in the tree stage's repair (4286028), the rebuffer chains'
+  removal (9aa7d13), the sizing of placement buffers (2f2f6dc), and in the closing stage sizing on a pessimistic
+  view (E23), on the true one (E25) and with a margin of 0.3 ns (E26, -0.553 ns, not kept). Sizing the launching
+  registers gained 0.03 ns in a probe. Useful skew in the last stage (E29q, sign-off's timing classes only) reached
+  -0.725 ns at 85 endpoints but left six scan paths up to 0.056 ns short of hold at the fast corner, so it is off
+  until each advance gets a hold budget.
+* The `narrow` revision starts at 61.4% with this netlist and does not route. Its best figure is N27's 5,529
+  global-route overflows (flow of commit 90b8ff4), 5,383 of them in the south-east corner, where the configuration
+  registers and the parameter unit stand beside the root area at 82% cell density; N30 (flow of commit fb7b581) left
+  37,290, 36,927 of them in the same corner. The flow refuses detailed routing above 2,000 overflows, so `make
+  signoff` ends there for `narrow` with an error, after the base revision's sign-off and own checks. It has no final
+  database, views or sign-off run.
 * Size and rate: one engine, so the pixel rate is half the requirements' estimate.
+* A whole run of this commit's flow from a clean checkout to SIGNOFF has not ended (G24 was still running when this
+  commit was made), so no sign-off figure of this flow exists yet.
+* Global placement does not always repeat at a fixed thread count: G24's differed from G22's with the same inputs
+  and settings, while four trial starts on the same database repeated G22's. The cause was not found, so a clean
+  build may land on another placement than a recorded run.
+* Global routing overflows in the south-east corner, where the configuration registers stand beside the root of the
+  clock tree, in every base run of this flow (G22: 43 of 70, G24: 944 of 945) and in every `narrow` run.
 
-Not run: a whole run of the current flow from a clean checkout. G22 (flow of commit fb7b581) had not ended when
-this commit was made, and until one ends the sign-off figures above are E27s's, which the current flow does not
-repeat.
+Known weaknesses:
 
-Known weaknesses: the CI run of commit b4b3a80 failed the mutant check's run with no mutant on, which could not be
-repeated here (record of the seventh pass); mutant survivors that the bench note explains; the gated-clock checker is
-bound by `tb/run.sh` and is outside sign-off's bench; the carry-save reduction modules repeat the same layer-count
-functions; on the critical nets the flow's placement estimate is 30 to 50% under the extraction for one net in ten,
-though within 10% on average; the closing stage's hold repair table reports no buffers while it inserts them; the
-closing stage with rebuffering stopped with GRT-0183 on G13's routed database, so rebuffering is left out; the
-closing stage can insert buffers only after its `repair_design`, since `insert_buffer` ahead of it stops in the
-legalizer (`pointOffMacro`, E17 and this pass); the flow runs at eight threads, since placement and repair come
-out differently at another count, and the `narrow` records' runs before N30 were made at four threads or fewer;
-global placement with its routability mode is chaotic in `narrow`,
-where a small change of the root area moved the overflow by an order of magnitude (N27 to N29); the port budgets'
-reference register is chosen with both corners loaded in the flow and at each corner alone in sign-off, which left
-up to 0.04 ns between their hold on port paths after the closing stage's second reading (E24's final database);
-G18's 458 shorts were read as the cost of its far clock loads, but they lay where E20's trim made its shorts, and
-G18's database was gone before this was checked; every stage from placement on signs its Liberty lists, so the
-next full run remakes every stage on the platform's Liberty, where E25's stages before the closing stage were made on
-the kit's; the held-word check adds a fixed 2 ns for the skews of both trees, against sign-off's clock skew figure of 1.30 ns on G21, and the skew between the request synchronizer and the decode registers was not read; the closing stage's eight antenna rounds took three hours of G21's run, each route starting from the whole design; the last stage repeats the closing stage's legalization, rerouting and antenna rounds in a script of its own, since changing the closing stage's script would remake G21's closing-stage database; the SRAM clock pins read up to 299 ps of slew at the typical corner, within their Liberty limit of 476 ps, and are not held to the registers' 150 ps; the placement report's trial global route stopped with GRT-0229 (an edge usage of 65535) on the netlist of one
-synthesis in the CI replay of commit 9aa7d13, and its figures then read "not measured".
+* The CI run of commit b4b3a80 failed the mutant check's run with no mutant on, which could not be repeated here
+  (record of the seventh pass). Mutant survivors remain that the bench note explains.
+* The gated-clock checker is bound by `tb/run.sh` and is outside sign-off's bench. The carry-save reduction modules
+  repeat the same layer-count functions.
+* On the critical nets the flow's placement estimate is 30 to 50% under the extraction for one net in ten, though
+  within 10% on average.
+* The closing stage's hold repair table reports no buffers while it inserts them. Rebuffering is left out of the
+  closing stage, which stopped with GRT-0183 with it on G13's routed database. The closing stage can insert buffers
+  only after its `repair_design`, since `insert_buffer` ahead of it stops in the legalizer (`pointOffMacro`).
+* The closing stage's setup and hold repair still estimate changed nets on the global routes rebuilt from the
+  routed database, which miss some pins (EST-0026 warnings).
+* The closing stage's antenna rounds each route the whole design again. In G21 eight rounds took three hours. The
+  last stage repeats the closing stage's legalization, rerouting and antenna rounds in a script of its own.
+* Results depend on the thread count, which is fixed at eight. The `narrow` records' runs before N30 were made at
+  four threads or fewer. Global placement with its routability mode is chaotic in `narrow`, where a small change of
+  the root area moved the overflow by an order of magnitude (N27 to N29).
+* The port budgets' reference register is chosen with both corners loaded in the flow and at each corner alone in
+  sign-off, which left up to 0.04 ns between their hold on port paths (E24's final database).
+* The held-word check adds a fixed 2 ns for the skews of both trees, against sign-off's clock skew figure of 1.30 ns
+  on G21, and the skew between the request synchronizer and the decode registers was not read.
+* The SRAM clock pins read up to 299 ps of slew at the typical corner, within their Liberty limit of 476 ps, and are
+  not held to the registers' 150 ps.
+* The placement report's trial global route can stop with GRT-0229 (an edge usage of 65535), as on the netlist of
+  one synthesis in the CI replay of commit 9aa7d13; its figures then read "not measured".
+* Global routing does not refuse a net that crosses an SRAM; the route stage's clock split avoids the case that G22
+  met, and the guide check that found it is a probe, not part of the flow.
 
 ## Release 1.0
 
